@@ -1,0 +1,9 @@
+SHELL := /bin/bash
+BUILD ?= build
+NUM_CONTEXTS ?= 4
+
+.PHONY: all
+all: synth
+
+-include tools/tools.mk
+-include $(sort $(wildcard mk/*.mk))
