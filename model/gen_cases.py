@@ -375,9 +375,10 @@ class StreamBuilder:
         return order
 
 
-def pack_beats(order, rng, gaps=0.0):
+def pack_beats(order, rng, gaps=0.0, single=False):
     """Two short items to a beat where they follow each other; whole items alone. With gaps, some
-    beats carry one item and an empty or reserved slot."""
+    beats carry one item and an empty or reserved slot. With single, every item has a beat of its
+    own, a short item in slot 0."""
     beats = []
     slots = []
     for item in order:
@@ -388,7 +389,7 @@ def pack_beats(order, rng, gaps=0.0):
     index = 0
     while index < len(slots):
         whole, value = slots[index]
-        if whole:
+        if whole or single:
             beats.append(value)
             index += 1
             continue
@@ -441,8 +442,8 @@ class Case:
         self.continuous_split = None
         self.checked_bases = None
 
-    def run_phase(self, builder, gaps=0.0):
-        beats = pack_beats(builder.schedule(), self.rng, gaps)
+    def run_phase(self, builder, gaps=0.0, single=False):
+        beats = pack_beats(builder.schedule(), self.rng, gaps, single)
         self.phases.append((builder, beats))
 
 
@@ -727,6 +728,91 @@ def reset_case(name, contexts, seed, axi):
     return case
 
 
+def amvp_uni(pred_list, amvr):
+    def choose(builder, x, y, width, height, config, rng):
+        ref = [0, 0]
+        mvp = [0, 0]
+        mvd = [(0, 0), (0, 0)]
+        ref[pred_list] = rng.randrange(config.num_ref[pred_list])
+        mvp[pred_list] = rng.randrange(2)
+        mvd[pred_list] = random_mvd(rng)
+        return {"kind": KIND_AMVP_UNI, "pred_list": pred_list, "ref": tuple(ref), "mvp": tuple(mvp),
+                "mvd": tuple(mvd), "amvr": amvr}
+    return choose
+
+
+def amvp_bi(amvr, bcw):
+    def choose(builder, x, y, width, height, config, rng):
+        ref = (rng.randrange(config.num_ref[0]), rng.randrange(config.num_ref[1]))
+        mvp = (rng.randrange(2), rng.randrange(2))
+        mvd = (random_mvd(rng), random_mvd(rng))
+        return {"kind": KIND_AMVP_BI, "ref": ref, "mvp": mvp, "mvd": mvd, "amvr": amvr, "bcw": bcw}
+    return choose
+
+
+def plan_latency(builder, row, col, config):
+    rng = builder.rng
+    x0 = col * CTU_SIZE
+    intra = fixed({"kind": KIND_INTRA})
+    if col == 0:
+        # the picture opens with 8x4 and 4x8 CUs, which have no temporal candidate, so the
+        # collocated windows of both CTUs load before any CU waits on them
+        small = [amvp_uni(0, 0), merge_from("B1"), amvp_uni(1, 1), intra,
+                 merge_from("H1"), amvp_uni(0, 3), merge_from("A1"), merge_from("B2"),
+                 amvp_uni(1, 2), merge_from("B1"), merge_from("A1"), intra,
+                 merge_from("H3"), amvp_uni(0, 1), merge_from("A0"), merge_from("B1")]
+        tiles = small_tiles(rng, x0, 0, 16) + small_tiles(rng, x0 + 16, 0, 16)
+        cus = [(x, y, w, h, chooser) for (x, y, w, h), chooser in zip(tiles, small)]
+        layout = [(0, 16, 16, 16, intra),
+                  (16, 16, 16, 8, merge_from("B1")),
+                  (16, 24, 16, 8, amvp_uni(1, 0)),
+                  (32, 0, 32, 16, amvp_bi(0, 2)),
+                  (32, 16, 32, 16, merge_from("B2")),
+                  (0, 32, 8, 32, merge_from("H1")),
+                  (8, 32, 16, 32, amvp_uni(0, 2)),
+                  (24, 32, 8, 32, merge_from("B0")),
+                  (32, 32, 32, 32, merge_from("H3")),
+                  # the right-edge CU reaches the picture bottom and so never reads the window of CTU 1
+                  (64, 0, 16, 64, amvp_uni(1, 3)),
+                  (80, 0, 32, 64, amvp_bi(1, 4)),
+                  (112, 0, 16, 64, merge_from("A1"))]
+    else:
+        cus = []
+        layout = [(0, 0, 16, 16, merge_from("A1")),
+                  (16, 0, 8, 16, amvp_uni(0, 1)),
+                  (24, 0, 8, 16, merge_from("A1")),
+                  (0, 16, 16, 16, intra),
+                  (16, 16, 16, 16, merge_from("B2")),
+                  (32, 0, 32, 32, merge_from("Col")),
+                  (0, 32, 32, 32, amvp_bi(2, 1)),
+                  (32, 32, 32, 16, merge_from("B1")),
+                  (32, 48, 32, 16, amvp_uni(1, 3)),
+                  (64, 0, 64, 32, merge_from("H3")),
+                  (64, 32, 64, 32, amvp_bi(0, 3))]
+    cus += [(x0 + dx, dy, w, h, chooser) for dx, dy, w, h, chooser in layout]
+    return cus
+
+
+def case_latency(contexts, seed):
+    case = Case("latency", contexts, seed)
+    rng = case.rng
+    lists = ([(4, 0), (0, 0)], [(16, 0), (12, 0)])
+    col_lists = ([(8, 0), (0, 0)], [(24, 0), (32, 0)])
+    config = make_slice(8, 256, 64, lists, col=(1, 0))
+    config.col_base = case.fields.take(config)
+    config.cur_base = case.fields.take(config)
+    synthetic_field(case.init, [make_slice(16, 256, 64, col_lists)], config.col_base, rng, 1.0)
+
+    mix = {"merge": 4, "intra": 1, "uni": 3, "bi": 2}
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
+    builder.broadcast(config)
+    builder.picture([config], plan_latency)
+
+    # one CU a beat, because the bench sends the next CU only once the previous one has left
+    case.run_phase(builder, single=True)
+    return case
+
+
 def copy_memory(memory):
     duplicate = Memory()
     duplicate.words = dict(memory.words)
@@ -846,6 +932,7 @@ CASES = {
     "reset_core": (lambda contexts, seed: reset_case("reset_core", contexts, seed, False), 14),
     "reset_axi": (lambda contexts, seed: reset_case("reset_axi", contexts, seed, True), 15),
     "resets": (lambda contexts, seed: reset_case("resets", contexts, seed, False), 16),
+    "latency": (case_latency, 17),
 }
 
 
