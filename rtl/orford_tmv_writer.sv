@@ -1,0 +1,408 @@
+module orford_tmv_writer #(
+  parameter int NUM_CONTEXTS = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [NUM_CONTEXTS-1:0]        done_valid,
+  output logic [NUM_CONTEXTS-1:0]        done_ready,
+  input  logic [NUM_CONTEXTS-1:0][39:0]  done_addr,
+  input  logic [NUM_CONTEXTS-1:0][287:0] done_table,
+
+  output logic [NUM_CONTEXTS-1:0]        twr_rd_valid,
+  input  logic [NUM_CONTEXTS-1:0]        twr_rd_ready,
+  output logic [7:0]                     twr_rd_index,
+  input  logic [NUM_CONTEXTS-1:0][81:0]  twr_rd_data,
+  input  logic [NUM_CONTEXTS-1:0]        twr_rd_data_valid,
+
+  output logic                           aw_valid,
+  input  logic                           aw_ready,
+  output logic [39:0]                    aw_addr,
+  output logic [7:0]                     aw_len,
+  output logic                           w_valid,
+  input  logic                           w_ready,
+  output logic [127:0]                   w_data,
+  output logic [15:0]                    w_strb,
+  output logic                           w_last,
+  input  logic                           b_valid,
+  output logic                           b_ready,
+  input  logic [1:0]                     b_resp,
+  input  logic                           axi_restart
+);
+
+  localparam int CONTEXT_BITS = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1;
+  localparam int JOB_LOG2 = 2;
+  localparam int BEAT_LOG2 = 3;
+  localparam logic [2:0] JOB_HEADER = 3'd4;
+
+  // per-context descriptors
+  logic [287:0]                   header_table;
+  logic                           header_busy;
+  logic [NUM_CONTEXTS-1:0][2:0]   quarters_left;
+  logic [NUM_CONTEXTS-1:0][27:0]  slot;
+  logic [NUM_CONTEXTS-1:0]        claimable;
+  logic [NUM_CONTEXTS-1:0]        readable;
+  logic [CONTEXT_BITS-1:0]        claim_context;
+  logic                           claim;
+  logic [CONTEXT_BITS-1:0]        next_turn;
+  logic [CONTEXT_BITS-1:0]        start_context;
+  logic [CONTEXT_BITS-1:0]        chosen_context;
+  logic                           engine_free;
+  logic                           rotate_start;
+  logic                           claim_start;
+  logic                           start_candidate;
+  logic                           start;
+  logic                           claim_taken;
+
+  // record reads
+  logic                           read_busy;
+  logic [CONTEXT_BITS-1:0]        read_context;
+  logic [1:0]                     read_quarter;
+  logic [5:0]                     read_record;
+  logic                           read_issue;
+  logic                           read_advance;
+  logic                           next_valid;
+  logic [CONTEXT_BITS-1:0]        next_context;
+  logic [1:0]                     next_quarter;
+  logic [1:0]                     start_quarter;
+  logic [BEAT_LOG2:0]             in_flight;
+  logic                           credit;
+
+  // bursts in the order their addresses and beats go out
+  logic [2:0]                     job_kind [1 << JOB_LOG2];
+  logic [27:0]                    job_slot [1 << JOB_LOG2];
+  logic [JOB_LOG2:0]              job_head;
+  logic [JOB_LOG2:0]              job_addr_next;
+  logic [JOB_LOG2:0]              job_tail;
+  logic [JOB_LOG2:0]              job_tail_next;
+  logic [JOB_LOG2:0]              job_count;
+  logic                           job_full;
+  logic                           job_push;
+  logic [2:0]                     push_kind;
+  logic [27:0]                    push_slot;
+  logic                           addr_pending;
+  logic                           aw_push;
+  logic [3:0]                     writes_open;
+  logic [JOB_LOG2:0]              drop_jobs;
+
+  // packing
+  logic                           record_valid;
+  logic [81:0]                    record;
+  logic [125:0]                   pack;
+  logic [5:0]                     pack_half_fill;
+  logic [209:0]                   pack_merged;
+  logic [7:0]                     pack_sum;
+  logic                           pack_emit;
+
+  logic [127:0]                   beat_store [1 << BEAT_LOG2];
+  logic [BEAT_LOG2:0]             beat_head;
+  logic [BEAT_LOG2:0]             beat_tail;
+  logic [BEAT_LOG2:0]             beat_count;
+  logic                           beat_pop;
+
+  // data beats
+  logic [2:0]                     head_kind;
+  logic                           head_is_header;
+  logic                           head_present;
+  logic                           head_addressed;
+  logic                           dropping;
+  logic [5:0]                     head_beat;
+  logic                           beat_available;
+  logic                           beat_last;
+  logic                           beat_done;
+  logic [127:0]                   header_beat;
+
+  // descriptor claim, lowest context first
+  // the context serves record reads only after its descriptor is taken, so the table waits in
+  // one header register until its beats go out
+  always_comb begin
+    claim = 1'b0;
+    claim_context = '0;
+    for (int k = NUM_CONTEXTS - 1; k >= 0; k--) begin
+      claimable[k] = done_valid[k] & ~header_busy & (quarters_left[k] == 3'd0);
+      readable[k] = (quarters_left[k] != 3'd0);
+      if (claimable[k]) begin
+        claim = 1'b1;
+        claim_context = CONTEXT_BITS'(k);
+      end
+    end
+  end
+
+  // quarter bursts, round-robin between contexts
+  always_comb begin
+    start_candidate = 1'b0;
+    start_context = '0;
+    for (int step = NUM_CONTEXTS - 1; step >= 0; step--) begin
+      if (readable[(int'(next_turn) + step) % NUM_CONTEXTS]) begin
+        start_candidate = 1'b1;
+        start_context = CONTEXT_BITS'((int'(next_turn) + step) % NUM_CONTEXTS);
+      end
+    end
+  end
+
+  assign read_issue = read_busy & credit & twr_rd_ready[read_context];
+  // the next quarter is chosen a few reads before the current one ends, so the read ready
+  // reaches only the record counter and the hand-over, and an idle writer starts quarter 0 of
+  // a claimed ctu in the claim cycle, because every lost read cycle stalls a context
+  assign read_advance = ~read_busy | (read_issue & (read_record == 6'd63));
+  assign engine_free = ~next_valid & (~read_busy | (read_record[5:2] == 4'hf)) & rst_n;
+  assign job_count = job_tail - job_head;
+  assign rotate_start = start_candidate & engine_free & ~job_full;
+  assign claim_taken = claim & ~rotate_start & ~job_full & rst_n;
+  assign claim_start = claim_taken & ~start_candidate & engine_free & (job_count < (JOB_LOG2 + 1)'((1 << JOB_LOG2) - 1));
+  assign start = rotate_start | claim_start;
+  assign start_quarter = claim_start ? 2'd0 : 2'(3'd4 - quarters_left[start_context]);
+  assign chosen_context = claim_start ? claim_context : start_context;
+  assign job_push = rotate_start | claim_taken;
+
+  always_comb begin
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      done_ready[k] = claim_taken & (claim_context == CONTEXT_BITS'(k));
+    end
+  end
+
+  always_comb begin
+    if (rotate_start) begin
+      push_kind = {1'b0, start_quarter};
+      push_slot = slot[start_context];
+    end else begin
+      push_kind = JOB_HEADER;
+      push_slot = done_addr[claim_context][39:12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_busy <= 1'b0;
+      quarters_left <= '0;
+      next_turn <= '0;
+    end else begin
+      if (claim_taken) begin
+        header_busy <= 1'b1;
+      end else if (beat_done && beat_last && head_is_header) begin
+        header_busy <= 1'b0;
+      end
+      for (int k = 0; k < NUM_CONTEXTS; k++) begin
+        if (done_ready[k]) begin
+          quarters_left[k] <= claim_start ? 3'd3 : 3'd4;
+        end
+        if (rotate_start && start_context == CONTEXT_BITS'(k)) begin
+          quarters_left[k] <= quarters_left[k] - 3'd1;
+        end
+      end
+      if (start) begin
+        next_turn <= (chosen_context == CONTEXT_BITS'(NUM_CONTEXTS - 1)) ? '0 : chosen_context + 1'b1;
+      end
+    end
+  end
+
+  // both registers follow the offered descriptor until a claim freezes them, which keeps the
+  // claim off their wide enables
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      if (quarters_left[k] == 3'd0) begin
+        slot[k] <= done_addr[k][39:12];
+      end
+    end
+    if (!header_busy) begin
+      header_table <= done_table[claim_context];
+    end
+  end
+
+  // record reads in z-scan order
+  assign credit = ({1'b0, in_flight} + {1'b0, beat_count}) < (BEAT_LOG2 + 2)'(1 << BEAT_LOG2);
+  assign twr_rd_index = {read_quarter, read_record};
+
+  always_comb begin
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      twr_rd_valid[k] = read_busy & credit & (read_context == CONTEXT_BITS'(k)) & rst_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_busy <= 1'b0;
+      read_context <= '0;
+      read_quarter <= '0;
+      read_record <= '0;
+      next_valid <= 1'b0;
+      next_context <= '0;
+      next_quarter <= '0;
+    end else begin
+      if (read_advance) begin
+        read_busy <= next_valid | start;
+        read_context <= next_valid ? next_context : chosen_context;
+        read_quarter <= next_valid ? next_quarter : start_quarter;
+        read_record <= '0;
+      end else if (read_issue) begin
+        read_record <= read_record + 6'd1;
+      end
+      if (start && !read_advance) begin
+        next_valid <= 1'b1;
+        next_context <= chosen_context;
+        next_quarter <= start_quarter;
+      end else if (read_advance) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    record_valid = 1'b0;
+    record = '0;
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      if (twr_rd_data_valid[k]) begin
+        record_valid = 1'b1;
+        record = record | twr_rd_data[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + {{BEAT_LOG2 {1'b0}}, read_issue} - {{BEAT_LOG2 {1'b0}}, record_valid};
+    end
+  end
+
+  // packing, record i at bit 82i
+  assign pack_merged = {84'd0, pack} | ({128'd0, record} << {pack_half_fill, 1'b0});
+  assign pack_sum = {1'b0, pack_half_fill, 1'b0} + 8'd82;
+  assign pack_emit = record_valid & pack_sum[7];
+
+  // the packing register must be clear above its fill, also after a reset in mid-quarter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pack_half_fill <= '0;
+      pack <= '0;
+    end else if (record_valid) begin
+      pack_half_fill <= pack_sum[6:1];
+      pack <= pack_emit ? {44'd0, pack_merged[209:128]} : pack_merged[125:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_head <= '0;
+      beat_tail <= '0;
+      beat_count <= '0;
+    end else begin
+      if (pack_emit) begin
+        beat_tail <= beat_tail + 1'b1;
+      end
+      if (beat_pop) begin
+        beat_head <= beat_head + 1'b1;
+      end
+      beat_count <= beat_count + {{BEAT_LOG2 {1'b0}}, pack_emit} - {{BEAT_LOG2 {1'b0}}, beat_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pack_emit) begin
+      beat_store[beat_tail[BEAT_LOG2-1:0]] <= pack_merged[127:0];
+    end
+  end
+
+  // job list
+  assign job_full = (job_tail == (job_head ^ {1'b1, {JOB_LOG2 {1'b0}}}));
+  assign job_tail_next = job_tail + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_tail <= '0;
+    end else if (job_push) begin
+      job_tail <= job_tail + {{JOB_LOG2 {1'b0}}, 1'b1} + {{JOB_LOG2 {1'b0}}, claim_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_push) begin
+      job_kind[job_tail[JOB_LOG2-1:0]] <= push_kind;
+      job_slot[job_tail[JOB_LOG2-1:0]] <= push_slot;
+    end
+    if (claim_start) begin
+      job_kind[job_tail_next[JOB_LOG2-1:0]] <= 3'd0;
+      job_slot[job_tail_next[JOB_LOG2-1:0]] <= push_slot;
+    end
+  end
+
+  // write addresses run ahead of the data
+  assign addr_pending = (job_addr_next != job_tail);
+  assign aw_valid = addr_pending & (writes_open != 4'd15) & rst_n;
+  assign aw_push = aw_valid & aw_ready;
+
+  always_comb begin
+    case (job_kind[job_addr_next[JOB_LOG2-1:0]])
+      3'd0: aw_addr = {job_slot[job_addr_next[JOB_LOG2-1:0]], 12'd48};
+      3'd1: aw_addr = {job_slot[job_addr_next[JOB_LOG2-1:0]], 12'd704};
+      3'd2: aw_addr = {job_slot[job_addr_next[JOB_LOG2-1:0]], 12'd1360};
+      3'd3: aw_addr = {job_slot[job_addr_next[JOB_LOG2-1:0]], 12'd2016};
+      default: aw_addr = {job_slot[job_addr_next[JOB_LOG2-1:0]], 12'd0};
+    endcase
+  end
+
+  assign aw_len = (job_kind[job_addr_next[JOB_LOG2-1:0]] == JOB_HEADER) ? 8'd2 : 8'd40;
+
+  // after an axi reset the bursts whose address had gone out are lost, and their remaining
+  // beats are still consumed so that the record reads and the packing stay in step
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_addr_next <= '0;
+      writes_open <= '0;
+      drop_jobs <= '0;
+    end else if (axi_restart) begin
+      writes_open <= '0;
+      drop_jobs <= job_addr_next - job_head;
+    end else begin
+      if (aw_push) begin
+        job_addr_next <= job_addr_next + 1'b1;
+      end
+      writes_open <= writes_open + {3'd0, aw_push} - {3'd0, b_valid};
+      if (beat_done && beat_last && drop_jobs != '0) begin
+        drop_jobs <= drop_jobs - 1'b1;
+      end
+    end
+  end
+
+  assign b_ready = rst_n;
+
+  // header beats come from the header register, quarter beats from the packer
+  assign head_kind = job_kind[job_head[JOB_LOG2-1:0]];
+  assign head_is_header = (head_kind == JOB_HEADER);
+  assign head_present = (job_head != job_tail);
+  assign head_addressed = (job_head != job_addr_next);
+  assign dropping = (drop_jobs != '0);
+
+  always_comb begin
+    case (head_beat[1:0])
+      2'd0: header_beat = header_table[127:0];
+      2'd1: header_beat = header_table[255:128];
+      default: header_beat = {96'd0, header_table[287:256]};
+    endcase
+  end
+
+  assign beat_available = rst_n & head_present & (head_is_header | (beat_count != '0)) & (head_addressed | dropping);
+  assign beat_last = head_is_header ? (head_beat == 6'd2) : (head_beat == 6'd40);
+  assign w_valid = beat_available & ~dropping;
+  assign w_data = head_is_header ? header_beat : beat_store[beat_head[BEAT_LOG2-1:0]];
+  assign w_strb = 16'hffff;
+  assign w_last = beat_last;
+  assign beat_done = beat_available & (dropping | w_ready);
+  assign beat_pop = beat_done & ~head_is_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_head <= '0;
+      head_beat <= '0;
+    end else if (beat_done) begin
+      if (beat_last) begin
+        job_head <= job_head + 1'b1;
+        head_beat <= '0;
+      end else begin
+        head_beat <= head_beat + 6'd1;
+      end
+    end
+  end
+
+endmodule
