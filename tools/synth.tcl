@@ -1,0 +1,51 @@
+lassign $argv file_list sdc_file netlist report_dir
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set_thread_count $::env(SYNTH_THREADS)
+
+# slow corner, lvt ahead of slvt
+foreach vt {LVT SLVT} {
+  read_liberty [list \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz]
+}
+
+# srams last, as their liberty counts in ns and pF and the first read sets the units
+read_liberty [list \
+  $lib_dir/fakeram_256x128.lib \
+  $lib_dir/fakeram_256x64.lib \
+  $lib_dir/fakeram7_256x32.lib]
+
+# no scan twin for DFFHQx4 and the falling-edge flops, scan flops only from the swap
+set_dont_use {DFFHQx4_* DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# every register keeps its own flop, so that checks can pair them by name
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set files {}
+foreach line [split [read [open $file_list]] \n] {
+  set line [string trim $line]
+  if {$line ne ""} {
+    lappend files $line
+  }
+}
+read_rtl -top orford -parameter NUM_CONTEXTS=$::env(NUM_CONTEXTS) {*}$files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -effort medium
+
+file mkdir $report_dir
+write_netlist $netlist
+report_cell_usage
+
+set cells [llength [get_cells *]]
+set slvt [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set macros [llength [get_cells -filter "ref_name =~ fakeram*"]]
+puts [format "cells %d, macros %d, slvt %d (%.1f%%)" $cells $macros $slvt [expr {100.0 * $slvt / ($cells - $macros)}]]
+report_wns
+report_tns
+report_checks -path_count 5 -format end

@@ -1,0 +1,14 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# $(call synthesize,FILE_LIST,SDC,NETLIST,REPORT_DIR)
+synthesize = FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(SYNTH_THREADS) NUM_CONTEXTS=$(NUM_CONTEXTS) \
+  $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# the layout flow's stages run on the place and route tool
+LAYOUT_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+
+# $(call layout_script,SCRIPT), for a database that only this tool reads
+layout_script = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(1)
