@@ -1,0 +1,97 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# macros by role, in name order
+set window {}
+set store {}
+set line_low {}
+set line_high {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 {
+      if {[regexp {window|col} $name]} {
+        lappend window $name
+      } else {
+        lappend store $name
+      }
+    }
+    fakeram_256x64 {
+      lappend line_low $name
+    }
+    fakeram7_256x32 {
+      lappend line_high $name
+    }
+  }
+}
+set window [lsort -dictionary $window]
+set store [lsort -dictionary $store]
+set line_low [lsort -dictionary $line_low]
+set line_high [lsort -dictionary $line_high]
+set contexts [expr {[llength $window] / 2}]
+if {[llength $store] != 4 * $contexts || [llength $line_low] != 8 || [llength $line_high] != 8} {
+  utl::error FLW 2 "expected 2 window and 4 store macros a context and 8 + 8 line buffer macros,\
+    found [llength $window], [llength $store], [llength $line_low] + [llength $line_high]"
+}
+
+# north: window, then the stores of the first half of the contexts
+# south: the other stores under the last north columns, line buffer west
+set north_stores [expr {4 * (($contexts + 1) / 2)}]
+set north [concat $window [lrange $store 0 [expr {$north_stores - 1}]]]
+set south [lrange $store $north_stores end]
+set count [llength $north]
+
+# columns MY, R0 MY, ..., R0 MY, R0, so that every pin edge (M4, west at
+# R0) faces a channel and both ends stand flush with the core edge, pins in
+# positions in database units, so that the pairs abut exactly
+set width [expr {round(16.72 * $dbu)}]
+set height [expr {round(84.0 * $dbu)}]
+set x0 [$core xMin]
+set x1 [$core xMax]
+set channel [expr {($x1 - $x0 - $count * $width) / ($count / 2)}]
+set columns [list [list $x0 MY]]
+for {set pair 1} {$pair < $count / 2} {incr pair} {
+  set x [expr {$x0 + (2 * $pair - 1) * $width + $pair * $channel}]
+  lappend columns [list $x R0] [list [expr {$x + $width}] MY]
+}
+lappend columns [list [expr {$x1 - $width}] R0]
+puts [format "macros: %d columns, channel %.3f um" $count [expr {double($channel) / $dbu}]]
+
+proc place_at {name x y orientation dbu} {
+  place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orientation -exact
+}
+
+set north_y [expr {[$core yMax] - $height}]
+foreach name $north column $columns {
+  lassign $column x orientation
+  place_at $name $x $north_y $orientation $dbu
+}
+
+set south_y [$core yMin]
+set south_columns [lrange $columns [expr {$count - [llength $south]}] end]
+foreach name $south column $south_columns {
+  lassign $column x orientation
+  place_at $name $x $south_y $orientation $dbu
+}
+
+# line buffer: four columns of two banks, each 256x64 back to back with its
+# 256x32, pins on both sides, so the west column keeps a channel to the edge
+set pair_width [expr {$width + round(8.36 * $dbu)}]
+set bank_height [expr {round(42.0 * $dbu)}]
+set west_end [lindex $south_columns 0 0]
+set line_channel [expr {($west_end - $x0 - 4 * $pair_width) / 4}]
+for {set bank 0} {$bank < 8} {incr bank} {
+  set x [expr {$x0 + $line_channel + ($bank / 2) * ($pair_width + $line_channel)}]
+  set y [expr {$south_y + ($bank % 2) * $bank_height}]
+  place_at [lindex $line_low $bank] $x $y R0 $dbu
+  place_at [lindex $line_high $bank] [expr {$x + $width}] $y MY $dbu
+}
+puts [format "macros: line buffer channel %.3f um" [expr {double($line_channel) / $dbu}]]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,81 @@
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/flow
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/orford/base
+PICTURE ?= doc/layout.png
+OPENROAD ?= openroad
+
+RTL_FILES = rtl/orford_pkg.sv $(filter-out rtl/orford_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NETLIST := $(SYNTH_DIR)/orford.v
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) $(LAYOUT_TOOL)
+
+# a stamp holds the sums of its stage's inputs and of the stamp before, and
+# is rewritten only when they change, so stages follow content, not dates
+# $(call content_stamp,STAMP,FILES,WORDS)
+content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: FORCE synth floorplan place early picture check-floorplan
+FORCE:
+
+# synthesis
+$(SYNTH_DIR)/inputs: FORCE
+	@$(call content_stamp,$@,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,NUM_CONTEXTS=$(NUM_CONTEXTS))
+
+$(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	set -o pipefail; $(call synthesize,$(SYNTH_DIR)/files.f,constraints/func.sdc,$(NETLIST).new,$(SYNTH_DIR)/reports) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@if cmp -s $(NETLIST).new $(NETLIST); then rm $(NETLIST).new; else mv $(NETLIST).new $(NETLIST); fi
+	touch $@
+
+synth: $(SYNTH_DIR)/done
+
+# floorplan: outline, pins and scan flops, then macros, taps and the power grid
+$(LAYOUT_STAMPS)/2_1.inputs: $(SYNTH_DIR)/done FORCE
+	@$(call content_stamp,$@,$(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl)
+
+$(LAYOUT_STAMPS)/2_1.done: $(LAYOUT_STAMPS)/2_1.inputs
+	$(ORFS) do-yosys do-1_synth do-2_1_floorplan
+	touch $@
+
+$(LAYOUT_STAMPS)/2_2.inputs: $(LAYOUT_STAMPS)/2_1.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_1.inputs flow/macros.tcl flow/taps.tcl)
+
+$(LAYOUT_STAMPS)/2_2.done: $(LAYOUT_STAMPS)/2_2.inputs
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	touch $@
+
+$(LAYOUT_STAMPS)/2_4.inputs: $(LAYOUT_STAMPS)/2_2.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_2.inputs flow/pdn.tcl)
+
+$(LAYOUT_STAMPS)/2_4.done: $(LAYOUT_STAMPS)/2_4.inputs
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+floorplan: $(LAYOUT_STAMPS)/2_4.done
+
+# placement, with the spare clusters added after global placement
+$(LAYOUT_STAMPS)/3.inputs: $(LAYOUT_STAMPS)/2_4.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_4.inputs flow/spares.tcl)
+
+$(LAYOUT_STAMPS)/3.done: $(LAYOUT_STAMPS)/3.inputs
+	$(ORFS) do-place
+	LAYOUT_DB=$(abspath $(LAYOUT_RESULTS)/3_place.odb) LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) \
+	  $(call layout_script,flow/write_def.tcl)
+	touch $@
+
+place: $(LAYOUT_STAMPS)/3.done
+
+early: $(LAYOUT_STAMPS)/3.done
+	signoff run signoff/orford.toml --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
+
+picture: $(LAYOUT_STAMPS)/3.done
+	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) PICTURE=$(abspath $(LAYOUT_DIR)/placed.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl
+	convert $(LAYOUT_DIR)/placed.png -resize 1000x $(PICTURE)
+
+check-floorplan: $(LAYOUT_STAMPS)/3.done
+	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
