@@ -12,3 +12,6 @@ LAYOUT_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 
 # $(call layout_script,SCRIPT), for a database that only this tool reads
 layout_script = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(1)
+
+# $(call four_state_sim,TOP,FILES AND PLUSARGS)
+four_state_sim = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) $(2)
