@@ -1,0 +1,66 @@
+BENCH_DIR := $(BUILD)/bench
+BENCH_BIN := $(BENCH_DIR)/obj/orford_tb
+BENCH_JOBS ?= 4
+MACRO_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_4STATE_TESTS ?= latency resets
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+BENCH_RTL := $(call design_field,d["files"])
+BENCH_TB := $(call design_field,d["bench"]["files"])
+BENCH_PERIOD := $(call design_field,[str(d["clocks"][0]["period_ns"])])
+BENCH_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+BENCH_MODELS := $(BENCH_MACROS:%=$(BENCH_DIR)/macros/%.v)
+
+# the sign-off command brings its own cell models, so the clock gate's is not in design.json
+BENCH_CELLS := tb/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: bench bench-4state
+
+# kit models with the OR-on-write of the fakeram models corrected to a plain write
+$(BENCH_DIR)/macros/%.v: $(MACRO_MODELS)/%.v
+	mkdir -p $(@D)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+$(BENCH_DIR)/runs.txt: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(BENCH_BIN): $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) design.json
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -j $(BENCH_JOBS) --top-module orford_tb --Mdir $(BENCH_DIR)/obj \
+	  -o orford_tb $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+# each run from design.json, with the last line it printed
+bench: $(BENCH_BIN) $(BENCH_DIR)/runs.txt
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/run.$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf '%-44s %6d ms  %s\n' "$$name" "$$milliseconds" "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$status
+
+# the same runs in the four-state simulator, which also shows any unknown control output after reset
+bench-4state: $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_DIR)/runs.txt
+	@test -n '$(call four_state_sim,orford_tb,)' \
+	  || { echo "four_state_sim is not defined (tools/tools.mk)"; exit 1; }
+	@status=0; \
+	while read -r args; do \
+	  test_name=$$(echo "$$args" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p'); \
+	  case " $(BENCH_4STATE_TESTS) " in *" $$test_name "*) ;; *) continue ;; esac; \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/4state.$$name.log; \
+	  $(call four_state_sim,orford_tb,$(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) \
+	    $$args +period_ns=$(BENCH_PERIOD)) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf '%-44s %s\n' "$$name" "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$status
