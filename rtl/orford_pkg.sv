@@ -176,8 +176,6 @@ package orford_pkg;
   localparam int OUT_BI_MV_L0_Y_LO = 92;
   localparam int OUT_BI_MV_L1_X_HI = 91;
   localparam int OUT_BI_MV_L1_X_LO = 74;
-  localparam int OUT_BI_MV_L1_Y_HI = 73;
-  localparam int OUT_BI_MV_L1_Y_LO = 56;
 
   // temporal field
   localparam int SLOT_BYTES = 4096;
@@ -187,5 +185,52 @@ package orford_pkg;
   localparam int HEADER_TABLE_BITS = 288;
   localparam int QUARTER_OFFSET_BYTES = 656;
   localparam int HEADER_BYTES = 48;
+
+  // mv_l1_y of a bi item lies in slot 0, because slot 1 holds only three vectors
+  localparam int OUT_BI_SLOT0_MV_L1_Y_HI = 29;
+  localparam int OUT_BI_SLOT0_MV_L1_Y_LO = 12;
+
+  // cu as it travels through a context
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic        first;
+    logic [4:0]  x4;
+    logic [4:0]  y4;
+    logic [2:0]  log2w;
+    logic [2:0]  log2h;
+    logic [2:0]  merge_idx;
+    logic        uni_list;
+    logic [3:0]  ref_l0;
+    logic [3:0]  ref_l1;
+    logic        mvp_l0;
+    logic        mvp_l1;
+    logic [1:0]  amvr;
+    logic [2:0]  bcw_idx;
+    logic [15:0] mvd_l0_x;
+    logic [15:0] mvd_l0_y;
+    logic [15:0] mvd_l1_x;
+    logic [15:0] mvd_l1_y;
+    logic [2:0]  tag;
+    logic        clear_history;
+    logic        parity;
+    logic        temporal;
+  } cu_info_t;
+
+  // finished records kept for forwarding and write-back
+  localparam int RECENT_RECORDS = 6;
+
+  // neighbour slot sources
+  localparam logic [2:0] SOURCE_NONE = 3'd0;
+  localparam logic [2:0] SOURCE_READ = 3'd1;
+  localparam logic [2:0] SOURCE_PENDING = 3'd2;
+  localparam logic [2:0] SOURCE_DATA = 3'd3;
+  localparam logic [2:0] SOURCE_CORNER = 3'd4;
+
+  // spatial slots
+  localparam int SLOT_A0 = 0;
+  localparam int SLOT_A1 = 1;
+  localparam int SLOT_B0 = 2;
+  localparam int SLOT_B1 = 3;
+  localparam int SLOT_B2 = 4;
 
 endpackage
