@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 BUILD ?= build
-NUM_CONTEXTS ?= 4
+NUM_CONTEXTS ?= 2
 
 .PHONY: all
 all: synth

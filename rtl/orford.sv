@@ -1,7 +1,7 @@
 module orford
   import orford_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 4
+  parameter int NUM_CONTEXTS = 2
 ) (
   input  logic         clk,
   input  logic         axi_clk,
