@@ -1,0 +1,14 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with ideal clocks
+before the clock tree, 5% OCV and the limits' uncertainty; area is the
+standard-cell area without macros. A record of each run stands beside this
+file.
+
+====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
+Run    RTL        Stage        WNS (ps)   TNS (ns)     Hold (ps) Overflow   DRC   Cells        Record
+====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
+r01    b399306    synthesis    -731       -4,836       n/a       n/a        n/a   276,366      r01_first_synthesis.rst
+r02    b399306    placement    -621.5     -4,659       n/a       0.0999     n/a   286,009      r02_first_placement.rst
+====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
