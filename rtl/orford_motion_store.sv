@@ -117,14 +117,31 @@ module orford_motion_store
   logic              inner_empty;
   logic [87:0]       head_record;
 
+  // next entry, written beside a small head
+  logic [2:0]        second;
+  logic              pair;
+  logic [87:0]       second_record;
+  logic [7:0]        small_cu;
+  logic [4:0]        second_x;
+  logic [4:0]        second_y;
+  logic [5:0]        second_w;
+  logic [5:0]        second_h;
+
   logic [3:0]        lane_valid;
   logic [3:0][4:0]   lane_x4;
   logic [3:0][4:0]   lane_y4;
   logic [3:0][1:0]   lane_bank;
   logic [3:0]        lane_write;
+  logic [3:0]        lane_open;
+  logic [3:0]        second_lane;
+  logic [3:0]        second_bank;
+  logic [3:0]        lane_left;
   logic              group_complete;
+  logic              pair_retire;
   logic              walk_done;
   logic [3:0]        bank_busy;
+  logic [3:0]        open_bank;
+  logic [3:0]        yield;
 
   logic [1:0]        twr_bank;
   logic              twr_take;
@@ -164,6 +181,10 @@ module orford_motion_store
       if (retire) begin
         entry_valid[head] <= 1'b0;
         head <= head + 3'd1;
+        if (pair_retire) begin
+          entry_valid[second] <= 1'b0;
+          head <= head + 3'd2;
+        end
       end
     end
   end
@@ -201,7 +222,30 @@ module orford_motion_store
     end
   end
 
+  // two-unit cus without line buffer writes, not last in their ctu
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      small_cu[e] = 4'(entry_log2w[e]) + 4'(entry_log2h[e]) <= 4'd1
+                    && 6'(entry_y4[e]) + (6'd1 << entry_log2h[e]) != 6'd32 && !last_of_ctu[e];
+    end
+  end
+
+  always_comb begin
+    second_record = '0;
+    for (int r = 0; r < RECENT_RECORDS; r++) begin
+      if (recent_valid[r] && recent_tag[r] == second) begin
+        second_record = recent_record[r];
+      end
+    end
+  end
+
   assign head_active = entry_valid[head] & fm_done[head];
+  assign second = head + 3'd1;
+  assign pair = head_active & entry_valid[second] & fm_done[second] & small_cu[head] & small_cu[second];
+  assign second_x = entry_x4[second];
+  assign second_y = entry_y4[second];
+  assign second_w = 6'd1 << entry_log2w[second];
+  assign second_h = 6'd1 << entry_log2h[second];
   assign hx = entry_x4[head];
   assign hy = entry_y4[head];
   assign hw = 6'd1 << entry_log2w[head];
@@ -214,7 +258,8 @@ module orford_motion_store
   assign inner_empty = hw == 6'd1 || hh == 6'd1 || inner_x0 > inner_x_last || inner_y0 > inner_y_last;
 
   // write lanes: the right column top down, then the bottom row leftwards, four units a cycle
-  // in four different banks; then the top-left units of the 8x8 blocks inside, two a cycle
+  // in four different banks; then the top-left units of the 8x8 blocks inside, two a cycle.
+  // a small head leaves lanes 2 and 3 to the next cu when that one is small too
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [5:0] index;
@@ -224,7 +269,18 @@ module orford_motion_store
       ux = '0;
       uy = '0;
       lane_valid[j] = 1'b0;
-      if (phase == PHASE_EDGE) begin
+      second_lane[j] = 1'b0;
+      if (pair && j >= 2) begin
+        second_lane[j] = 1'b1;
+        lane_valid[j] = 6'(j - 2) < second_w + second_h - 6'd1;
+        if (6'(j - 2) < second_h) begin
+          ux = 6'(second_x) + second_w - 6'd1;
+          uy = 6'(second_y) + 6'(j - 2);
+        end else begin
+          ux = 6'(second_x) + second_w + second_h - 6'd3;
+          uy = 6'(second_y) + second_h - 6'd1;
+        end
+      end else if (phase == PHASE_EDGE) begin
         lane_valid[j] = index < edge_length;
         if (index < hh) begin
           ux = 6'(hx) + hw - 6'd1;
@@ -252,12 +308,38 @@ module orford_motion_store
       zscan = {lane_y4[j][4], lane_x4[j][4], lane_y4[j][3], lane_x4[j][3],
                lane_y4[j][2], lane_x4[j][2], lane_y4[j][1], lane_x4[j][1]};
       // an 8x8 entry of the next ctu waits until the temporal writer has read the old one
-      lane_write[j] = head_active & lane_valid[j] & ~lane_done[j] & ~bank_busy[lane_bank[j]]
-                    & ~(top_left & (desc_pending | (reading & 9'(zscan) >= served)));
+      lane_open[j] = head_active & lane_valid[j] & ~lane_done[j]
+                   & ~(top_left & (desc_pending | (reading & 9'(zscan) >= served)));
     end
   end
 
-  assign group_complete = head_active && phase != PHASE_DONE && (lane_valid & ~(lane_done | lane_write)) == '0;
+  // the second cu gives way to the head in a shared bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic head_wants;
+      head_wants = 1'b0;
+      second_bank[b] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (lane_valid[j] && !lane_done[j] && lane_bank[j] == 2'(b)) begin
+          if (second_lane[j]) begin
+            second_bank[b] = 1'b1;
+          end else begin
+            head_wants = 1'b1;
+          end
+        end
+      end
+      second_bank[b] = second_bank[b] & ~head_wants;
+    end
+    for (int j = 0; j < 4; j++) begin
+      lane_write[j] = lane_open[j] & ~bank_busy[lane_bank[j]] & (~second_lane[j] | second_bank[lane_bank[j]]);
+    end
+  end
+
+  // the head retires once its own lanes are written. a second cu with a lane still open moves up
+  // and keeps its written lanes
+  assign lane_left = lane_valid & ~(lane_done | lane_write);
+  assign group_complete = head_active && phase != PHASE_DONE && (lane_left & ~second_lane) == '0;
+  assign pair_retire = pair && (lane_left & second_lane) == '0;
 
   // the walk ends with this group, so a small cu retires in the cycle of its only group
   assign walk_done = phase == PHASE_DONE
@@ -269,7 +351,7 @@ module orford_motion_store
     if (!rst_n || retire) begin
       phase <= PHASE_EDGE;
       edge_index <= '0;
-      lane_done <= '0;
+      lane_done <= (rst_n && pair && !pair_retire) ? {2'b00, lane_done[3:2] | lane_write[3:2]} : 4'b0000;
       inner_x4 <= '0;
       inner_y4 <= '0;
     end else if (group_complete) begin
@@ -376,8 +458,10 @@ module orford_motion_store
     end
   end
 
+  // the free slot follows the head entry, so the late retire stays off its enable. a push always
+  // finds its slot free, and the slot then holds the right address
   always_ff @(posedge clk) begin
-    if (desc_push) begin
+    if (desc_count != 2'd2) begin
       desc_slot[desc_tail] <= cur_base + 28'(ctu_addr[head]);
     end
   end
@@ -388,7 +472,29 @@ module orford_motion_store
 
   // temporal writer reads the top-left unit of 8x8 block twr_rd_index, in banks 0 and 2
   assign twr_bank = {twr_rd_index[0] ^ twr_rd_index[1], 1'b0};
-  assign twr_rd_ready = reading & ~read_ce[twr_bank];
+
+  // a write lane that lost its bank to the writer wins it in the next cycle. the lane is still
+  // open then, so the registered flag alone keeps the writer off the bank
+  always_comb begin
+    open_bank = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (lane_open[j]) begin
+        open_bank[lane_bank[j]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      yield <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        yield[b] <= open_bank[b] & twr_take & (twr_bank == 2'(b));
+      end
+    end
+  end
+
+  assign twr_rd_ready = reading & ~read_ce[twr_bank] & ~yield[twr_bank];
   assign twr_take = twr_rd_valid & twr_rd_ready;
 
   always_ff @(posedge clk) begin
@@ -438,7 +544,7 @@ module orford_motion_store
       .ce(bank_ce[b]),
       .we(bank_we[b]),
       .addr(bank_addr[b]),
-      .wdata({40'd0, head_record}),
+      .wdata({40'd0, second_bank[b] ? second_record : head_record}),
       .rdata(bank_rdata[b]),
       .rvalid(bank_rvalid[b])
     );

@@ -33,6 +33,8 @@ module orford_tmv_writer #(
   localparam int CONTEXT_BITS = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1;
   localparam int JOB_LOG2 = 2;
   localparam int BEAT_LOG2 = 3;
+  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam logic [2:0] JOB_HEADER = 3'd4;
 
   // per-context descriptors
@@ -48,25 +50,54 @@ module orford_tmv_writer #(
   logic [CONTEXT_BITS-1:0]        start_context;
   logic [CONTEXT_BITS-1:0]        chosen_context;
   logic                           engine_free;
+  logic [NUM_CONTEXTS-1:0]        candidate;
   logic                           rotate_start;
   logic                           claim_start;
   logic                           start_candidate;
   logic                           start;
   logic                           claim_taken;
 
-  // record reads
-  logic                           read_busy;
-  logic [CONTEXT_BITS-1:0]        read_context;
-  logic [1:0]                     read_quarter;
-  logic [5:0]                     read_record;
-  logic                           read_issue;
-  logic                           read_advance;
-  logic                           next_valid;
-  logic [CONTEXT_BITS-1:0]        next_context;
-  logic [1:0]                     next_quarter;
+  // record reads, two jobs
+  logic                           first_valid;
+  logic                           first_queued;
+  logic [CONTEXT_BITS-1:0]        first_context;
+  logic [1:0]                     first_quarter;
+  logic [6:0]                     first_issued;
+  logic                           first_complete;
+  logic                           second_valid;
+  logic [CONTEXT_BITS-1:0]        second_context;
+  logic [1:0]                     second_quarter;
+  logic [6:0]                     second_issued;
+  logic                           to_first;
+  logic                           to_second;
+  logic                           first_wants;
+  logic                           second_wants;
+  logic                           same_index;
+  logic                           second_behind;
+  logic                           issue_first;
+  logic                           issue_second;
+  logic                           take_first;
+  logic                           take_second;
   logic [1:0]                     start_quarter;
   logic [BEAT_LOG2:0]             in_flight;
   logic                           credit;
+
+  // read-ahead queue
+  logic [81:0]                    queue_record [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0]          queue_head;
+  logic [QUEUE_BITS-1:0]          queue_tail;
+  logic [QUEUE_BITS:0]            queue_count;
+  logic [1:0]                     queue_in_flight;
+  logic                           queue_room;
+  logic                           queue_take;
+  logic                           queue_push;
+  logic                           queue_pop;
+  logic [81:0]                    queue_in;
+  logic [81:0]                    queue_out;
+  logic [NUM_CONTEXTS-1:0]        queued_d1;
+  logic [NUM_CONTEXTS-1:0]        queued_d2;
+  logic                           direct_valid;
+  logic [81:0]                    direct_record;
 
   // bursts in the order their addresses and beats go out
   logic [2:0]                     job_kind [1 << JOB_LOG2];
@@ -129,23 +160,30 @@ module orford_tmv_writer #(
   end
 
   // quarter bursts, round-robin between contexts
+  // a job taken while another one is read belongs to another context and reads into the queue
+  // at once, so a ctu claimed beside another one does not hold up its own write-back
+  assign first_complete = first_issued[6] & (~first_queued | (queue_count == '0 && queue_in_flight == '0));
+  assign to_first = ~first_valid | (first_complete & ~second_valid);
+  assign to_second = first_valid & ~first_complete & ~second_valid;
+  assign engine_free = (to_first | to_second) & rst_n;
+
+  always_comb begin
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      candidate[k] = readable[k] & ~(to_second & (first_context == CONTEXT_BITS'(k)));
+    end
+  end
+
   always_comb begin
     start_candidate = 1'b0;
     start_context = '0;
     for (int step = NUM_CONTEXTS - 1; step >= 0; step--) begin
-      if (readable[(int'(next_turn) + step) % NUM_CONTEXTS]) begin
+      if (candidate[(int'(next_turn) + step) % NUM_CONTEXTS]) begin
         start_candidate = 1'b1;
         start_context = CONTEXT_BITS'((int'(next_turn) + step) % NUM_CONTEXTS);
       end
     end
   end
 
-  assign read_issue = read_busy & credit & twr_rd_ready[read_context];
-  // the next quarter is chosen a few reads before the current one ends, so the read ready
-  // reaches only the record counter and the hand-over, and an idle writer starts quarter 0 of
-  // a claimed ctu in the claim cycle, because every lost read cycle stalls a context
-  assign read_advance = ~read_busy | (read_issue & (read_record == 6'd63));
-  assign engine_free = ~next_valid & (~read_busy | (read_record[5:2] == 4'hf)) & rst_n;
   assign job_count = job_tail - job_head;
   assign rotate_start = start_candidate & engine_free & ~job_full;
   assign claim_taken = claim & ~rotate_start & ~job_full & rst_n;
@@ -210,59 +248,138 @@ module orford_tmv_writer #(
   end
 
   // record reads in z-scan order
+  // the job that is behind reads first, so both jobs soon reach one index and share the cycle
   assign credit = ({1'b0, in_flight} + {1'b0, beat_count}) < (BEAT_LOG2 + 2)'(1 << BEAT_LOG2);
-  assign twr_rd_index = {read_quarter, read_record};
+  assign queue_room = (queue_count + (QUEUE_BITS + 1)'(queue_in_flight)) < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+  assign first_wants = first_valid & ~first_issued[6] & (first_queued ? queue_room : credit);
+  assign second_wants = second_valid & ~second_issued[6] & ~first_queued & queue_room;
+  assign same_index = {first_quarter, first_issued[5:0]} == {second_quarter, second_issued[5:0]};
+  assign second_behind = {second_quarter, second_issued[5:0]} < {first_quarter, first_issued[5:0]};
+  assign issue_first = first_wants & (~second_wants | same_index | ~second_behind);
+  assign issue_second = second_wants & (~first_wants | same_index | second_behind);
+  assign twr_rd_index = (issue_second & ~issue_first) ? {second_quarter, second_issued[5:0]}
+                                                      : {first_quarter, first_issued[5:0]};
+  assign take_first = issue_first & twr_rd_ready[first_context];
+  assign take_second = issue_second & twr_rd_ready[second_context];
+  assign queue_take = (take_first & first_queued) | take_second;
 
   always_comb begin
     for (int k = 0; k < NUM_CONTEXTS; k++) begin
-      twr_rd_valid[k] = read_busy & credit & (read_context == CONTEXT_BITS'(k)) & rst_n;
+      twr_rd_valid[k] = ((issue_first & (first_context == CONTEXT_BITS'(k)))
+                      | (issue_second & (second_context == CONTEXT_BITS'(k)))) & rst_n;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_busy <= 1'b0;
-      read_context <= '0;
-      read_quarter <= '0;
-      read_record <= '0;
-      next_valid <= 1'b0;
-      next_context <= '0;
-      next_quarter <= '0;
+      first_valid <= 1'b0;
+      first_queued <= 1'b0;
+      first_context <= '0;
+      first_quarter <= '0;
+      first_issued <= '0;
+      second_valid <= 1'b0;
+      second_context <= '0;
+      second_quarter <= '0;
+      second_issued <= '0;
     end else begin
-      if (read_advance) begin
-        read_busy <= next_valid | start;
-        read_context <= next_valid ? next_context : chosen_context;
-        read_quarter <= next_valid ? next_quarter : start_quarter;
-        read_record <= '0;
-      end else if (read_issue) begin
-        read_record <= read_record + 6'd1;
-      end
-      if (start && !read_advance) begin
-        next_valid <= 1'b1;
-        next_context <= chosen_context;
-        next_quarter <= start_quarter;
-      end else if (read_advance) begin
-        next_valid <= 1'b0;
+      if (to_first || first_complete) begin
+        if (second_valid) begin
+          first_valid <= 1'b1;
+          first_queued <= (second_issued != '0) | take_second;
+          first_context <= second_context;
+          first_quarter <= second_quarter;
+          first_issued <= second_issued + 7'(take_second);
+          second_valid <= 1'b0;
+        end else begin
+          first_valid <= start;
+          first_queued <= 1'b0;
+          first_context <= chosen_context;
+          first_quarter <= start_quarter;
+          first_issued <= '0;
+        end
+      end else begin
+        first_issued <= first_issued + 7'(take_first);
+        if (start) begin
+          second_valid <= 1'b1;
+          second_context <= chosen_context;
+          second_quarter <= start_quarter;
+          second_issued <= '0;
+        end else begin
+          second_issued <= second_issued + 7'(take_second);
+        end
       end
     end
   end
 
+  // read data, two cycles after the take
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_d1 <= '0;
+      queued_d2 <= '0;
+    end else begin
+      for (int k = 0; k < NUM_CONTEXTS; k++) begin
+        queued_d1[k] <= ((take_first & first_queued & (first_context == CONTEXT_BITS'(k)))
+                      | (take_second & (second_context == CONTEXT_BITS'(k))));
+      end
+      queued_d2 <= queued_d1;
+    end
+  end
+
   always_comb begin
-    record_valid = 1'b0;
-    record = '0;
+    direct_valid = 1'b0;
+    direct_record = '0;
+    queue_push = 1'b0;
+    queue_in = '0;
     for (int k = 0; k < NUM_CONTEXTS; k++) begin
-      if (twr_rd_data_valid[k]) begin
-        record_valid = 1'b1;
-        record = record | twr_rd_data[k];
+      if (twr_rd_data_valid[k] && !queued_d2[k]) begin
+        direct_valid = 1'b1;
+        direct_record = direct_record | twr_rd_data[k];
+      end
+      if (twr_rd_data_valid[k] && queued_d2[k]) begin
+        queue_push = 1'b1;
+        queue_in = queue_in | twr_rd_data[k];
       end
     end
   end
+
+  // the queue feeds the packer once the direct reads before it have landed
+  assign queue_pop = first_valid & first_queued & (queue_count != '0) & (in_flight == '0)
+                   & (beat_count != (BEAT_LOG2 + 1)'(1 << BEAT_LOG2));
+  assign record_valid = direct_valid | queue_pop;
+  always_comb begin
+    queue_out = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == QUEUE_BITS'(i)) begin
+        queue_out = queue_record[i];
+      end
+    end
+  end
+
+  assign record = queue_pop ? queue_out : direct_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= '0;
+      queue_in_flight <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
     end else begin
-      in_flight <= in_flight + {{BEAT_LOG2 {1'b0}}, read_issue} - {{BEAT_LOG2 {1'b0}}, record_valid};
+      in_flight <= in_flight + {{BEAT_LOG2 {1'b0}}, take_first & ~first_queued} - {{BEAT_LOG2 {1'b0}}, direct_valid};
+      queue_in_flight <= queue_in_flight + 2'(queue_take) - 2'(queue_push);
+      if (queue_push) begin
+        queue_tail <= (queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= (queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
+      end
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_record[queue_tail] <= queue_in;
     end
   end
 
