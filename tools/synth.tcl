@@ -36,10 +36,15 @@ foreach line [split [read [open $file_list]] \n] {
 read_rtl -top orford -parameter NUM_CONTEXTS=$::env(NUM_CONTEXTS) {*}$files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# enabled registers get an lvt gate in place of their hold multiplexer.
+# gatesyn ties the gate's SE low, so the scan stitching must move SE to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+synthesize -effort high
 
 file mkdir $report_dir
 write_netlist $netlist
+write_hints $report_dir/hints
 report_cell_usage
 
 set cells [llength [get_cells *]]
