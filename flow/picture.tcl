@@ -5,6 +5,6 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_25
 }
 read_def $::env(LAYOUT_DEF)
 
-# cells show only at about 0.1 um a pixel, so the picture is taken large
-# and scaled down by make, without the supply grid that would cover them
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# cells show only at about 0.1 um a pixel, so the picture is taken large as a
+# raw pixmap, without the supply grid that would cover them, and shrunk after
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_RAW)

@@ -5,7 +5,7 @@ CI_STEPS ?= lock-design-bench model-test loop-equiv loop-trace synth place check
 
 # slack after detailed placement, held to signoff/pending
 check-placed-slack: place
-	python3 scripts/check_placed_slack.py $(FLOW_DIR)/logs/asap7/orford/base/3_5_place_dp.json signoff/pending
+	python3 scripts/check_placed_slack.py $(LAYOUT_DIR)/logs/asap7/orford/base/3_5_place_dp.json signoff/pending
 
 ci-lock-design-bench:
 	signoff run signoff/orford.toml --only lock,design,bench --out $(BUILD)/signoff-function

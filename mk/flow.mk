@@ -72,10 +72,13 @@ place: $(LAYOUT_STAMPS)/3.done
 early: $(LAYOUT_STAMPS)/3.done
 	signoff run signoff/orford.toml --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
 
+# drawn at 0.1 um a pixel, then averaged down to at most 1000 pixels wide
 picture: $(LAYOUT_STAMPS)/3.done
-	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) PICTURE=$(abspath $(LAYOUT_DIR)/placed.png) \
+	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) PICTURE_RAW=$(abspath $(LAYOUT_DIR)/placed.ppm) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl
-	convert $(LAYOUT_DIR)/placed.png -resize 1000x $(PICTURE)
+	PICTURE_RAW=$(LAYOUT_DIR)/placed.ppm PICTURE=$(PICTURE) PICTURE_WIDTH=1000 \
+	  $(OPENROAD) -python -exit -no_splash flow/picture_scale.py
 
 check-floorplan: $(LAYOUT_STAMPS)/3.done
-	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) NUM_CONTEXTS=$(NUM_CONTEXTS) \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl

@@ -59,8 +59,13 @@ check utilization [expr {abs($utilization - $target) <= 0.05}] \
     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target}]]
 
 # macros: count, orientation, pins facing a channel
+# store 4 and window 2 per context, line buffer 16 banks at any count
+set contexts $::env(NUM_CONTEXTS)
+set wanted [dict create fakeram_256x128 [expr {6 * $contexts}] fakeram_256x64 8 fakeram7_256x32 8]
+set found [dict create fakeram_256x128 0 fakeram_256x64 0 fakeram7_256x32 0]
 set wrong {}
 foreach inst $macros {
+  dict incr found [[$inst getMaster] getName]
   set orientation [$inst getOrient]
   set box [$inst getBBox]
   if {$orientation ni {R0 MY}} {
@@ -71,8 +76,9 @@ foreach inst $macros {
     lappend wrong "[$inst getName] pins on the east core edge"
   }
 }
-check macros [expr {[llength $macros] == 40 && [llength $wrong] == 0}] \
-  "[llength $macros] of 40, [llength $wrong] turned wrong[expr {[llength $wrong] ? " ([lrange $wrong 0 2])" : ""}]"
+set counts [lmap {master count} $found {format "%d %s" $count $master}]
+check macros [expr {$found eq $wanted && [llength $wrong] == 0}] \
+  "[llength $macros] of [expr {6 * $contexts + 16}] at $contexts contexts ([join $counts {, }]), [llength $wrong] turned wrong[expr {[llength $wrong] ? " ([lrange $wrong 0 2])" : ""}]"
 
 # keep-outs: no cell inside a macro halo
 set intruders 0
