@@ -48,4 +48,5 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(ORFORD_ROOT)/flow/place_weights.tcl
 export POST_GLOBAL_PLACE_TCL = $(ORFORD_ROOT)/flow/spares.tcl

@@ -59,7 +59,7 @@ floorplan: $(LAYOUT_STAMPS)/2_4.done
 
 # placement, with the spare clusters added after global placement
 $(LAYOUT_STAMPS)/3.inputs: $(LAYOUT_STAMPS)/2_4.done FORCE
-	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_4.inputs flow/spares.tcl)
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_4.inputs flow/place_weights.tcl flow/spares.tcl)
 
 $(LAYOUT_STAMPS)/3.done: $(LAYOUT_STAMPS)/3.inputs
 	$(ORFS) do-place
