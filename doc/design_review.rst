@@ -1,0 +1,223 @@
+Orford design review
+====================
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a failing case and led to a change of the
+plan. The covering test is a run of the top-level testbench (``+test=NAME``)
+or a layout run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With store bank {y4[0], x4[0]}, B1, A0 and B2 of an 8x4 CU at even x4
+       (A1, B0 and B2 of a 4x8) share one single-port bank. The 8x4 at
+       x4 = 16, y4 = 8 puts all three in bank 3. Such a CU needs three
+       cycles, and four contexts reach at most 1.33 CUs per cycle.
+     - high
+     - Bank (x4 - y4) mod 4, address {y4, x4[4:2]}. No 8x4 or 4x8 CU puts more
+       than two of its seven accesses on one bank. Unavailable and forwarded
+       neighbours are not read, and writes take a bank only when no read
+       wants it.
+     - ``workload``, ``directed`` (8x4 at x4 = 16, y4 = 8)
+   * - DR-2
+     - The store read of CU n+1 is captured three cycles before CU n's final
+       motion, so CU n-2 is unwritten too. In the 8x4 sequence (0,0), (0,4),
+       (8,0), (8,4), (0,8), (0,12), (8,8) the seventh CU reads B1 from the
+       fourth and gets the previous CTU's record. A 32x32 CU followed by 8x4
+       CUs is read before most of its records are written.
+     - high
+     - A neighbour in one of the six newest CUs takes that CU's final
+       record, CU n on the loop and the others just ahead of it. A CU writes
+       its right column and bottom row first, four units a cycle, and stage 2
+       holds a CU that needs a unit of an older CU until it is written.
+     - ``directed`` (both sequences), mutants on the forwarding selects
+   * - DR-3
+     - The collocated window has no fill interlock. With four 64x64 CUs the
+       second reads CTU c+1 at z-index 128 two cycles after the load was
+       requested. CTU 0 of a row is never fetched, and the last CTU of a
+       picture fetches a slot past the field's end.
+     - high
+     - Each window bank counts its received records, and stage 2 waits until
+       the count is above the needed index. A context requests its next CTU,
+       which after a row's last CTU is CTU 0 of its next row, and nothing past
+       a row's end or the picture's last row.
+     - ``directed`` (large CUs at a CTU's right edge, CTU 0 of each row, last
+       CTU of a picture), ``backpressure`` (long read latency)
+   * - DR-4
+     - One configuration set serves contexts in different slices or pictures.
+       A slice starting at row 17 rewrites the POC and lists while rows 14 to
+       16 still decode the old slice. At a picture change row 33's last CTUs
+       are written at the new field base.
+     - high
+     - Packets name their contexts and arrive ahead of each context's first
+       CU in the new slice or picture. Each context keeps a reduced
+       copy, and neighbours in an earlier slice are unavailable.
+     - ``mixed`` (slices starting mid-row and at a row start, back-to-back
+       pictures)
+   * - DR-5
+     - The collocated reference index was mapped through the current slice's
+       lists, but ITU-T H.266, clause 8.5.2.12, uses the collocated block's own
+       slice. Collocated slices with L0 = (16, 8) and (8, 16) give the wrong td.
+     - high
+     - Each 4 KiB temporal slot starts with a 3-beat header holding the writing
+       slice's clipped POC differences and long-term flags. A slot is 167
+       beats.
+     - ``mixed`` (collocated picture of two slices with swapped lists and a
+       long-term reference)
+   * - DR-6
+     - Each reset cleared only its own half of an asynchronous FIFO. An AXI
+       reset with the core's write pointer at 6 and the read pointer at 5
+       leaves the AXI side seeing six entries in a four-entry FIFO, and old
+       bursts are issued again.
+     - high
+     - Each FIFO resets as a unit. Either reset clears both halves through
+       synchronizers of their clocks, and each half holds valid and ready
+       low until the other has left reset. The minimum reset lengths include
+       that round trip.
+     - ``resets`` (each reset alone and both, at minimum length, random start
+       state, every cycle of a transfer between the clocks)
+   * - DR-7
+     - After an AXI reset alone the writer cannot issue again a write whose
+       response was outstanding, because the next CTU has already overwritten
+       the store entries.
+     - high
+     - Only reads are issued again. Unanswered writes are lost, the picture
+       ends, and decoding restarts at the next IRAP picture.
+     - ``reset_axi`` (reset while a write burst waits for its response)
+   * - DR-8
+     - Synchronized resets reach the ports two to three cycles late, so
+       ``cu_ready`` and the AXI valids stay high after the reset pin falls.
+     - medium
+     - Reset synchronizers assert at once and release after two edges. All
+       handshake outputs is gated by its domain's synchronized reset.
+     - ``reset_core``, ``reset_axi``, ``resets`` (handshake outputs checked
+       in every cycle of a reset)
+   * - DR-9
+     - A picture one CTU wide deadlocks, because the parser rule has no
+       whole-row case and row r's items may fill the queue ahead of row r-1's.
+     - medium
+     - The parser rule and the start interlock of the CU that reads column 0
+       of the next CTU use CTU min(c+1, W-1).
+     - ``directed`` (picture one CTU wide)
+   * - DR-10
+     - The macro rows do not fit. Sixteen 16.72 um columns with nine 15 um
+       channels need 402.5 um of a 380 um core.
+     - high
+     - End macros flush with the core edge, pins inward, and eight channels of
+       about 14 um. Line-buffer pairs side by side, two to a column. Channel
+       escape (about 370 pins each) and the east half's local density (about
+       74%) are checked at the first placement.
+     - first placement (congestion map), floorplan check in CI
+   * - DR-11
+     - The parallel-merge-level ECO needs about 45 gates per context and 33
+       shared, 213 at four contexts, against 150 added cells.
+     - high
+     - Spare clusters by each context's position-availability logic (at least
+       20 XOR2, 8 AO222 or AO22, 8 AOI31 or NOR2) and by the configuration
+       registers. The ECO script is first run on the first routed database.
+     - ECO dry run on the first routed database, added-cell count in the ECO
+       sign-off
+   * - DR-12
+     - The AXI budget assumed the lightest load. 8x4 and 4x8 CUs never use
+       the temporal candidate, while larger CUs finish a CTU in as little as
+       512 cycles and need nearly twice each channel. A writer queued behind
+       three whole-CTU bursts falls behind the next CTU's write-back.
+     - medium
+     - The AXI-bound rate (one CTU per context about every 985 cycles) is
+       stated for integration. Loads and writes use z-order quarter bursts of
+       41 beats, round-robin between contexts.
+     - ``workload`` (throughput figure), ``mixed`` (large CUs)
+   * - DR-13
+     - The ``mo_ready`` budget is about 215 ps at SS after the clock gate's
+       enable setup, not 250 ps, and temporal scaling does not fit two cycles
+       at LVT.
+     - medium
+     - At most 16 clock-gate enables and holds per context on ``mo_ready``.
+       Scaling takes three cycles, off the loop. The latency is 11 cycles,
+       and at most 13 with three read rounds in stage 2.
+     - placed timing of the ``mo_ready`` paths, ``latency``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases.
+The first five are rules of the design from its first RTL. DR-19 is a rule for
+the ECO revision, which is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The picture size was sent in whole CTUs. Row 33 of a 4,320-line picture
+       is 96 lines high but looks 128. A 64x32 merge CU at (0,64) of CTU 5 in
+       that row finds A0 and the bottom-right collocated position at line 96,
+       both outside the picture, and takes stale records for them.
+     - high
+     - The picture size is sent in 8-sample units and used for spatial and
+       temporal availability and for the end of a partial CTU.
+     - ``directed`` (a last CTU row 96 lines high), ``mixed`` (partial last
+       CTU row and column)
+   * - DR-15
+     - A new configuration packet replaced settings that work in progress
+       still needed. The writer, still draining row 32's last CTU, took its
+       field base from the next picture's packet, and queued CUs of an old
+       slice used the new lists.
+     - high
+     - Packets travel through each context's queue and are applied only when
+       the context is empty. A CTU's slot address and table come from the
+       configuration in force when it finishes, which cannot change before
+       the writer has sent the slot's header, and the writer keeps the
+       address.
+     - ``mixed`` (back-to-back pictures, slices starting mid-row)
+   * - DR-16
+     - After a vertical split into two 64x128 CUs the left CU rewrites
+       line-buffer entry 15 of the CTU with its bottom record. The right CU
+       then reads B2 there and gets the left CU's motion, or the row above,
+       depending on input timing.
+     - high
+     - Each CU with y4 = 0, intra too, reads B1 and keeps it in the corner
+       register, which is B2 of the next CU with y4 = 0.
+     - ``directed`` (CTU split into two 64x128 CUs), ``backpressure``
+   * - DR-17
+     - Row 0 of the next picture had no row above it and could write the
+       shared line buffer while the previous picture's last row still had to
+       read it.
+     - high
+     - The previous picture's last row counts as the row above row 0 for the
+       start interlock and the parser rule only. Its records are never
+       neighbours.
+     - ``mixed`` (back-to-back pictures without a drain)
+   * - DR-18
+     - The 88-bit compare included ``bcw_idx`` and ``hpel_if``. B1 and A1 with
+       equal motion and different ``bcw_idx`` were both kept, so merge index 1
+       selected A1 instead of B0, and the history table kept both entries.
+     - high
+     - Pruning and history compares use bits [81:0]. Unused-list fields are
+       zero in all records, so that compare is exact.
+     - ``directed`` (B1 and A1 equal except ``bcw_idx``)
+   * - DR-19
+     - The ECO applied the merge level to AMVP CUs too, and held it in three
+       shared flops although contexts can be in different sequences. An AMVP
+       CU at (8,8) with 64x64 regions lost its spatial predictors.
+     - high
+     - The neighbour term applies to merge CUs only. Each context keeps three
+       level bits, loaded in order with its CUs. The cell count was redone
+       (about 268 cells, about 124 added).
+     - ECO revision bench with an AMVP CU inside a region and a level change
+       between contexts, ECO dry run on the first routed database

@@ -1,0 +1,957 @@
+Orford specification
+====================
+
+Orford is the merge and AMVP candidate list engine of an 8K VVC decoder SoC.
+It receives CU syntax from the parser, derives the final motion of every inter
+CU as ITU-T H.266 (Versatile video coding), clause 8.5.2, specifies it, and
+sends that motion to the reference prefetcher. It is one flat block in ASAP7,
+timed at 1.18 GHz (clk period 0.847 ns) at SS, 0.63 V and 100 C. The plan was
+about 80,000 cells and 40 SRAM macros at four contexts. The first synthesis
+gave far more cells, so the design is built at two contexts, with 28 macros.
+
+The engine runs ``NUM_CONTEXTS`` CTU-row contexts (default 2, legal 2 to 4).
+Context k decodes CTU rows k, k + N, k + 2N and so on of each picture, where N
+is ``NUM_CONTEXTS``, so that neighbouring rows proceed in wavefront order. Each
+context owns a pipeline, a history table, a CTU motion store and a collocated
+window, which is why the context count sets the size of the design. A context
+accepts one 8x4 or 4x8 CU every two cycles. Four contexts therefore sustain two
+CUs per cycle and two contexts one.
+
+Ports, beat formats, the configuration state and the arbitration outcomes are
+specified in the Orford interface document.
+
+Function
+--------
+
+Supported coding tools
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine implements these parts of ITU-T H.266, clause 8.5.2:
+
+* regular merge and skip (clause 8.5.2.2): spatial candidates B1, A1, B0, A0
+  and B2 with the pruning pairs of clause 8.5.2.3, the temporal candidate
+  (bottom-right, then centre), history candidates (clause 8.5.2.6), the
+  pairwise average (clause 8.5.2.4) and zero candidates, up to
+  ``max_num_merge_cand`` entries
+* the bi-to-uni conversion of merge motion for 8x4 and 4x8 CUs, which keeps L0
+  and sets ``bcw_idx`` to 0
+* AMVP with the spatial candidates A0, A1 and B0, B1, B2 without scaling, the
+  temporal candidate, history candidates and zero fill, AMVR rounding of the
+  predictors (quarter, half, integer and four-sample) and the MVD add modulo
+  2^18
+* temporal scaling of collocated motion vectors by POC distance (clauses
+  8.5.2.11 and 8.5.2.12), with the long-term rules
+* the five-entry history table per context and its update
+
+The parser resolves symmetric MVD and ``mvd_l1_zero_flag`` into explicit
+reference indices and MVDs before the engine sees them.
+
+Not supported
+~~~~~~~~~~~~~
+
+MMVD, CIIP, GPM, affine motion, SbTMVP and IBC are not implemented. A stream
+that uses them cannot be decoded with this engine. The block also assumes:
+
+* a CTU size of 128x128 luma samples
+* one tile per picture
+* raster-scan slices that contain whole CTUs
+* CUs from 8x4 and 4x8 up to 128x128 (width and height 4 to 128, area at least
+  32 samples), all inside the picture
+* a picture width of at most 7,680 luma samples and at most 2,048 CTUs per
+  picture
+* at most 15 reference indices per list
+* the minimum parallel merge level in the base revision (the ECO revision
+  honours the signalled level)
+
+Availability
+~~~~~~~~~~~~
+
+A spatial neighbour is available when all of these hold:
+
+* it lies inside the picture, with the picture size taken in 8-sample units
+  (``pic_width8``, ``pic_height8``), so that a partial last CTU row or column is
+  exact
+* it lies in the current slice, which means that its CTU address is at least
+  the slice's ``first_ctu_addr``
+* it is already decoded (z-scan order inside the CTU, CTU raster order in the
+  picture)
+* its record is inter (``inter_dir`` not 0)
+
+The first three terms depend only on positions. They are computed and
+registered in stage 2. The loop only ANDs them with the record's
+``inter_dir``. The store's contents never decide availability, because a
+position that the current CTU has not written yet still holds a record of an
+earlier CTU.
+
+The bottom-right collocated position is used only when it lies in the same CTU
+row and inside the picture, again in 8-sample units. Otherwise the centre
+position is used. CUs of 32 samples (8x4 and 4x8) have no temporal candidate.
+
+Candidate compares
+~~~~~~~~~~~~~~~~~~
+
+Two candidates have the same motion when bits [81:0] of their records are
+equal. These bits hold both MVs, both reference indices and ``inter_dir``. The
+fields ``bcw_idx``, ``hpel_if``, ``lt_l0`` and ``lt_l1`` are left out of the
+pruning compares and of the history update. The compare is exact because each
+record carries zero in the MV and reference index fields of a list that
+``inter_dir`` does not use, and an intra or unwritten record is all zero.
+Selection and storage always use the full 88-bit record.
+
+History table
+~~~~~~~~~~~~~
+
+Each context keeps five history entries. The table is emptied at the
+first CTU of every CTU row and of every slice, so no history passes between
+contexts. In the base revision every inter CU updates the table after its
+final motion, with the compare above.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Module
+     - Job
+   * - intake
+     - ``orford_intake``
+     - input register, slot split, one queue of CU and configuration items
+       per context
+   * - context (one per row context)
+     - ``orford_context``
+     - configuration apply, neighbour and collocated fetch, temporal scaling,
+       merge and AMVP assembly, history table, write-back, CTU descriptors for
+       the temporal writer
+   * - line buffer
+     - ``orford_line_buffer``
+     - eight banks of above-row records shared by all contexts, with read
+       slots that rotate over the contexts
+   * - collocated loader
+     - ``orford_col_loader``
+     - AXI read bursts into the collocated windows, record unpacking
+   * - temporal writer
+     - ``orford_tmv_writer``
+     - reads each finished CTU's 8x8 records from its store and writes them
+       over AXI
+   * - AXI master
+     - ``orford_axi_master``
+     - the AXI4 channels in the ``axi_clk`` domain, behind asynchronous FIFOs
+   * - motion out
+     - ``orford_motion_out``
+     - packs up to two motion items per beat from the contexts, round-robin
+   * - wrappers
+     - ``orford_sram_256x128``, ``orford_sram_lb_bank``,
+       ``orford_clock_gate``, ``orford_sync``, ``orford_reset_sync``,
+       ``orford_async_fifo``
+     - SRAM macros, clock gates and synchronizers, and the clock-domain
+       FIFO built from them. Only the wrappers name kit cells or macros.
+
+Context pipeline
+----------------
+
+Stages
+~~~~~~
+
+A CU passes the registers below, one cycle each when nothing holds it. The
+cycle count starts with the edge that takes the ``cu_data`` beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Cycle
+     - Register
+     - Work
+   * - 1
+     - intake input
+     - The beat is taken and split into its items.
+   * - 2
+     - context queue
+     - Each item is pushed into the queue of its context. A configuration
+       item is applied from the head of the queue.
+   * - 3
+     - stage 2
+     - The CU is taken from the head of the queue. Neighbour positions and
+       position availability, lookup in the CU table, start interlock, window
+       counts, line-buffer read slot and the store and window read requests.
+   * - 4
+     - f
+     - Read requests taken by the macros.
+   * - 5
+     - g
+     - Read data in the wrapper registers.
+   * - 6, 7, 8
+     - t1, t2, t3
+     - Read data, corner and column registers merged into the CU's five
+       neighbour slots in t1. Temporal scaling in three steps: the collocated
+       record, its list and the reciprocal of td into t1, distScaleFactor
+       into t2, and each MV scaled, rounded and clipped into t3. Neighbours
+       that were pending on a recent CU are resolved from the six newest
+       final records while the CU waits in t3.
+   * - 9
+     - loop L1
+     - Forwarding of the previous CU's record, history update, pruning
+       compares, merge list and AMVP predictor select.
+   * - 10
+     - loop L2, final motion
+     - Pairwise average, zero candidate, MVD add and bi-to-uni, ending in the
+       final motion register. This register is also the context's output
+       and holds its item while ``out_ready`` is low.
+   * - 11
+     - ``mo_data``
+     - Packed by the motion-out arbiter.
+
+Stage 2 reads each store bank and each window bank at most once a cycle, in
+read rounds. A CU whose reads meet on one bank stays up to three rounds in
+stage 2. An 8x4 or 4x8 CU never needs more than two, which is why a context
+can take a CU every two cycles (see the bank table below). Stage 2 also waits for its line-buffer
+read slot before it lets a CU go, and it keeps at most three CUs between itself
+and the loop.
+
+Syntax-to-motion latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CU whose reads take one round in stage 2 reaches the ``mo_data`` register 11
+cycles after its beat is taken. Each further read round adds a cycle, so a CU
+without contention takes at most 13 cycles, one under the limit of 14. Holds in stage 2,
+stalls from ``out_ready`` and the wait behind an earlier item of the same
+context come on top.
+
+The loop
+~~~~~~~~
+
+The loop runs from one CU's final motion register to the next CU's, and it
+takes two cycles. It holds:
+
+* forwarding of CU n's record into CU n+1's neighbour candidates and history
+  table
+* the masked equality compares of pruning and of the history update
+* list compaction and merge-index select
+* AMVP select with AMVR rounding and the MVD add
+* the stall from ``out_ready``, which follows ``mo_ready`` and holds the final
+  motion register and L2 while ``mo_data`` is full
+
+Only CU n's record is on the loop. Position availability, the AMVP
+same-picture compares and the temporal candidate arrive registered in t3.
+
+CU table and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A CU that leaves stage 2 takes an entry of an eight-entry CU table, which
+holds its position and size until its records are written. Stage 2 compares
+each store neighbour with the table:
+
+* a neighbour that lies in no table entry is read from the store
+* a neighbour in one of the six newest entries is marked pending and takes
+  that CU's final record, either in t3 from the six newest final records or,
+  for CU n itself, on the loop
+* a neighbour in an older entry is read once that CU's right column and
+  bottom row are written, and stage 2 holds until then
+
+Pending neighbours cover the case that the store read cannot. For example,
+8x4 CUs at (0,0), (0,4), (8,0), (8,4), (0,8), (0,12) and (8,8) in samples make
+the seventh CU read B1 from the fourth, three CUs earlier, before the fourth
+has been written.
+
+Write-back
+~~~~~~~~~~
+
+The CU table writes back in decoding order, from its oldest entry once that
+CU has its final motion. A CU writes its right column from the top, then its
+bottom row from the right, four units a cycle, and consecutive units of a
+column or row always fall in four different banks. It then writes the top-left
+unit of each 8x8 block inside it, two a cycle, for the temporal field. When
+the oldest entry is a CU of two units, the next CU of two units can write in
+the same cycle on the two lanes left free, where their banks allow it. Other
+units are never read, so they are not written. Neighbour reads have the banks
+first, then the temporal writer's reads, then the write-back.
+
+A CU whose bottom edge is the CTU's bottom edge also writes its bottom row into
+the line buffer, one record a cycle. The CU leaves the table when its writes
+are done. The last CU of a CTU also waits until its line-buffer writes have
+left the line buffer's write queue and the writer has taken the previous CTU's
+descriptor.
+
+End of a CTU
+~~~~~~~~~~~~
+
+A CTU ends with its last CU in z-scan order, which is the CU that covers the
+CTU's last 4x4 unit inside the picture. For the CTU in column c and row r that
+unit is at x4 = min(32, 2 pic_width8 - 32c) - 1 and y4 = min(32, 2 pic_height8 -
+32r) - 1, so a CTU cut by the picture's right or bottom edge ends without
+waiting for the next CTU. When that CU leaves the CU table, the CTU counts as
+written back for the start interlock, and its descriptor (slot address and
+reference table) goes to the temporal writer.
+
+Wavefront
+---------
+
+Start interlock
+~~~~~~~~~~~~~~~
+
+A row reads the line-buffer entries that the row above wrote and then writes
+its own bottom row over them. So a context starts CTU c of row r only when row
+r-1 has written back CTU c. The CU at the top-right corner of CTU c (y4 = 0,
+reaching the CTU's right edge inside the picture) also reads B0 from column 0
+of CTU c+1, and it waits until row r-1 has written back CTU min(c+1, W-1),
+where W is the picture width in CTUs (``ceil(pic_width8 / 16)``). The min()
+keeps a picture one CTU wide from deadlocking. A picture always starts at
+context 0. Each context counts the CTUs that the context of the row above has
+written back.
+
+Row 0 of a picture reads nothing above it, but it waits until the last row of
+the previous picture has written back CTU c, counted in that picture's width.
+That row is treated as the row above row 0 only for this interlock and for the
+parser's ordering rule. Its records are never used as neighbours, because they
+lie in another picture. Without the wait, row 0 of the next picture could
+write its bottom records into the shared line buffer while the last row of the
+previous picture still has to read them. The first picture after a core reset
+does not wait.
+
+Parser rule
+~~~~~~~~~~~
+
+The parser may interleave the items of different contexts freely, but it sends
+the items of row r for CTU c only after all items of row r-1 for CTU
+min(c+1, W-1) (Orford interface, section Ordering rules). That covers every
+wait of the start interlock. The intake blocks only on a full queue. Without
+the rule, items of a waiting context could fill its queue, stall the intake
+and block the context that it waits on.
+
+Configuration
+-------------
+
+Configuration packets travel through each context's queue, like CUs, and
+arrive ahead of the context's first CU in a new slice or picture. A context
+applies a packet only when it is empty, which means that all older CUs have
+left the CU table and the writer has sent the header of the context's last
+finished CTU. Older CUs therefore finish with the old settings, at the cost of
+a short drain at every slice start. The context reduces each list entry to its
+16-bit POC, its long-term flag and ``diff8``, the POC difference clipped to 8
+bits. A list part uses the ``slice_poc`` already in force, so the slice packet
+must come first.
+
+The descriptor of a finished CTU (its slot address in the current field and
+the slice's 288-bit reference table) is formed from the configuration in force
+when its last CU leaves the CU table. That configuration cannot change before
+the writer has sent the slot's header, and the writer keeps the slot address
+for the quarter bursts. A packet for the next slice or picture therefore never
+redirects a CTU's bursts or changes its header. The collocated loader takes its
+field base from the requesting context's copy at the time of the request.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 10 44
+
+   * - Array
+     - Macro
+     - Count, N contexts
+     - Organization
+   * - CTU motion store
+     - ``fakeram_256x128``
+     - 4N
+     - four banks per context, one record per 4x4 unit of the current CTU
+       (1,024 units, 256 per bank), record in bits [87:0]
+   * - line buffer
+     - ``fakeram_256x64`` and ``fakeram7_256x32``
+     - 8 of each
+     - eight shared banks of 96 bits, 240 entries each, 1,920 records for a
+       7,680-sample width
+   * - collocated window
+     - ``fakeram_256x128``
+     - 2N
+     - two banks per context, each one CTU's 256 8x8 records of 82 bits in
+       z-scan order, for CTUs c and c+1
+
+Each macro sits behind a wrapper that registers the read data and marks it
+valid. A fakeram output is unknown in the cycle after a cycle without chip
+enable, and registering the data also takes the macro's output delay off the
+following logic. Read data is usable two edges after the request.
+
+CTU motion store
+~~~~~~~~~~~~~~~~
+
+The store of a context holds the 32x32 4x4 units of its current CTU. The unit
+at (x4, y4) is in bank (x4 - y4) mod 4 at address {y4[4:0], x4[4:2]}. The left
+neighbours of a CU in column 0 are the previous CTU's column 31, which is still
+in the store. Because 32 is a multiple of 4, column -1 and column 31 fall in
+the same bank, and the map needs no special case at the CTU edge.
+
+An 8x4 or 4x8 CU reads at most five neighbours (A1, B1, B0, A0, B2) and writes
+two units. With d = (x4 - y4) mod 4 of the CU, these seven accesses fall on
+the banks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - CU
+     - bank d
+     - bank d+1
+     - bank d+2
+     - bank d+3
+   * - 8x4
+     - B2, write (x4, y4)
+     - write (x4+1, y4)
+     - B1, A0
+     - A1, B0
+   * - 4x8
+     - B2, write (x4, y4)
+     - B1, A0
+     - A1, B0
+     - write (x4, y4+1)
+
+No bank carries more than two of a CU's accesses, at any position in the CTU,
+so the four single-port banks serve a CU every two cycles. Neighbours that are
+unavailable or forwarded are not read, and the write-back uses a bank only in
+a cycle in which no read wants it. The earlier map {y4[0], x4[0]}
+puts B1, A0 and B2 of an 8x4 CU at even x4 into one bank, for example all
+three into bank 3 for the CU at x4 = 16, y4 = 8, and would have needed three
+cycles per CU.
+
+The temporal field takes the record of the top-left 4x4 unit of each 8x8 unit.
+Those units have even x4 and y4, so they lie in banks 0 and 2 only. At the
+small-CU rate the temporal writer reads 128 entries of each of these banks per
+CTU of 512 CUs, a quarter of a read per CU. With the seven accesses of the table
+spread evenly, banks 0 and 2 would then be fully used. The margin comes from
+neighbours that are forwarded or unavailable and so are not read, and a
+write-back that falls behind is absorbed by the CU table.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds the bottom row of the CTU row above, one record per 4x4
+column of the picture. Column X4 (0 to 1,919) is in bank X4 mod 8 at address
+X4 / 8. Each bank is a ``fakeram_256x64`` for bits [63:0] beside a
+``fakeram7_256x32`` for bits [95:64]. Above-row neighbours of a CU with y4 = 0
+come from it. A CU whose bottom edge is the CTU's bottom edge writes its bottom
+row into it, one record a cycle through a short write queue. Between contexts
+the start interlock keeps a read from meeting the write of the same entry,
+because a row reads the entries of CTU c only after the row above has written
+back CTU c, and column 0 of CTU c+1 only after it has written back CTU c+1.
+Within a context only B2 can find its entry already rewritten by the current
+row, and the corner register below covers that case. Reads go by time slot.
+The read slot rotates over the contexts one cycle each, and the two reads of a
+context (B0 and B1) are neighbouring columns, so they never meet in a bank. A
+grant therefore never depends on another context's request. A queued write
+takes a bank that no read uses in that cycle, lower context first.
+
+Above-left registers
+~~~~~~~~~~~~~~~~~~~~
+
+B2 of a CU with y4 = 0 lies in the row above the CTU. Its line-buffer entry may
+already hold the current row's bottom record, because a CU of the current CTU
+that reaches the CTU's bottom edge can write it first. A 64x128 CU at the left
+of a CTU, for example, rewrites entry 15 of the CTU before the right CU reads
+B2 there. So each CU with y4 = 0, intra CUs included, reads B1, and the
+context keeps that record in a corner register. The next CU with y4 = 0 takes
+its B2 from the register instead of the line buffer. At x4 = 0 of a CTU the
+register holds the B1 record of the previous CTU's CU that covers unit
+(31, 0).
+
+B2 of a CU with x4 = 0 and y4 > 0 is unit (31, y4-1) of the previous CTU, which
+is still in the store unless the current CTU has already written its unit
+(31, y4-1). In that case the CU takes B2 from a column register, which holds
+the A1 record of the previous CU with x4 = 0, and stage 2 waits until that CU
+has reached the loop.
+
+Collocated window
+~~~~~~~~~~~~~~~~~
+
+Each context has two window banks. One holds CTU c of the collocated picture,
+the other CTU c+1, which the bottom-right position of a CU at the CTU's right
+edge needs. Only the first 8x8 column of CTU c+1 is ever read, at z-scan
+indices up to 170.
+
+The loader fills a bank with the slot's header table first, then the records in
+z-scan order, indices 0 to 255. Each bank counts the records that it has
+received, and the count restarts with every header. Stage 2 waits until the
+header of the bank's latest request has arrived and the count is above the
+index of the CU's collocated record.
+
+When a context starts a CTU it requests the CTU itself, unless it was
+prefetched, and its next CTU. That is CTU c+1 of the same row, or CTU 0 of
+the context's next row when c is the last CTU of the row and that row is in the
+picture. Nothing past a row's end or the picture's last row is requested. Any
+configuration item cancels the prefetch, so the first CTU after a new slice or
+picture is requested at its start with the new field base, and stage 2
+waits on the count as usual. The two banks alternate from CTU to CTU. A
+request for a bank waits until no CU of the earlier CTU that reads that bank is
+still in flight. No window is loaded while ``tmvp_enable`` is 0.
+
+After an AXI reset alone the loader resumes each unfinished slot read at its
+first burst that had not been delivered. Records of a partly delivered quarter
+are read again and skipped, so the window receives each header and record
+once.
+
+Temporal field and AXI traffic
+------------------------------
+
+Temporal field
+~~~~~~~~~~~~~~
+
+Each picture has a temporal field in AXI memory, one 4 KiB slot per CTU at
+``field_base + (ctu_row * width_in_ctus + ctu_col) * 4096``. A slot holds a
+3-beat header and four quarter bursts of 41 beats, 167 beats in all. The
+header is the writing slice's table of ``{lt, diff8}`` for each reference index
+of each list, because clause 8.5.2.12 of ITU-T H.266 takes the collocated
+block's reference list and long-term marking from its own slice. The records
+are the 82-bit temporal records of the CTU's 256 8x8 units in z-scan order.
+The exact layout is in the Orford interface document.
+
+The temporal writer reads a finished CTU's 8x8 records from banks 0 and 2 of
+its store in z-scan order, one quarter burst at a time, round-robin between
+contexts. The context counts the reads that it has served, and a write of the
+next CTU to an 8x8 top-left entry that has not been read yet waits.
+
+AXI bandwidth
+~~~~~~~~~~~~~
+
+Each CTU of each context costs one slot read (167 beats on R, when
+``tmvp_enable`` is 1) and one slot write (167 beats on W). The read and write
+channels are independent, so each carries that load alone.
+
+At the small-CU rate a context takes a CU every two cycles. A CTU of 8x4 or 4x8
+CUs holds 16,384 / 32 = 512 CUs, so a context finishes a CTU every 1,024 cycles,
+which is 868 ns at 1.18 GHz. Four contexts then need 4 x 167 = 668 beats per
+868 ns on each channel. At 800 MHz a channel moves 694 beats in that time, so
+the small-CU rate needs 96% of each channel's 800 M beats/s. These CUs have no
+temporal candidate, so the reads need not arrive in time. The writes must keep
+pace, or the next CTU's write-back waits on the writer.
+
+Larger CUs finish a CTU in as little as 512 cycles, which would need nearly
+twice each channel's capacity. The engine is then AXI-bound. Four contexts'
+668 beats take 668 / 0.8 = 835 ns per channel, which is one CTU per context
+about every 985 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Workload
+     - CTU per context every
+     - Bandwidth assumed on R and on W
+   * - 8x4 and 4x8 CUs, four contexts
+     - 1,024 cycles (868 ns)
+     - 668 beats per 868 ns, 96% of 800 M beats/s
+   * - larger CUs, four contexts
+     - about 985 cycles (835 ns), AXI-bound
+     - 100% of 800 M beats/s
+   * - 8x4 and 4x8 CUs, two contexts
+     - 1,024 cycles (868 ns)
+     - 334 beats per 868 ns, 48% of 800 M beats/s
+   * - larger CUs, two contexts
+     - as fast as 512 cycles, not AXI-bound
+     - 334 beats per 434 ns, 96% of 800 M beats/s
+
+The throughput run uses an AXI model without wait states. A fabric that gives
+less bandwidth lowers the rate in proportion.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.847 ns
+     - intake, contexts, line buffer, loader, writer, motion out, core side
+       of the AXI FIFOs
+   * - ``axi_clk``
+     - 1.25 ns
+     - AXI channel logic and the AXI side of the FIFOs
+
+The clocks are asynchronous. Data crosses between them only in
+``orford_async_fifo``, one for each AXI channel, with Gray-coded pointers
+passed through two-flop ``orford_sync`` synchronizers. In scan shift both
+clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - FIFO
+     - Direction
+     - Entries
+     - Contents
+   * - AR
+     - core to AXI
+     - 4
+     - address and length
+   * - AW
+     - core to AXI
+     - 4
+     - address and length
+   * - W
+     - core to AXI
+     - 8
+     - data and strobes
+   * - R
+     - AXI to core
+     - 8
+     - data, response and last
+   * - B
+     - AXI to core
+     - 4
+     - response
+
+The AXI side keeps at most 16 reads and 16 writes outstanding, and at most two
+write bursts whose address has been sent but whose data is not complete.
+
+Resets
+------
+
+Behaviour
+~~~~~~~~~
+
+``core_rst_n`` (clk domain) and ``axi_rst_n`` (axi_clk domain) are active low
+and asynchronous at the pins. ``orford_reset_sync`` asserts its output at once
+and releases it after two edges of its own clock. The logic uses the
+synchronized reset synchronously, because ASAP7's scan flops have no
+asynchronous reset. The two flops of each reset synchronizer are the only flops
+outside the scan chains. Each handshake output (``cu_ready``, ``mo_valid``,
+the AXI valids and readies) is gated by its domain's synchronized reset, so it
+falls in the cycle in which the reset pin asserts. No port accepts a transfer
+while the logic behind it is in reset.
+
+Each asynchronous FIFO resets as a unit. The AND of both synchronized resets
+drives one reset synchronizer in each half, so either reset puts both halves
+into reset at once. On release each half waits, through a two-flop
+synchronizer of its own clock, until the other half is out of reset too, and
+only then raises its valid or ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - core reset alone
+     - All contexts, queues and windows are emptied. The AXI domain keeps
+       running and finishes the bursts that it has started. Read data of
+       earlier bursts is taken and discarded. A write burst whose address was
+       sent is completed with zero data and zero strobes. The responses of
+       earlier writes are taken and dropped. No new burst starts until the
+       core side of each FIFO is out of reset.
+   * - AXI reset alone
+     - The AXI state is dropped. The core side closes its AXI ports until both
+       FIFO halves are out of reset, then sees one ``axi_restart`` pulse, and
+       opens them in the next cycle. The loader issues again each read burst
+       that had not completed. Writes that had no response are
+       lost. The picture ends there, and decoding restarts at the next IRAP
+       picture.
+   * - both resets
+     - Both domains start from the reset state. No ``axi_restart`` pulse is
+       given.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must be asserted for at least 16 cycles of ``clk`` and 16 cycles of
+``axi_clk``, whichever is longer. In the functional mode that is 20 ns, set by
+``axi_clk``. In scan shift it is 160 ns. The same lengths hold when both resets
+are asserted together, in either order and with any overlap.
+
+Because the reset synchronizers assert at once, both domains and both halves
+of each FIFO enter reset in the cycle in which the pin asserts. The assertion
+must then last until each domain has cleared what the reset owns. The worst
+case, counted in cycles of the clock concerned, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Event while asserted
+     - ``clk``
+     - ``axi_clk``
+   * - pin edge to the first edge of each clock, unknown phase
+     - 1
+     - 1
+   * - synchronous clear of the registers with a reset
+     - 1
+     - 1
+   * - flush of the SRAM wrappers' read-valid stages, which have no reset
+     - 2
+     -
+   * - AXI side loads its counts of stale reads, stale writes and owed write
+       beats with the FIFOs down
+     -
+     - 1
+   * - total
+     - 4
+     - 3
+
+Sixteen cycles of each clock cover this four times over. The margin also
+covers any pipeline in the contexts that is flushed rather than reset, as long
+as it is shorter than 12 stages.
+
+After release the FIFO round trip runs before the AXI ports open. The
+releasing domain leaves reset two edges after the pin. Each FIFO half leaves
+reset two edges of its own clock after that, and it opens when it has seen the
+other half out of reset through two more edges of its own clock, plus one for
+the unknown phase. After a core reset the AXI side opens within 4 cycles of
+``clk`` and 3 of ``axi_clk`` (about 7.1 ns) and the core side within 5 cycles
+of ``clk`` and 2 of ``axi_clk`` (about 6.7 ns). ``cu_ready`` rises in the first
+cycle after the core's synchronized reset releases, and a beat offered in that
+cycle is taken.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The input and output delays, drive and load of the ports are given in the
+port table of the Orford interface document. They are the specification's
+limits and are used unchanged in the constraints. Setup uncertainty is 25 ps
+and hold uncertainty 8 ps on both clocks, with 5% OCV, at the slow and fast
+corners.
+
+mo_ready budget
+~~~~~~~~~~~~~~~
+
+``mo_ready`` arrives 550 ps into the 847 ps period, at 65%. It stalls each
+context whose motion is waiting, so it reaches the clock-gate enables and
+final-stage holds of all contexts. The enable of an ICG cell has a setup of
+about 45 ps at SS with ordinary slews, and the gate sits near the clock root,
+so its clock pin gives back almost no insertion delay. The data path d must
+meet 1.05 d <= 847 - 550 - 25 - 45 = 227 ps, so d <= 216 ps. About 215 ps
+remain for the fan-out into the contexts.
+
+For that reason ``mo_ready`` drives at most 16 clock-gate enables and
+final-stage holds per context, and never a wide mux, and the contexts' loop
+logic is placed within about 150 um of the east edge. In the motion-out unit
+it reaches ``out_ready`` through one gate and the ``mo_data`` register only
+through its clock-gate enable.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle at 1.6:1 east-west with a starting utilization of
+62%, counting the macros. It is fixed at RTL freeze from the placed cell area,
+so the figures below hold for the RTL of this writing and change with it. The
+core area is (cell area + macro area) / 0.62, the width is sqrt(1.6 x area)
+and the height is width / 1.6, snapped to the 0.054 um site and the 0.27 um
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan, 4 contexts
+     - Built, 2 contexts
+   * - ``fakeram_256x128``, 16.72 x 84 um
+     - 24, 33,708 um2
+     - 12, 16,854 um2
+   * - ``fakeram_256x64``, 16.72 x 42 um
+     - 8, 5,618 um2
+     - 8, 5,618 um2
+   * - ``fakeram7_256x32``, 8.36 x 42 um
+     - 8, 2,809 um2
+     - 8, 2,809 um2
+   * - standard cells
+     - about 80,000, 13,470 um2 (11.5 sites each)
+     - 21,269 um2 placed, flops as scan flops
+   * - core area at 62%
+     - 89,700 um2
+     - 75,080 um2
+   * - core
+     - about 380 x 236 um
+     - 346.6 x 216.5 um
+
+The first synthesis gave far more cells than the plan expected, so the design
+is built at two contexts. The cell counts are kept in the run records.
+
+Macro rows
+~~~~~~~~~~
+
+The macros stand in two rows of 84 um, one along the north edge and one along
+the south edge. They are unrotated (R0 or MY), because their pins are on one
+vertical side in M4. Each pin edge must face a channel. So the macros stand in
+back-to-back pairs, and the macro at each end of a row stands flush with the
+core edge, pins inward. The north row holds the collocated windows and the
+stores of the first half of the contexts. The south row holds the other
+stores under the last north columns and the line buffer to their west.
+
+In the plan the north row had sixteen columns of 16.72 um, 267.5 um in all,
+which left 112.5 um for eight channels of 14.06 um. Nine channels of 15 um
+would have needed 402.5 um. Each channel carries the used pins of the two
+macros that face it, about 370 (88 data in, 88 data out, 8 address and 3
+control pins each), against about 900 vertical tracks on M3, M5 and M7
+(pitches 36, 48 and 64 nm) in 14 um.
+
+At two contexts the north row has eight columns, 133.8 um, and four channels
+of 53.2 um, and the middle band is 48.5 um high. The south row's west part is
+173.3 um wide. A line-buffer column is a 256x64 (pins west) back to back with
+its 256x32 (pins east), 25.08 um wide and two banks high, so it has pins on
+both sides. Four columns take 100.3 um, and five channels of 14.6 um put a
+channel on both sides of each column. The escape and the local density of the
+contexts are checked at each placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Contents
+   * - north row, west
+     - collocated windows, under the AXI R pins
+   * - north row, east
+     - stores of the first half of the contexts
+   * - south row, east
+     - stores of the other contexts
+   * - south row, west
+     - line buffer, 8 pairs in four columns
+   * - west strip
+     - intake, beside the ``cu_`` pins
+   * - middle band, north centre
+     - AXI master and FIFOs, with the W pins north-east near the stores
+   * - middle band, east
+     - the contexts' pipelines and loops, the first half north and the others
+       south, spilling into the east channels
+   * - east edge
+     - motion out, beside the ``mo_`` pins
+
+Each context's loop sits between its stores and the east edge. The line
+buffer and the collocated windows are reached through pipeline registers, off
+the loop.
+
+Pins
+~~~~
+
+Each port stands on the edge that the port table of the Orford interface
+document gives it, next to the unit that serves it.
+
+Power
+-----
+
+M1 and M2 carry the rails along the standard-cell rows. The straps run on M8
+and M9 only and reach the rows and the macros' M4 rails through via stacks.
+Signals use M1 to M7.
+
+The static IR drop is at most 3% per rail, 18.9 mV at 0.63 V. The block is
+flat, so the limit is not shared out between levels. For the analysis the SRAMs are taken at the
+figures below, which are estimates and not characterized data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Power, mW (estimate)
+     - Count
+     - Total, mW
+   * - ``fakeram_256x128``
+     - 2.4
+     - 12
+     - 28.8
+   * - ``fakeram_256x64``
+     - 1.5
+     - 8
+     - 12.0
+   * - ``fakeram7_256x32``
+     - 1.0
+     - 8
+     - 8.0
+   * - all macros, two contexts
+     -
+     - 28
+     - 48.8
+
+The standard-cell power comes from the activity of the sustained workload run.
+The Vt mix is LVT first, with SLVT on at most 35% of cells.
+
+Test
+----
+
+The design has full scan with 16 chains. Chains 0 to 14 are on ``clk`` and
+chain 15 is on ``axi_clk``, and no chain mixes the two. The chains are stitched
+by placement. ASAP7's scan flops have only a QN output, so each flop inverts
+and a chain of n flops returns its input inverted n times. Clock gates are
+``ICGx*`` cells behind ``orford_clock_gate``, with ``scan_en`` on their test
+enable. ``scan_out`` is tied low in the RTL until the chains are stitched.
+
+ECO readiness
+-------------
+
+Change
+~~~~~~
+
+The ECO revision honours the parallel merge level (``merge_level``, which is
+``log2_parallel_merge_level`` minus 2). Spatial merge neighbours inside the
+current merge estimation region become unavailable (ITU-T H.266, clause
+8.5.2.3), and only a CU that ends a region updates the history table. The
+neighbour term applies to merge CUs only, so AMVP candidates are unchanged.
+Each context keeps three level bits and loads them when it applies a
+slice packet, in order with its CUs, because contexts can be in different
+pictures or sequences. Both terms depend only on the CU's position, size and
+kind, so they are formed and registered in stage 2. The neighbour term joins
+the registered position availability, and the loop gains only an AND on the
+history update. The base revision ignores the field.
+
+Cell count
+~~~~~~~~~~
+
+The ECO may add at most 150 cells and move 600, with the clock tree frozen and
+new flops joining existing clock leaves and scan chains. The estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cells, about
+   * - region compare and history-update term, per context
+     - 45
+   * - merge-only gating of the neighbour term, per context
+     - 5
+   * - level mask decode, per context
+     - 6
+   * - level bits, per context
+     - 3 flops
+   * - load enables of the level bits, per context
+     - 3
+   * - per context
+     - 62
+   * - four contexts
+     - 248
+   * - shared repeaters for the level field
+     - 20
+   * - total
+     - 268
+
+So the base layout keeps a spare cluster beside each context's
+position-availability logic (at least 20 XOR2, 8 AO222 or AO22 and 8 AOI31 or
+NOR2, 36 cells) and one beside the configuration registers. The placed
+clusters hold 44 cells per context (24 XOR2, 6 AO222, 4 AO22, 6 AOI31 and
+4 NOR2) and 36 shared cells, 4 of them BUFx4 for the repeaters. With only the
+minimum of 36 spares per context in use, about 124 cells are added, 12 of them
+flops, which leaves about 26 under the limit. Each further spare that matches
+a needed gate lowers the count, and the enables cost nothing where the level
+bits can join the gated clock leaf of the slice registers. Each context's
+configuration clock leaf keeps fan-out room for three more flops. At two
+contexts, as built, the change needs about 144 cells (2 x 62 + 20), and with
+the minimum 72 spares in use about 72 are added. The ECO
+script is first run on the first routed database, which confirms these counts.
+
+Status of the figures
+---------------------
+
+The outline, the channel widths, the ECO counts and the SRAM power figures are
+estimates until RTL freeze and the first placement. The latency and the reset
+timing are counted from the RTL. The testbench's latency and reset runs
+measure them, and the run records keep the results.
