@@ -53,6 +53,9 @@ module orford_ctx_config
       max_merge <= 3'd6;
       cur_base <= '0;
       col_base <= '0;
+      b_slice <= 1'b0;
+      width_ctus <= 7'd1;
+      height_ctus <= 7'd1;
     end else begin
       if (apply && subtype == CFG_SLICE) begin
         poc_low <= item[CFG_POC_LO+15:CFG_POC_LO];
@@ -64,6 +67,9 @@ module orford_ctx_config
         col_from_l0 <= item[CFG_COL_FROM_L0];
         tmvp_enable <= item[CFG_TMVP_ENABLE];
         max_merge <= item[CFG_MAX_MERGE_HI:CFG_MAX_MERGE_LO];
+        b_slice <= item[CFG_NUM_REF_L1_HI:CFG_NUM_REF_L1_LO] != '0;
+        width_ctus <= 7'((item[CFG_WIDTH8_HI:CFG_WIDTH8_LO] + 10'd15) >> 4);
+        height_ctus <= 7'((item[CFG_HEIGHT8_HI:CFG_HEIGHT8_LO] + 10'd15) >> 4);
       end
       if (apply && subtype == CFG_FIELDS) begin
         cur_base <= item[CFG_CUR_BASE_HI:CFG_CUR_BASE_LO];
@@ -72,52 +78,60 @@ module orford_ctx_config
     end
   end
 
-  // list entries, reduced as they arrive; the slice packet comes first, so its poc is in place.
-  // the lists carry the reference poc modulo 2^16, so the difference is taken in 16 bits
+  // list entries, reduced as they arrive
+  // the slice item comes first, so poc_low is already in place. the lists carry the reference poc
+  // modulo 2^16, so the difference is taken in 16 bits
+  logic [5:0][16:0] entry;
+  logic [5:0][7:0]  clipped;
+
   for (genvar e = 0; e < 6; e++) begin : g_entry
     localparam int HIGH = (e < 3) ? 127 - 17 * e : 52 - 17 * (e - 3);
-    logic [16:0]        entry;
     logic signed [15:0] difference;
-    logic [7:0]         clipped;
 
-    assign entry = item[HIGH -: 17];
-    assign difference = poc_low - entry[15:0];
-    assign clipped = difference > 16'sd127 ? 8'd127 : difference < -16'sd128 ? 8'h80 : difference[7:0];
+    assign entry[e] = item[HIGH -: 17];
+    assign difference = poc_low - entry[e][15:0];
+    assign clipped[e] = difference > 16'sd127 ? 8'd127 : difference < -16'sd128 ? 8'h80 : difference[7:0];
+  end
 
-    for (genvar p = 0; p < 3; p++) begin : g_part
-      if (6 * p + e < 15) begin : g_used
-        always_ff @(posedge clk) begin
-          if (!rst_n) begin
-            poc16[0][6*p+e] <= '0;
-            poc16[1][6*p+e] <= '0;
-            long_term[0][6*p+e] <= 1'b0;
-            long_term[1][6*p+e] <= 1'b0;
-            diff8[0][6*p+e] <= '0;
-            diff8[1][6*p+e] <= '0;
-          end else if (apply && list_part && part == 2'(p)) begin
-            poc16[list_index][6*p+e] <= entry[15:0];
-            long_term[list_index][6*p+e] <= entry[16];
-            diff8[list_index][6*p+e] <= clipped;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poc16 <= '0;
+      long_term <= '0;
+      diff8 <= '0;
+    end else if (apply && list_part) begin
+      for (int p = 0; p < 3; p++) begin
+        for (int e = 0; e < 6; e++) begin
+          if (6 * p + e < 15 && part == 2'(p)) begin
+            poc16[list_index][6*p+e] <= entry[e][15:0];
+            long_term[list_index][6*p+e] <= entry[e][16];
+            diff8[list_index][6*p+e] <= clipped[e];
           end
         end
       end
     end
   end
 
-  assign b_slice = num_ref_l1 != '0;
-  assign width_ctus = 7'((pic_width8 + 10'd15) >> 4);
-  assign height_ctus = 7'((pic_height8 + 10'd15) >> 4);
-
   // no reference of the slice follows the current picture
+  // registered a cycle after the last list item, which is well before a cu can reach the scaling
+  logic backward;
+
   always_comb begin
-    no_backward = 1'b1;
+    backward = 1'b0;
     for (int i = 0; i < 15; i++) begin
       if (4'(i) < num_ref_l0 && diff8[0][i][7]) begin
-        no_backward = 1'b0;
+        backward = 1'b1;
       end
       if (4'(i) < num_ref_l1 && diff8[1][i][7]) begin
-        no_backward = 1'b0;
+        backward = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      no_backward <= 1'b1;
+    end else begin
+      no_backward <= ~backward;
     end
   end
 

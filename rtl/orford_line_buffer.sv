@@ -34,7 +34,9 @@ module orford_line_buffer #(
 
   logic [PORTS-1:0]       port_valid;
   logic [PORTS-1:0][10:0] port_addr;
-  logic [PORTS-1:0]       port_grant;
+
+  logic [N-1:0]           read_slot;
+  logic [PORTS-1:0]       port_owner;
 
   logic [PORTS-1:0][2:0]  bank_d1;
   logic [PORTS-1:0][2:0]  bank_d2;
@@ -44,8 +46,19 @@ module orford_line_buffer #(
     assign port_valid[2*k+1] = rd_valid[k][1];
     assign port_addr[2*k] = rd_addr[k][0];
     assign port_addr[2*k+1] = rd_addr[k][1];
-    assign rd_grant[k][0] = port_grant[2*k];
-    assign rd_grant[k][1] = port_grant[2*k+1];
+    assign port_owner[2*k] = read_slot[k];
+    assign port_owner[2*k+1] = read_slot[k];
+    assign rd_grant[k] = {2{read_slot[k]}};
+  end
+
+  // read slots rotate over the contexts, so that a grant never depends on another context's
+  // request. the two ports of one context read neighbouring columns and never meet in a bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_slot <= N'(1);
+    end else begin
+      read_slot <= {read_slot[N-2:0], read_slot[N-1]};
+    end
   end
 
   // per-context write queues
@@ -85,20 +98,18 @@ module orford_line_buffer #(
     assign head_data[k] = entries[read_pointer][87:0];
   end
 
-  // bank arbitration: reads by fixed priority, then one queued write
+  // bank arbitration: reads of the slot's context, then one queued write
   always_comb begin
     bank_ce = '0;
     bank_we = '0;
     bank_addr = '0;
     bank_wdata = '0;
-    port_grant = '0;
     head_pop = '0;
     for (int b = 0; b < 8; b++) begin
       for (int p = 0; p < PORTS; p++) begin
-        if (!bank_ce[b] && port_valid[p] && port_addr[p][2:0] == 3'(b)) begin
+        if (!bank_ce[b] && port_owner[p] && port_valid[p] && port_addr[p][2:0] == 3'(b)) begin
           bank_ce[b] = 1'b1;
           bank_addr[b] = port_addr[p][10:3];
-          port_grant[p] = 1'b1;
         end
       end
       for (int k = 0; k < N; k++) begin
