@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=scaling"
     ]
   },
   "spec": "doc/specification.rst",

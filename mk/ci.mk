@@ -1,7 +1,7 @@
 CI_DIR := $(BUILD)/ci
-CI_STEPS ?= lock-design-bench model-test loop-equiv loop-trace synth place check-placed-slack early check-floorplan
+CI_STEPS ?= lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack early check-floorplan
 
-.PHONY: ci ci-lock-design-bench ci-mutants check-placed-slack
+.PHONY: ci ci-lock-design-bench ci-mutants ci-coverage check-placed-slack
 
 # slack after detailed placement, held to signoff/pending
 check-placed-slack: place
@@ -11,14 +11,17 @@ ci-lock-design-bench:
 	signoff run signoff/orford.toml --only lock,design,bench --out $(BUILD)/signoff-function
 
 ci-mutants:
-	signoff run signoff/orford.toml --only mutants --out $(BUILD)/signoff-mutants
+	signoff run signoff/orford.toml -j 4 --only mutants --out $(BUILD)/signoff-mutants
+
+ci-coverage:
+	signoff run signoff/orford.toml -j 4 --only coverage --out $(BUILD)/signoff-coverage
 
 # every step runs, so one failure does not hide the next; the last line counts them
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  target=$$step; \
-	  case $$step in lock-design-bench|mutants) target=ci-$$step ;; esac; \
+	  case $$step in lock-design-bench|mutants|coverage) target=ci-$$step ;; esac; \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$target > $(CI_DIR)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$step.log; echo "-- $$step passed"; \

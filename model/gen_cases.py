@@ -16,8 +16,9 @@ WINDOW_WORDS = 1 << 16
 STAMP = "// made by model/gen_cases.py"
 
 
-def make_slice(poc, width, height, lists, first_ctu=0, tmvp=1, max_merge=6, col=(0, 0)):
-    """lists: two lists of (poc, long_term); col: (list, index) of the collocated picture."""
+def make_slice(poc, width, height, lists, first_ctu=0, tmvp=1, max_merge=6, col=(0, 0), filler=None):
+    """lists: two lists of (poc, long_term); col: (list, index) of the collocated picture;
+    filler: POC of the unused entries, the slice POC by default."""
     config = SliceConfig()
     config.poc = poc
     config.first_ctu = first_ctu
@@ -31,7 +32,8 @@ def make_slice(poc, width, height, lists, first_ctu=0, tmvp=1, max_merge=6, col=
     for lst in range(2):
         # unused entries repeat the slice POC, which reduces them to zero
         entries = [(unsigned(ref_poc, 16), long_term) for ref_poc, long_term in lists[lst]]
-        entries += [(unsigned(poc, 16), 0)] * (LIST_ENTRIES - len(entries))
+        unused = poc if filler is None else filler
+        entries += [(unsigned(unused, 16), 0)] * (LIST_ENTRIES - len(entries))
         config.entries[lst] = entries
     return config
 
@@ -813,6 +815,91 @@ def case_latency(contexts, seed):
     return case
 
 
+def scaling_record(rng, config):
+    # mostly bi, with vectors at the 18-bit limits in a fifth of the lists
+    if rng.random() < 0.1:
+        return make_record(0)
+    inter_dir = rng.choice((1, 2, 3, 3))
+    mv = []
+    for _ in range(2):
+        if rng.random() < 0.2:
+            mv.append((131071 - rng.randint(0, 60), -131072 + rng.randint(0, 60)))
+        else:
+            mv.append((rng.randint(-3000, 3000), rng.randint(-3000, 3000)))
+    ref = [rng.randrange(config.num_ref[lst]) for lst in range(2)]
+    return make_record(inter_dir, mv[0], ref[0], mv[1], ref[1])
+
+
+def scaling_field(memory, config, base, poc, rng):
+    """A collocated field whose slots, one slice each, together refer at every POC distance from
+    -128 to 127 and at distances beyond the 8-bit clip, some of them long-term."""
+    slots = config.width_ctus * config.height_ctus
+    distances = [d for d in range(-128, 128) if d]
+    distances += [rng.choice((-1, 1)) * rng.randint(129, 400)
+                  for _ in range(2 * LIST_ENTRIES * slots - len(distances))]
+    rng.shuffle(distances)
+    for addr in range(slots):
+        row, col = divmod(addr, config.width_ctus)
+        picked = distances[2 * LIST_ENTRIES * addr:2 * LIST_ENTRIES * (addr + 1)]
+        lists = [[(poc - d, int(rng.random() < 0.15)) for d in picked[LIST_ENTRIES * lst:][:LIST_ENTRIES]]
+                 for lst in range(2)]
+        owner = make_slice(poc, config.pic_width, config.pic_height, lists, addr)
+        records = [scaling_record(rng, owner).motion() for _ in range(256)]
+        start = slot_address(base, config, row, col) // WORD_BYTES
+        for offset, word in enumerate(pack_slot(owner.header_table(), records)):
+            memory.write(start + offset, word)
+
+
+def references(poc, distances, long_term=()):
+    return [(poc - d, int(index in long_term)) for index, d in enumerate(distances)]
+
+
+SCALING_WEIGHTS = {128: 0.02, 64: 0.05, 32: 0.3, 16: 1.0, 8: 2.0}
+
+
+def case_scaling(contexts, seed):
+    case = Case("scaling", contexts, seed)
+    rng = case.rng
+    width, height = 512, 384
+    mix = {"merge": 5, "intra": 1, "uni": 3, "bi": 2}
+
+    # random access slice on full lists, L1 holding the pictures of L0 in reverse order
+    ra = [3, 1, 7, 16, 40, 90, 127, 200, -2, -9, -33, -70, -128, -300, 5]
+    # low-delay slice with a shorter L0; the unused entries point ahead of the picture
+    low_delay = ([1, 2, 4], [1, 2, 4, 8, 16])
+    # P slice with a long-term reference at index 0
+    single = [24, 64, 100, 128, 6, 11, 19, 35, 50, 77, 99, 113, 2, 150, 9]
+    # long distances on index 0 of both lists, so the scale factor clips
+    far = ([100, -120, 127, 300, -300, 64, -64, 17], [-100, 120, 33, -7, 2])
+
+    # each picture has a collocated field of its own, so every distance is met in three slots
+    pictures = []
+    for number in range(3):
+        poc = 46797 + 16 * number
+        slices = [
+            make_slice(poc, width, height, (references(poc, ra, (12,)), references(poc, ra[::-1], (2,))),
+                       0, col=(1, 2)),
+            make_slice(poc, width, height, (references(poc, low_delay[0]), references(poc, low_delay[1])),
+                       4, max_merge=5, col=(0, 1), filler=poc + 8),
+            make_slice(poc, width, height, (references(poc, single, (0,)), []), 6, max_merge=4, col=(0, 3)),
+            make_slice(poc, width, height, (references(poc, far[0]), references(poc, far[1])), 8, col=(0, 0)),
+        ]
+        col_base = case.fields.take(slices[0])
+        cur_base = case.fields.take(slices[0])
+        scaling_field(case.init, slices[0], col_base, poc - 5, rng)
+        for config in slices:
+            config.col_base = col_base
+            config.cur_base = cur_base
+        pictures.append(slices)
+
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
+    builder.broadcast(pictures[0][0])
+    for slices in pictures:
+        builder.picture(slices, plan_random(SCALING_WEIGHTS))
+    case.run_phase(builder)
+    return case
+
+
 def copy_memory(memory):
     duplicate = Memory()
     duplicate.words = dict(memory.words)
@@ -933,6 +1020,7 @@ CASES = {
     "reset_axi": (lambda contexts, seed: reset_case("reset_axi", contexts, seed, True), 15),
     "resets": (lambda contexts, seed: reset_case("resets", contexts, seed, False), 16),
     "latency": (case_latency, 17),
+    "scaling": (case_scaling, 18),
 }
 
 
