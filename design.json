@@ -3,7 +3,6 @@
   "files": [
     "rtl/orford_pkg.sv",
     "rtl/orford.sv",
-    "rtl/orford_amvp_list.sv",
     "rtl/orford_async_fifo.sv",
     "rtl/orford_axi_master.sv",
     "rtl/orford_clock_gate.sv",
@@ -14,7 +13,6 @@
     "rtl/orford_final_motion.sv",
     "rtl/orford_intake.sv",
     "rtl/orford_line_buffer.sv",
-    "rtl/orford_merge_list.sv",
     "rtl/orford_motion_out.sv",
     "rtl/orford_motion_store.sv",
     "rtl/orford_neighbor_fetch.sv",

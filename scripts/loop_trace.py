@@ -96,6 +96,10 @@ def main():
         "rtl": with_models,
         "record": [str(record_dir / Path(name).name) if name in substituted else name for name in with_models],
     }
+
+    # modules that only the record has (restructuring folded them into another module)
+    design_names = {Path(name).name for name in files}
+    variants["record"] += [str(path) for path in sorted(record_dir.glob("*.sv")) if path.name not in design_names]
     options = []
     for folder in design.get("inc", []) + bench.get("inc", []):
         options.append(f"+incdir+{folder}")
