@@ -12,4 +12,6 @@ Run    RTL        Stage        WNS (ps)   TNS (ns)     Hold (ps) Overflow   DRC 
 r01    b399306    synthesis    -731       -4,836       n/a       n/a        n/a   276,366      r01_first_synthesis.rst
 r02    b399306    placement    -621.5     -4,659       n/a       0.0999     n/a   286,009      r02_first_placement.rst
 r03    1497695    placement    -317.0     -659.0       +6.8      0.0989     n/a   129,703      r03_two_contexts_clock_gating.rst
+r04a   ae59d28    placement    -268.1     not kept     +11.8     n/a        n/a   123,921      r04_restructured_loop.rst
+r04b   fc6f7a8    placement    -467.8     -1,148.9     +13.4     0.0997     n/a   120,116      r04_restructured_loop.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
