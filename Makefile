@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 BUILD ?= build
-NUM_CONTEXTS ?= 2
+NUM_CONTEXTS ?= 1
 
 .PHONY: all
 all: synth

@@ -256,7 +256,7 @@ period (3 ns) as its input and output delay.
      - output 500 ps
 
 The port order of the top module ``orford`` is the order of this table. The
-parameter ``NUM_CONTEXTS`` (default 4, legal 2 to 4) sets the number of row
+parameter ``NUM_CONTEXTS`` (default 1, legal 1 to 4) sets the number of row
 contexts.
 
 Handshakes

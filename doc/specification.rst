@@ -7,15 +7,18 @@ CU as ITU-T H.266 (Versatile video coding), clause 8.5.2, specifies it, and
 sends that motion to the reference prefetcher. It is one flat block in ASAP7,
 timed at 1.18 GHz (clk period 0.847 ns) at SS, 0.63 V and 100 C. The plan was
 about 80,000 cells and 40 SRAM macros at four contexts. The first synthesis
-gave far more cells, so the design is built at two contexts, with 28 macros.
+gave 276,366 cells at four contexts and 120,116 at two. One sign-off run fits
+about 110,000 synthesized cells on the build machine, so the design is built
+at one context, below the planned range, with 71,305 cells and 22 macros.
 
-The engine runs ``NUM_CONTEXTS`` CTU-row contexts (default 2, legal 2 to 4).
+The engine runs ``NUM_CONTEXTS`` CTU-row contexts (default 1, legal 1 to 4).
 Context k decodes CTU rows k, k + N, k + 2N and so on of each picture, where N
 is ``NUM_CONTEXTS``, so that neighbouring rows proceed in wavefront order. Each
 context owns a pipeline, a history table, a CTU motion store and a collocated
 window, which is why the context count sets the size of the design. A context
 accepts one 8x4 or 4x8 CU every two cycles. Four contexts therefore sustain two
-CUs per cycle and two contexts one.
+CUs per cycle, two contexts one and one context a half. With one context, the
+context decodes every CTU row in turn and waits on its own previous row.
 
 Ports, beat formats, the configuration state and the arbitration outcomes are
 specified in the Orford interface document.

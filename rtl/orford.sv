@@ -1,7 +1,7 @@
 module orford
   import orford_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 2
+  parameter int NUM_CONTEXTS = 1
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -57,7 +57,7 @@ module orford_line_buffer #(
     if (!rst_n) begin
       read_slot <= N'(1);
     end else begin
-      read_slot <= {read_slot[N-2:0], read_slot[N-1]};
+      read_slot <= N'({read_slot, read_slot[N-1]});
     end
   end
 

@@ -19,7 +19,6 @@ module orford_motion_out
   logic [NUM_CONTEXTS-1:0] requests;
   logic [NUM_CONTEXTS-1:0] whole;
   logic [NUM_CONTEXTS-1:0] priority_mask;
-  logic [NUM_CONTEXTS-2:0] priority_low;
   logic [NUM_CONTEXTS-1:0] first_grant;
   logic [NUM_CONTEXTS-1:0] after_first;
   logic [NUM_CONTEXTS-1:0] second_grant;
@@ -57,7 +56,21 @@ module orford_motion_out
   // The second slot takes the next short item after the first grant and skips whole items.
   // The pointer moves past the first grant only, which lets a skipped whole item come first
   // within NUM_CONTEXTS beats. The top bit of the mask is always set and is not stored.
-  assign priority_mask = {1'b1, priority_low};
+  if (NUM_CONTEXTS == 1) begin : g_single
+    assign priority_mask = 1'b1;
+  end else begin : g_rotate
+    logic [NUM_CONTEXTS-2:0] priority_low;
+
+    assign priority_mask = {1'b1, priority_low};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        priority_low <= '1;
+      end else if (load & any_request) begin
+        priority_low <= (after_first == '0) ? '1 : after_first[NUM_CONTEXTS-2:0];
+      end
+    end
+  end
   assign first_grant = first_from(requests, priority_mask);
   assign first_whole = |(first_grant & whole);
   assign after_first = ~(first_grant | (first_grant - 1'b1));
@@ -89,12 +102,8 @@ module orford_motion_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mo_valid_q <= 1'b0;
-      priority_low <= '1;
     end else begin
       mo_valid_q <= any_request | (mo_valid_q & ~mo_ready);
-      if (load & any_request) begin
-        priority_low <= (after_first == '0) ? '1 : after_first[NUM_CONTEXTS-2:0];
-      end
     end
   end
 
