@@ -32,16 +32,22 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {2 * $row_height * round($core_width / $aspect / (2 * $row_height))}]
 
-# macro rows: channels of at least 8 um, 30 um between the rows
+# macro rows: channels of at least 8 um, 30 um between the rows. one context
+# has a single south row of eight groups and a logic band of at least 60 um
 set contexts [expr {$wide_macros / 6}]
-set north_columns [expr {2 * $contexts + 4 * (($contexts + 1) / 2)}]
-set least_width [expr {$north_columns * 16.72 + $north_columns / 2 * 8.0}]
+if {$contexts == 1} {
+  set least_width [expr {6 * 16.72 + 4 * 25.08 + 7 * 8.0}]
+  set least_height [expr {84.0 + 60.0}]
+} else {
+  set north_columns [expr {2 * $contexts + 4 * (($contexts + 1) / 2)}]
+  set least_width [expr {$north_columns * 16.72 + $north_columns / 2 * 8.0}]
+  set least_height [expr {2 * 84.0 + 30.0}]
+}
 if {$core_width < $least_width} {
   utl::warn FLW 1 [format "core width %.2f um leaves channels under 8 um, widened to %.2f um" $core_width $least_width]
   set core_width [expr {$site_width * ceil($least_width / $site_width)}]
   set core_height [expr {2 * $row_height * round($core_width / $aspect / (2 * $row_height))}]
 }
-set least_height [expr {2 * 84.0 + 30.0}]
 if {$core_height < $least_height} {
   utl::warn FLW 4 [format "core height %.2f um leaves under 30 um between the macro rows, raised to %.2f um" $core_height $least_height]
   set core_height [expr {2 * $row_height * ceil($least_height / (2 * $row_height))}]

@@ -36,9 +36,15 @@ proc place_side {names layer first last fixed} {
   }
 }
 
-# cu syntax in, west, and motion out, east, both in the band between the macro rows
+# cu syntax in, west, and motion out, east, both in the logic band: between
+# the macro rows, or above the one south row of a single context
+set wide_macros [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] fakeram_256x128]]
 set band_y0 [expr {$core_y0 + 84.0 + 2.0}]
-set band_y1 [expr {$core_y1 - 84.0 - 2.0}]
+if {$wide_macros == 6} {
+  set band_y1 [expr {$core_y1 - 2.0}]
+} else {
+  set band_y1 [expr {$core_y1 - 84.0 - 2.0}]
+}
 place_side [concat cu_valid cu_ready [bus cu_data 128]] M4 $band_y1 $band_y0 0.0
 place_side [concat mo_valid mo_ready [bus mo_data 128]] M4 $band_y1 $band_y0 $die_x1
 
