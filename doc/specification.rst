@@ -552,6 +552,12 @@ about every 985 cycles.
    * - larger CUs, two contexts
      - as fast as 512 cycles, not AXI-bound
      - 334 beats per 434 ns, 96% of 800 M beats/s
+   * - 8x4 and 4x8 CUs, one context (built)
+     - 1,024 cycles (868 ns)
+     - 167 beats per 868 ns, 24% of 800 M beats/s
+   * - larger CUs, one context (built)
+     - as fast as 512 cycles, not AXI-bound
+     - 167 beats per 434 ns, 48% of 800 M beats/s
 
 The throughput run uses an AXI model without wait states. A fabric that gives
 less bandwidth lowers the rate in proportion.
@@ -748,7 +754,7 @@ The outline is a rectangle at 1.6:1 east-west with a starting utilization of
 so the figures below hold for the RTL of this writing and change with it. The
 core area is (cell area + macro area) / 0.62, the width is sqrt(1.6 x area)
 and the height is width / 1.6, snapped to the 0.054 um site and the 0.27 um
-row.
+row. The die adds a margin of 2.16 um on every side.
 
 .. list-table::
    :header-rows: 1
@@ -756,10 +762,10 @@ row.
 
    * - Item
      - Plan, 4 contexts
-     - Built, 2 contexts
+     - Built, 1 context
    * - ``fakeram_256x128``, 16.72 x 84 um
      - 24, 33,708 um2
-     - 12, 16,854 um2
+     - 6, 8,427 um2
    * - ``fakeram_256x64``, 16.72 x 42 um
      - 8, 5,618 um2
      - 8, 5,618 um2
@@ -768,42 +774,61 @@ row.
      - 8, 2,809 um2
    * - standard cells
      - about 80,000, 13,470 um2 (11.5 sites each)
-     - 21,269 um2 placed, flops as scan flops
+     - 71,305 synthesized, 12,326 um2 with flops as scan flops
    * - core area at 62%
      - 89,700 um2
-     - 75,080 um2
+     - 47,123 um2
    * - core
      - about 380 x 236 um
-     - 346.6 x 216.5 um
+     - 274.4 x 171.7 um
+   * - die
+     - about 384 x 240 um
+     - 278.7 x 176.0 um
 
-The first synthesis gave far more cells than the plan expected, so the design
-is built at two contexts. The cell counts are kept in the run records.
+The built column comes from the floorplan of run r05. The cell counts at
+two and four contexts are kept in the run records.
 
-Macro rows
-~~~~~~~~~~
+Macro row
+~~~~~~~~~
 
-The macros stand in two rows of 84 um, one along the north edge and one along
-the south edge. They are unrotated (R0 or MY), because their pins are on one
-vertical side in M4. Each pin edge must face a channel. So the macros stand in
-back-to-back pairs, and the macro at each end of a row stands flush with the
-core edge, pins inward. The north row holds the collocated windows and the
-stores of the first half of the contexts. The south row holds the other
-stores under the last north columns and the line buffer to their west.
+At four contexts the plan had two macro rows of 84 um, one along each long
+edge. Two such rows with a 30 um band between them need a core 198 um high,
+which at one context would leave a starting utilization of 48%. One context
+therefore has a single row along the south edge, and the logic band above it
+is 86 um high and reaches the AXI pins on the north edge.
 
-In the plan the north row had sixteen columns of 16.72 um, 267.5 um in all,
-which left 112.5 um for eight channels of 14.06 um. Nine channels of 15 um
-would have needed 402.5 um. Each channel carries the used pins of the two
-macros that face it, about 370 (88 data in, 88 data out, 8 address and 3
-control pins each), against about 900 vertical tracks on M3, M5 and M7
-(pitches 36, 48 and 64 nm) in 14 um.
+The macros are unrotated (R0 or MY), because their pins are on one vertical
+side in M4. Each pin edge faces a channel. A line-buffer column is a 256x64
+(R0, pins west) back to back with its 256x32 (MY, pins east), 25.08 um wide
+and two banks high, so it has pins on both sides. The row holds eight groups
+from west to east:
 
-At two contexts the north row has eight columns, 133.8 um, and four channels
-of 53.2 um, and the middle band is 48.5 um high. The south row's west part is
-173.3 um wide. A line-buffer column is a 256x64 (pins west) back to back with
-its 256x32 (pins east), 25.08 um wide and two banks high, so it has pins on
-both sides. Four columns take 100.3 um, and five channels of 14.6 um put a
-channel on both sides of each column. The escape and the local density of the
-contexts are checked at each placement.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Contents
+   * - 1
+     - collocated window 0, MY, flush with the west core edge, pins east
+   * - 2, 3
+     - line-buffer columns of banks 0 and 1, then 2 and 3
+   * - 4
+     - stores 0 (R0) and 1 (MY), back to back
+   * - 5
+     - stores 2 (R0) and 3 (MY), back to back
+   * - 6, 7
+     - line-buffer columns of banks 4 and 5, then 6 and 7
+   * - 8
+     - collocated window 1, R0, flush with the east core edge, pins west
+
+The groups take 200.6 um and leave seven channels of 10.5 um. A store channel
+carries the used pins of the two macros that face it, about 370 (88 data in,
+88 data out, 8 address and 3 control pins each), against about 560 vertical
+tracks on M3, M5 and M7 (pitches 36, 48 and 64 nm) in 10.5 um. The stores sit
+in the middle, nearest the context's pipeline, and the middle channel lies on
+the core's centre line, where the clock pins enter. Macro origins are snapped
+to the 48 nm M4 track pitch.
 
 .. list-table::
    :header-rows: 1
@@ -811,27 +836,21 @@ contexts are checked at each placement.
 
    * - Region
      - Contents
-   * - north row, west
-     - collocated windows, under the AXI R pins
-   * - north row, east
-     - stores of the first half of the contexts
-   * - south row, east
-     - stores of the other contexts
-   * - south row, west
-     - line buffer, 8 pairs in four columns
-   * - west strip
+   * - south row
+     - the 22 macros above
+   * - west strip of the band
      - intake, beside the ``cu_`` pins
-   * - middle band, north centre
-     - AXI master and FIFOs, with the W pins north-east near the stores
-   * - middle band, east
-     - the contexts' pipelines and loops, the first half north and the others
-       south, spilling into the east channels
-   * - east edge
+   * - north of the band
+     - AXI master and FIFOs, collocated loader and temporal writer, under
+       the AXI pins
+   * - middle of the band
+     - the context's neighbour fetch and loop, above the stores
+   * - east edge of the band
      - motion out, beside the ``mo_`` pins
 
-Each context's loop sits between its stores and the east edge. The line
-buffer and the collocated windows are reached through pipeline registers, off
-the loop.
+The ``cu_`` and ``mo_`` pins stand along the band, clear of the macro row. The
+placement keeps the cells out of the macro halos (2.16 um on the pin sides,
+0.54 um at the ends).
 
 Pins
 ~~~~

@@ -14,4 +14,6 @@ r02    b399306    placement    -621.5     -4,659       n/a       0.0999     n/a 
 r03    1497695    placement    -317.0     -659.0       +6.8      0.0989     n/a   129,703      r03_two_contexts_clock_gating.rst
 r04a   ae59d28    placement    -268.1     not kept     +11.8     n/a        n/a   123,921      r04_restructured_loop.rst
 r04b   fc6f7a8    placement    -467.8     -1,148.9     +13.4     0.0997     n/a   120,116      r04_restructured_loop.rst
+r05a   75fc055    synthesis    -291.3     -622.6       n/a       n/a        n/a   71,305       r05_one_context.rst
+r05b   e7b02ef    placement    -148.5     -123.3       +9.9      0.0994     n/a   71,305       r05_one_context.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================

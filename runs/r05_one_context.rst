@@ -37,5 +37,6 @@ the detailed placement report. The worst group of the one-row placement is
 still the neighbour fetch into the line-buffer banks (-148.4 ps, 648
 endpoints); next come the collocated loader into the window (-138.4 ps) and
 the motion store into its banks (-136.9 ps). All three are open RTL work.
-Die 278.7 x 176.0 um. The early sign-off run was not repeated on this
+Die 278.7 x 176.0 um. The placed one-row design has 87,231 instances, of
+which 7,066 are tap cells. The early sign-off run was not repeated on this
 placement.
