@@ -15,3 +15,9 @@ layout_script = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(1)
 
 # $(call four_state_sim,TOP,FILES AND PLUSARGS)
 four_state_sim = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) $(2)
+
+# $(call gate_sim,TOP,FILES AND PLUSARGS), a netlist with the kit's cell models, timing checks off
+gate_sim = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) $(2)
+
+# $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIR), scan_en held low
+prove_equal = EQUIV_THREADS=$(PNR_THREADS) tools/equiv.sh $(1) $(2) $(3) $(4)
