@@ -40,9 +40,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # gatesyn ties the gate's SE low, so the scan stitching must move SE to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-synthesize -effort high
-
 file mkdir $report_dir
+# the stages guide the equivalence proof of the layout's netlist and leave the
+# netlist as it is
+synthesize -effort high -stages $report_dir/stages
+
 write_netlist $netlist
 write_hints $report_dir/hints
 report_cell_usage
