@@ -943,10 +943,13 @@ Arbitration and ordering
        has sent the finished CTU's header and has read that unit's entry.
        Other writes go ahead.
    * - line-buffer bank, several requests in one cycle
-     - Reads come before writes. Each cycle belongs to one context for
-       reads, in rotation, and that context's B0 and B1 never share a bank.
-       A context's stage 2 waits for its slot. One queued write then takes
-       each bank that no read uses, lower context first.
+     - Reads come before writes, except that a write kept out of its bank
+       by a read in one cycle takes the bank in the next, and a read of that
+       bank is then refused. Each cycle belongs to one context for reads, in
+       rotation, and that context's B0 and B1 never share a bank. A
+       context's stage 2 asks in every cycle its CU waits and lets the CU go
+       when both reads are granted. One queued write takes each bank that no
+       read uses, lower context first.
    * - line buffer, a read against a write of the same entry
      - Cannot happen. A row reads the entries of CTU c only after the row
        above has written back CTU c, and column 0 of CTU c+1 only after it

@@ -173,13 +173,19 @@ cycle count starts with the edge that takes the ``cu_data`` beat.
      - The beat is taken and split into its items.
    * - 2
      - context queue
-     - Each item is pushed into the queue of its context. A configuration
-       item is applied from the head of the queue.
+     - Each item is pushed into the queue of its context, whose head item
+       has a register of its own. A configuration item is applied from the
+       head of the queue, and the POC differences of a list item one cycle
+       later.
    * - 3
      - stage 2
-     - The CU is taken from the head of the queue. Neighbour positions and
-       position availability, lookup in the CU table, start interlock, window
-       counts, line-buffer read slot and the store and window read requests.
+     - The CU is taken from the head of the queue. On the way in, its
+       neighbour positions, position availability, the CU-table entries that
+       cover each neighbour, the read banks and addresses and the collocated
+       indices are decoded against the CTU state and table that stage 2 will
+       see. In stage 2 the entries found are checked against the table's valid
+       and written flags, followed by the start interlock, window counts,
+       line-buffer grant and the store and window read requests.
    * - 4
      - f
      - Read requests taken by the macros.
@@ -210,9 +216,15 @@ cycle count starts with the edge that takes the ``cu_data`` beat.
 Stage 2 reads each store bank and each window bank at most once a cycle, in
 read rounds. A CU whose reads meet on one bank stays up to three rounds in
 stage 2. An 8x4 or 4x8 CU never needs more than two, which is why a context
-can take a CU every two cycles (see the bank table below). Stage 2 also waits for its line-buffer
-read slot before it lets a CU go, and it keeps at most three CUs between itself
-and the loop.
+can take a CU every two cycles (see the bank table below). A read has no side
+effect, so the first round does not wait for every condition. Its store reads
+are made once the CU table and the room downstream let the CU go, also while
+the interlock, the window or the line buffer still hold it. A CU held for four
+cycles in this way skips a cycle, in which it cannot go, so that store writes
+get their banks. Line-buffer reads are asked for in every cycle of the first
+round, and the CU goes in a cycle in which both are granted. A queued
+line-buffer write that a read kept out of its bank takes that bank in the next
+cycle. Stage 2 keeps at most three CUs between itself and the loop.
 
 Syntax-to-motion latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,8 +454,13 @@ Within a context only B2 can find its entry already rewritten by the current
 row, and the corner register below covers that case. Reads go by time slot.
 The read slot rotates over the contexts one cycle each, and the two reads of a
 context (B0 and B1) are neighbouring columns, so they never meet in a bank. A
-grant therefore never depends on another context's request. A queued write
-takes a bank that no read uses in that cycle, lower context first.
+grant therefore never depends on another context's request. Stage 2 asks for
+its reads from registers in every cycle that a CU waits there, because a read
+has no side effect, and the CU leaves in a cycle where both are granted. A
+queued write takes a bank that no read uses in that cycle, lower context
+first. A write that a read kept out of its bank takes that bank in the next
+cycle ahead of any read, so reads never starve the writes that the interlock
+waits on.
 
 Above-left registers
 ~~~~~~~~~~~~~~~~~~~~

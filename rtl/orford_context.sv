@@ -247,7 +247,6 @@ module orford_context
     .entry_log2w(entry_log2w),
     .entry_log2h(entry_log2h),
     .alloc_tag(alloc_tag),
-    .table_full(table_full),
     .alloc(alloc),
     .alloc_last_of_ctu(alloc_last_of_ctu),
     .alloc_last_row(alloc_last_row),

@@ -78,10 +78,15 @@ module orford_ctx_config
     end
   end
 
-  // list entries, reduced as they arrive
-  // the slice item comes first, so poc_low is already in place. the lists carry the reference poc
-  // modulo 2^16, so the difference is taken in 16 bits
+  // list entries. the poc and long-term flag are taken as the item pops, and the difference to
+  // the slice poc is clipped into diff8 a cycle later. the slice item comes first, so poc_low is
+  // already in place. the lists carry the reference poc modulo 2^16, so the difference is taken
+  // in 16 bits
   logic [5:0][16:0] entry;
+  logic             reduce_valid;
+  logic             reduce_list;
+  logic [1:0]       reduce_part;
+  logic [5:0][15:0] reduce_difference;
   logic [5:0][7:0]  clipped;
 
   for (genvar e = 0; e < 6; e++) begin : g_entry
@@ -89,7 +94,7 @@ module orford_ctx_config
     logic signed [15:0] difference;
 
     assign entry[e] = item[HIGH -: 17];
-    assign difference = poc_low - entry[e][15:0];
+    assign difference = reduce_difference[e];
     assign clipped[e] = difference > 16'sd127 ? 8'd127 : difference < -16'sd128 ? 8'h80 : difference[7:0];
   end
 
@@ -97,14 +102,41 @@ module orford_ctx_config
     if (!rst_n) begin
       poc16 <= '0;
       long_term <= '0;
-      diff8 <= '0;
     end else if (apply && list_part) begin
       for (int p = 0; p < 3; p++) begin
         for (int e = 0; e < 6; e++) begin
           if (6 * p + e < 15 && part == 2'(p)) begin
             poc16[list_index][6*p+e] <= entry[e][15:0];
             long_term[list_index][6*p+e] <= entry[e][16];
-            diff8[list_index][6*p+e] <= clipped[e];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reduce_valid <= 1'b0;
+    end else begin
+      reduce_valid <= apply && list_part;
+    end
+    if (apply && list_part) begin
+      reduce_list <= list_index;
+      reduce_part <= part;
+      for (int e = 0; e < 6; e++) begin
+        reduce_difference[e] <= poc_low - entry[e][15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      diff8 <= '0;
+    end else if (reduce_valid) begin
+      for (int p = 0; p < 3; p++) begin
+        for (int e = 0; e < 6; e++) begin
+          if (6 * p + e < 15 && reduce_part == 2'(p)) begin
+            diff8[reduce_list][6*p+e] <= clipped[e];
           end
         end
       end
@@ -112,7 +144,7 @@ module orford_ctx_config
   end
 
   // no reference of the slice follows the current picture
-  // registered a cycle after the last list item, which is well before a cu can reach the scaling
+  // registered two cycles after the last list item, which is still before a cu can reach the scaling
   logic backward;
 
   always_comb begin

@@ -109,6 +109,9 @@ module orford_intake
     logic                          push_second;
     logic                          pop;
     logic [QUEUE_ADDR_BITS:0]      pushed;
+    logic [127:0]                  head_item;
+    logic [127:0]                  arriving;
+    logic [127:0]                  following;
 
     // room is judged without this cycle's pop to keep q_ready off the input path
     always_comb begin
@@ -126,6 +129,13 @@ module orford_intake
     assign pushed = (QUEUE_ADDR_BITS+1)'(push_first) + (QUEUE_ADDR_BITS+1)'(push_second);
     assign pop = q_valid[k] & q_ready[k];
 
+    // the pop comes late, so both counts are ready before it
+    logic [QUEUE_ADDR_BITS:0] count_kept;
+    logic [QUEUE_ADDR_BITS:0] count_popped;
+
+    assign count_kept = count + pushed;
+    assign count_popped = count + pushed - 1'b1;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer <= '0;
@@ -134,7 +144,7 @@ module orford_intake
       end else begin
         write_pointer <= write_pointer + pushed[QUEUE_ADDR_BITS-1:0];
         read_pointer <= read_pointer + pop;
-        count <= count + pushed - (QUEUE_ADDR_BITS+1)'(pop);
+        count <= pop ? count_popped : count_kept;
       end
     end
 
@@ -148,8 +158,21 @@ module orford_intake
       end
     end
 
+    // the head item sits in a register of its own, so that the context decodes it from flops
+    // and the pop only selects between two ready values
+    assign arriving = push_first ? first_item : second_item;
+    assign following = count == (QUEUE_ADDR_BITS+1)'(1) ? arriving : entries[read_pointer + 1'b1];
+
+    always_ff @(posedge clk) begin
+      if (count == '0) begin
+        head_item <= arriving;
+      end else if (pop) begin
+        head_item <= following;
+      end
+    end
+
     assign q_valid[k] = count != '0;
-    assign q_data[k] = entries[read_pointer];
+    assign q_data[k] = head_item;
   end
 
 endmodule

@@ -37,6 +37,13 @@ module orford_line_buffer #(
 
   logic [N-1:0]           read_slot;
   logic [PORTS-1:0]       port_owner;
+  logic [PORTS-1:0]       port_grant;
+
+  logic [7:0]             bank_read;
+  logic [7:0][7:0]        read_addr;
+  logic [7:0]             write_want;
+  logic [7:0][N-1:0]      write_pick;
+  logic [7:0]             write_turn;
 
   logic [PORTS-1:0][2:0]  bank_d1;
   logic [PORTS-1:0][2:0]  bank_d2;
@@ -48,7 +55,8 @@ module orford_line_buffer #(
     assign port_addr[2*k+1] = rd_addr[k][1];
     assign port_owner[2*k] = read_slot[k];
     assign port_owner[2*k+1] = read_slot[k];
-    assign rd_grant[k] = {2{read_slot[k]}};
+    assign rd_grant[k][0] = port_grant[2*k];
+    assign rd_grant[k][1] = port_grant[2*k+1];
   end
 
   // read slots rotate over the contexts, so that a grant never depends on another context's
@@ -98,29 +106,80 @@ module orford_line_buffer #(
     assign head_data[k] = entries[read_pointer][87:0];
   end
 
-  // bank arbitration: reads of the slot's context, then one queued write
+  // reads ask in every cycle that their cu waits, so a queued write that a read kept out of its
+  // bank takes that bank in the next cycle, ahead of the reads
+  logic [7:0] read_asked;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_grant
+    assign port_grant[p] = port_owner[p] & ~write_turn[port_addr[p][2:0]];
+  end
+
+  // bank arbitration: granted reads, else the first queued write. the write's address and data
+  // do not depend on the reads, and a write pops when no read of its bank was asked for or the
+  // bank is its turn
+  always_comb begin
+    read_asked = '0;
+    read_addr = '0;
+    write_want = '0;
+    write_pick = '0;
+    for (int b = 0; b < 8; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_owner[p] && port_valid[p] && port_addr[p][2:0] == 3'(b)) begin
+          read_asked[b] = 1'b1;
+          read_addr[b] = port_addr[p][10:3];
+        end
+      end
+      for (int k = 0; k < N; k++) begin
+        if (!write_want[b] && head_valid[k] && head_addr[k][2:0] == 3'(b)) begin
+          write_want[b] = 1'b1;
+          write_pick[b][k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign bank_read = read_asked & ~write_turn;
+
+  always_comb begin
+    head_pop = '0;
+    for (int k = 0; k < N; k++) begin
+      logic asked;
+      asked = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_owner[p] && port_valid[p] && port_addr[p][2:0] == head_addr[k][2:0]) begin
+          asked = 1'b1;
+        end
+      end
+      head_pop[k] = head_valid[k] && write_pick[head_addr[k][2:0]][k]
+                    && (!asked || write_turn[head_addr[k][2:0]]);
+    end
+  end
+
   always_comb begin
     bank_ce = '0;
     bank_we = '0;
     bank_addr = '0;
     bank_wdata = '0;
-    head_pop = '0;
     for (int b = 0; b < 8; b++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (!bank_ce[b] && port_owner[p] && port_valid[p] && port_addr[p][2:0] == 3'(b)) begin
-          bank_ce[b] = 1'b1;
-          bank_addr[b] = port_addr[p][10:3];
-        end
-      end
+      bank_ce[b] = bank_read[b] | write_want[b];
+      bank_we[b] = ~bank_read[b];
       for (int k = 0; k < N; k++) begin
-        if (!bank_ce[b] && head_valid[k] && head_addr[k][2:0] == 3'(b)) begin
-          bank_ce[b] = 1'b1;
-          bank_we[b] = 1'b1;
+        if (write_pick[b][k]) begin
           bank_addr[b] = head_addr[k][10:3];
           bank_wdata[b] = {8'd0, head_data[k]};
-          head_pop[k] = 1'b1;
         end
       end
+      if (bank_read[b]) begin
+        bank_addr[b] = read_addr[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_turn <= '0;
+    end else begin
+      write_turn <= write_want & bank_read;
     end
   end
 
