@@ -213,6 +213,13 @@ cycle count starts with the edge that takes the ``cu_data`` beat.
      - ``mo_data``
      - Packed by the motion-out arbiter.
 
+The reciprocal of td is not formed in the pipeline. Each record waits one
+cycle in a register at the window's write port with the td of its list 0 and
+list 1 references from the slot's header, and both reciprocals are looked up
+there. They are stored in bits [111:82] beside the record (list 0 in
+[96:82], list 1 in [111:97]), and the record counts as received once it is in
+the bank. The t1 step then only picks a stored reciprocal.
+
 Stage 2 reads each store bank and each window bank at most once a cycle, in
 read rounds. A CU whose reads meet on one bank stays up to three rounds in
 stage 2. An 8x4 or 4x8 CU never needs more than two, which is why a context
@@ -382,7 +389,8 @@ Memories
      - ``fakeram_256x128``
      - 2N
      - two banks per context, each one CTU's 256 8x8 records of 82 bits in
-       z-scan order, for CTUs c and c+1
+       z-scan order, for CTUs c and c+1, with the reciprocals of the
+       record's two td values in bits [111:82]
 
 Each macro sits behind a wrapper that registers the read data and marks it
 valid. A fakeram output is unknown in the cycle after a cycle without chip
@@ -490,8 +498,9 @@ edge needs. Only the first 8x8 column of CTU c+1 is ever read, at z-scan
 indices up to 170.
 
 The loader fills a bank with the slot's header table first, then the records in
-z-scan order, indices 0 to 255. Each bank counts the records that it has
-received, and the count restarts with every header. Stage 2 waits until the
+z-scan order, indices 0 to 255. Each bank counts the records that have been
+written into it, one cycle after the loader hands them over, and the count
+restarts with every header. Stage 2 waits until the
 header of the bank's latest request has arrived and the count is above the
 index of the CU's collocated record.
 

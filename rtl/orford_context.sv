@@ -114,7 +114,7 @@ module orford_context
   logic [3:0][87:0] store_rdata;
   logic [1:0]      win_read_ce;
   logic [1:0][7:0] win_read_addr;
-  logic [1:0][81:0] win_rdata;
+  logic [1:0][111:0] win_rdata;
   logic [1:0]      win_request;
   logic [1:0]      win_loaded;
   logic [1:0][8:0] win_fill;
@@ -147,9 +147,9 @@ module orford_context
 
   flight_t           s_cu;
   logic [4:0][87:0]  early_record;
-  logic [1:0][81:0]  early_col;
+  logic [1:0][111:0] early_col;
   logic [4:0][87:0]  t1_in_record;
-  logic [1:0][81:0]  t1_in_col;
+  logic [1:0][111:0] t1_in_col;
 
   logic              t1_advance;
   logic              t2_advance;
@@ -410,7 +410,7 @@ module orford_context
       endcase
     end
     for (int c = 0; c < 2; c++) begin
-      t1_in_col[c] = !g_cu.col_read[c] ? 82'd0 : g_cu.col_arrive[c] == 2'd2 ? win_rdata[g_cu.col_bank[c]] : early_col[c];
+      t1_in_col[c] = !g_cu.col_read[c] ? 112'd0 : g_cu.col_arrive[c] == 2'd2 ? win_rdata[g_cu.col_bank[c]] : early_col[c];
     end
   end
 
@@ -489,9 +489,11 @@ module orford_context
     end
   end
 
+  // the first scaling stage loads behind every cu at the gather stage, which either enters
+  // the first stage or passes it empty, so its enable does not wait for the loop's ready
   orford_temporal_scale u_temporal_scale (
     .clk(clk),
-    .load_first(g_to_t1),
+    .load_first(g_valid),
     .load_second(t1_to_t2),
     .info(g_cu.info),
     .br_read(g_cu.col_read[0]),

@@ -121,10 +121,8 @@ module orford_motion_store
   logic [2:0]        second;
   logic              pair;
   logic [87:0]       second_record;
-  logic [7:0]        small_cu;
   logic [4:0]        second_x;
   logic [4:0]        second_y;
-  logic [5:0]        second_w;
   logic [5:0]        second_h;
 
   logic [3:0]        lane_valid;
@@ -153,6 +151,79 @@ module orford_motion_store
   logic              lb_done;
   logic              lb_push;
   logic              retire;
+
+  // geometry of the head entry and the next one, kept in registers that follow the head, so
+  // that the write lanes start from flops rather than from a pick among the table's entries
+  typedef struct packed {
+    logic [4:0] x4;
+    logic [4:0] y4;
+    logic [5:0] w;
+    logic [5:0] h;
+    logic [4:0] right_x4;
+    logic [4:0] bottom_y4;
+    logic [5:0] corner;
+    logic [5:0] edge_length;
+    logic [5:0] inner_x_last;
+    logic [5:0] inner_y_last;
+    logic       inner_empty;
+    logic       bottom_row;
+    logic       two_unit;
+  } geometry_t;
+
+  function automatic geometry_t geometry(input logic [4:0] x4, input logic [4:0] y4, input logic [2:0] log2w,
+                                         input logic [2:0] log2h, input logic last_of_ctu);
+    geometry.x4 = x4;
+    geometry.y4 = y4;
+    geometry.w = 6'd1 << log2w;
+    geometry.h = 6'd1 << log2h;
+    geometry.right_x4 = 5'(6'(x4) + geometry.w - 6'd1);
+    geometry.bottom_y4 = 5'(6'(y4) + geometry.h - 6'd1);
+    geometry.corner = 6'(x4) + geometry.w + geometry.h - 6'd2;
+    geometry.edge_length = geometry.w + geometry.h - 6'd1;
+    geometry.inner_x_last = 6'(x4) + geometry.w - 6'd2;
+    geometry.inner_y_last = 6'(y4) + geometry.h - 6'd2;
+    // no 8x8 top-left unit inside: one unit wide or high, or two starting at an odd unit
+    geometry.inner_empty = log2w == 3'd0 || log2h == 3'd0 || (log2w == 3'd1 && x4[0]) || (log2h == 3'd1 && y4[0]);
+    geometry.bottom_row = 6'(y4) + geometry.h == 6'd32;
+    // two-unit cus without line buffer writes, not last in their ctu
+    geometry.two_unit = 4'(log2w) + 4'(log2h) <= 4'd1 && !geometry.bottom_row && !last_of_ctu;
+  endfunction
+
+  geometry_t [7:0] entry_geometry;
+  geometry_t       head_view;
+  geometry_t       second_view;
+  geometry_t       alloc_view;
+
+  assign alloc_view = geometry(alloc_x4, alloc_y4, alloc_log2w, alloc_log2h, alloc_last_of_ctu);
+
+  // a view is refreshed from its entry while that cu has not finished its loop, and moves
+  // with the head when the head retires, so that the late retire only enables the view
+  // registers. A view that moves onto an entry written in the same cycle is stale for a cycle,
+  // which is harmless because cus finish their loop in table order and that entry has not.
+  logic second_finished;
+
+  assign second_finished = entry_valid[head + 3'd1] & fm_done[head + 3'd1];
+
+  always_ff @(posedge clk) begin
+    if (!head_active || retire) begin
+      if (!head_active) begin
+        head_view <= entry_geometry[head];
+      end else if (pair_retire) begin
+        head_view <= entry_geometry[head + 3'd2];
+      end else begin
+        head_view <= entry_geometry[head + 3'd1];
+      end
+    end
+    if (!second_finished || retire) begin
+      if (!second_finished) begin
+        second_view <= entry_geometry[head + 3'd1];
+      end else if (pair_retire) begin
+        second_view <= entry_geometry[head + 3'd3];
+      end else begin
+        second_view <= entry_geometry[head + 3'd2];
+      end
+    end
+  end
 
   // table
   assign alloc_tag = alloc_pointer;
@@ -196,6 +267,7 @@ module orford_motion_store
       entry_y4[alloc_pointer] <= alloc_y4;
       entry_log2w[alloc_pointer] <= alloc_log2w;
       entry_log2h[alloc_pointer] <= alloc_log2h;
+      entry_geometry[alloc_pointer] <= alloc_view;
       last_of_ctu[alloc_pointer] <= alloc_last_of_ctu;
       last_row[alloc_pointer] <= alloc_last_row;
       ctu_col[alloc_pointer] <= alloc_ctu_col;
@@ -203,10 +275,35 @@ module orford_motion_store
     end
   end
 
-  always_comb begin
-    fm_unretired = '0;
-    for (int e = 0; e < 8; e++) begin
-      fm_unretired = fm_unretired + 4'(entry_valid[e] & fm_done[e]);
+  // finished cus still in the table, counted as they finish and retire, so that the loop's
+  // start sees a register rather than a sum over the table. fm_write follows mo_ready late in
+  // the cycle, so it only picks between the two counts.
+  // retire is late as well, so the sums are made from the register alone and retire picks
+  logic [3:0] unretired_kept;
+  logic [3:0] unretired_added;
+  logic [3:0] unretired_less_one;
+  logic [3:0] unretired_less_two;
+  logic [3:0] unretired_more_one;
+
+  assign unretired_less_one = fm_unretired - 4'd1;
+  assign unretired_less_two = fm_unretired - 4'd2;
+  assign unretired_more_one = fm_unretired + 4'd1;
+  assign unretired_kept = !retire ? fm_unretired : pair_retire ? unretired_less_two : unretired_less_one;
+  assign unretired_added = !retire ? unretired_more_one : pair_retire ? unretired_less_one : fm_unretired;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fm_unretired <= '0;
+    end else begin
+      fm_unretired <= fm_write ? unretired_added : unretired_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (fm_unretired == 4'($countones(entry_valid & fm_done)));
+      assert (!head_active || head_view == entry_geometry[head]);
+      assert (!pair || second_view == entry_geometry[second]);
     end
   end
 
@@ -222,14 +319,6 @@ module orford_motion_store
     end
   end
 
-  // two-unit cus without line buffer writes, not last in their ctu
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      small_cu[e] = 4'(entry_log2w[e]) + 4'(entry_log2h[e]) <= 4'd1
-                    && 6'(entry_y4[e]) + (6'd1 << entry_log2h[e]) != 6'd32 && !last_of_ctu[e];
-    end
-  end
-
   always_comb begin
     second_record = '0;
     for (int r = 0; r < RECENT_RECORDS; r++) begin
@@ -241,21 +330,20 @@ module orford_motion_store
 
   assign head_active = entry_valid[head] & fm_done[head];
   assign second = head + 3'd1;
-  assign pair = head_active & entry_valid[second] & fm_done[second] & small_cu[head] & small_cu[second];
-  assign second_x = entry_x4[second];
-  assign second_y = entry_y4[second];
-  assign second_w = 6'd1 << entry_log2w[second];
-  assign second_h = 6'd1 << entry_log2h[second];
-  assign hx = entry_x4[head];
-  assign hy = entry_y4[head];
-  assign hw = 6'd1 << entry_log2w[head];
-  assign hh = 6'd1 << entry_log2h[head];
-  assign edge_length = hw + hh - 6'd1;
+  assign pair = head_active & entry_valid[second] & fm_done[second] & head_view.two_unit & second_view.two_unit;
+  assign second_x = second_view.x4;
+  assign second_y = second_view.y4;
+  assign second_h = second_view.h;
+  assign hx = head_view.x4;
+  assign hy = head_view.y4;
+  assign hw = head_view.w;
+  assign hh = head_view.h;
+  assign edge_length = head_view.edge_length;
   assign inner_x0 = 6'(hx) + 6'(hx[0]);
   assign inner_y0 = 6'(hy) + 6'(hy[0]);
-  assign inner_x_last = 6'(hx) + hw - 6'd2;
-  assign inner_y_last = 6'(hy) + hh - 6'd2;
-  assign inner_empty = hw == 6'd1 || hh == 6'd1 || inner_x0 > inner_x_last || inner_y0 > inner_y_last;
+  assign inner_x_last = head_view.inner_x_last;
+  assign inner_y_last = head_view.inner_y_last;
+  assign inner_empty = head_view.inner_empty;
 
   // write lanes: the right column top down, then the bottom row leftwards, four units a cycle
   // in four different banks; then the top-left units of the 8x8 blocks inside, two a cycle.
@@ -272,22 +360,22 @@ module orford_motion_store
       second_lane[j] = 1'b0;
       if (pair && j >= 2) begin
         second_lane[j] = 1'b1;
-        lane_valid[j] = 6'(j - 2) < second_w + second_h - 6'd1;
+        lane_valid[j] = 6'(j - 2) < second_view.edge_length;
         if (6'(j - 2) < second_h) begin
-          ux = 6'(second_x) + second_w - 6'd1;
+          ux = 6'(second_view.right_x4);
           uy = 6'(second_y) + 6'(j - 2);
         end else begin
-          ux = 6'(second_x) + second_w + second_h - 6'd3;
-          uy = 6'(second_y) + second_h - 6'd1;
+          ux = second_view.corner - 6'd1;
+          uy = 6'(second_view.bottom_y4);
         end
       end else if (phase == PHASE_EDGE) begin
         lane_valid[j] = index < edge_length;
         if (index < hh) begin
-          ux = 6'(hx) + hw - 6'd1;
+          ux = 6'(head_view.right_x4);
           uy = 6'(hy) + index;
         end else begin
-          ux = 6'(hx) + hw + hh - 6'd2 - index;
-          uy = 6'(hy) + hh - 6'd1;
+          ux = head_view.corner - index;
+          uy = 6'(head_view.bottom_y4);
         end
       end else if (phase == PHASE_INNER && j < 2) begin
         ux = 6'(inner_x4) + 6'(2 * j);
@@ -380,7 +468,7 @@ module orford_motion_store
   end
 
   // line buffer: the bottom row of the ctu, one record a cycle
-  assign lb_done = !(entry_y4[head] + 6'(hh) == 6'd32) || lb_index == hw;
+  assign lb_done = !head_view.bottom_row || lb_index == hw;
   assign lb_wr_valid = head_active & ~lb_done;
   assign lb_wr_addr = 11'(ctu_col[head]) * 11'd32 + 11'(hx) + 11'(lb_index);
   assign lb_wr_data = head_record;
@@ -519,22 +607,32 @@ module orford_motion_store
     end
   end
 
+  // each bank's access is settled as if no neighbour read came, and the late read enable picks last
+  logic [3:0]      free_ce;
+  logic [3:0]      free_we;
+  logic [3:0][7:0] free_addr;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_ce[b] = bank_busy[b];
-      bank_we[b] = 1'b0;
-      bank_addr[b] = read_addr[b];
-      if (twr_take && twr_bank == 2'(b) && !read_ce[b]) begin
-        bank_addr[b] = {twr_rd_index[7], twr_rd_index[5], twr_rd_index[3], twr_rd_index[1], 1'b0,
+      logic writer_here;
+      writer_here = twr_rd_valid && reading && !yield[b] && twr_bank == 2'(b);
+      free_ce[b] = writer_here;
+      free_we[b] = 1'b0;
+      free_addr[b] = read_addr[b];
+      if (writer_here) begin
+        free_addr[b] = {twr_rd_index[7], twr_rd_index[5], twr_rd_index[3], twr_rd_index[1], 1'b0,
                         twr_rd_index[6], twr_rd_index[4], twr_rd_index[2]};
       end
-    end
-    for (int j = 0; j < 4; j++) begin
-      if (lane_write[j]) begin
-        bank_ce[lane_bank[j]] = 1'b1;
-        bank_we[lane_bank[j]] = 1'b1;
-        bank_addr[lane_bank[j]] = {lane_y4[j], lane_x4[j][4:2]};
+      for (int j = 0; j < 4; j++) begin
+        if (lane_open[j] && lane_bank[j] == 2'(b) && !writer_here && (!second_lane[j] || second_bank[b])) begin
+          free_ce[b] = 1'b1;
+          free_we[b] = 1'b1;
+          free_addr[b] = {lane_y4[j], lane_x4[j][4:2]};
+        end
       end
+      bank_ce[b] = read_ce[b] | free_ce[b];
+      bank_we[b] = ~read_ce[b] & free_we[b];
+      bank_addr[b] = read_ce[b] ? read_addr[b] : free_addr[b];
     end
   end
 
