@@ -45,8 +45,25 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(ORFORD_ROOT)/flow/place_weights.tcl
-export POST_GLOBAL_PLACE_TCL = $(ORFORD_ROOT)/flow/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(ORFORD_ROOT)/flow/after_global_place.tcl
+
+# clock trees
+# leaves of 20 flops within 20 um keep a BUFx4 leaf near 40 ps of slew at
+# SS, under the 60 ps allowed at the clock pins at typical; BUFx8 and BUFx12
+# drive the trunks on M4 to M7, and the skew bound keeps the port registers
+# within 30 ps of their mean arrival
+export CTS_ARGS = -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 30 -max_slew 60
+export PRE_CTS_TCL = $(ORFORD_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(ORFORD_ROOT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ORFORD_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(ORFORD_ROOT)/flow/final_report.tcl

@@ -45,7 +45,10 @@ proc place_at {name x y orientation dbu} {
 set track_pitch [expr {round(0.048 * $dbu)}]
 set width [expr {round(16.72 * $dbu)}]
 set pair_width [expr {$width + round(8.36 * $dbu)}]
-set bank_height [expr {round(42.0 * $dbu)}]
+# stacked banks stand 0.96 um apart, a multiple of the 48 nm pitch and more than
+# one, because the lower bank's top pin breaks M4 spacing to an abutting
+# obstruction
+set bank_height [expr {round((42.0 + 0.96) * $dbu)}]
 set x0 [$core xMin]
 set x1 [$core xMax]
 
@@ -135,9 +138,6 @@ foreach name $south column $south_columns {
 # line buffer: four columns of two banks, each 256x64 back to back with its
 # 256x32, pins on both sides, so the west column keeps a channel to the edge
 set pair_width [expr {$width + round(8.36 * $dbu)}]
-# the upper bank of a column stands 0.96 um clear of the lower one, because
-# the lower bank's top pin breaks M4 spacing to an abutting obstruction
-set bank_height [expr {round((42.0 + 0.96) * $dbu)}]
 # with no store in the south row, the line buffer spans it with a channel
 # at each end
 if {[llength $south] > 0} {

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: FORCE synth floorplan place early picture check-floorplan
+.PHONY: FORCE synth floorplan place cts grt route final early picture check-floorplan check-routed
 FORCE:
 
 # synthesis
@@ -57,9 +57,10 @@ $(LAYOUT_STAMPS)/2_4.done: $(LAYOUT_STAMPS)/2_4.inputs
 
 floorplan: $(LAYOUT_STAMPS)/2_4.done
 
-# placement, with the spare clusters added after global placement
+# placement, with the scan chains and spare clusters added after global placement
 $(LAYOUT_STAMPS)/3.inputs: $(LAYOUT_STAMPS)/2_4.done FORCE
-	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_4.inputs flow/place_weights.tcl flow/spares.tcl)
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_4.inputs flow/place_weights.tcl flow/after_global_place.tcl \
+	  flow/scan_stitch.tcl flow/spares.tcl)
 
 $(LAYOUT_STAMPS)/3.done: $(LAYOUT_STAMPS)/3.inputs
 	$(ORFS) do-place
@@ -82,3 +83,51 @@ picture: $(LAYOUT_STAMPS)/3.done
 check-floorplan: $(LAYOUT_STAMPS)/3.done
 	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) NUM_CONTEXTS=$(NUM_CONTEXTS) \
 	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# clock trees, then setup and hold repair on the propagated clocks
+$(LAYOUT_STAMPS)/4.inputs: $(LAYOUT_STAMPS)/3.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/3.inputs flow/cts_prepare.tcl flow/cts_finish.tcl)
+
+$(LAYOUT_STAMPS)/4.done: $(LAYOUT_STAMPS)/4.inputs
+	$(ORFS) do-cts
+	touch $@
+
+cts: $(LAYOUT_STAMPS)/4.done
+
+# global routing
+$(LAYOUT_STAMPS)/5_1.inputs: $(LAYOUT_STAMPS)/4.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/4.inputs)
+
+$(LAYOUT_STAMPS)/5_1.done: $(LAYOUT_STAMPS)/5_1.inputs
+	$(ORFS) do-5_1_grt
+	touch $@
+
+grt: $(LAYOUT_STAMPS)/5_1.done
+
+# detailed routing and filler cells
+$(LAYOUT_STAMPS)/5_2.inputs: $(LAYOUT_STAMPS)/5_1.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/5_1.inputs)
+
+$(LAYOUT_STAMPS)/5_2.done: $(LAYOUT_STAMPS)/5_2.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: $(LAYOUT_STAMPS)/5_2.done
+
+# final database, DEF, netlist and the merged GDS
+$(LAYOUT_STAMPS)/6.inputs: $(LAYOUT_STAMPS)/5_2.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/5_2.inputs flow/final_report.tcl)
+
+$(LAYOUT_STAMPS)/6.done: $(LAYOUT_STAMPS)/6.inputs
+	$(ORFS) do-finish do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	touch $@
+
+final: $(LAYOUT_STAMPS)/6.done
+
+# routed design against its constraints, macros, supplies, wires and slack
+check-routed: $(LAYOUT_STAMPS)/6.done
+	ROUTED_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_THREADS=4 \
+	  $(OPENROAD) -python -exit -no_splash -threads 4 scripts/check_routed.py
