@@ -63,7 +63,8 @@ export PRE_CTS_TCL = $(ORFORD_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(ORFORD_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ORFORD_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# a hold margin of 10 ps left a scan path 0.75 ps short in sign-off at FF
+export HOLD_SLACK_MARGIN = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(ORFORD_ROOT)/flow/final_report.tcl
