@@ -1,5 +1,5 @@
 CI_DIR := $(BUILD)/ci
-CI_STEPS ?= lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack early check-floorplan
+CI_STEPS ?= lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack early check-floorplan final check-routed equiv scan-sim checks
 
 .PHONY: ci ci-lock-design-bench ci-mutants ci-coverage check-placed-slack
 

@@ -73,11 +73,11 @@ place: $(LAYOUT_STAMPS)/3.done
 early: $(LAYOUT_STAMPS)/3.done
 	signoff run signoff/orford.toml --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
 
-# drawn at 0.1 um a pixel, then averaged down to at most 1000 pixels wide
-picture: $(LAYOUT_STAMPS)/3.done
-	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/placed.def) PICTURE_RAW=$(abspath $(LAYOUT_DIR)/placed.ppm) \
+# the routed layout, drawn at 0.1 um a pixel, then averaged down to 700 pixels wide
+picture: $(LAYOUT_STAMPS)/6.done
+	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/final.def) PICTURE_RAW=$(abspath $(LAYOUT_DIR)/final.ppm) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl
-	PICTURE_RAW=$(LAYOUT_DIR)/placed.ppm PICTURE=$(PICTURE) PICTURE_WIDTH=1000 \
+	PICTURE_RAW=$(LAYOUT_DIR)/final.ppm PICTURE=$(PICTURE) PICTURE_WIDTH=700 \
 	  $(OPENROAD) -python -exit -no_splash flow/picture_scale.py
 
 check-floorplan: $(LAYOUT_STAMPS)/3.done
@@ -130,4 +130,5 @@ final: $(LAYOUT_STAMPS)/6.done
 # routed design against its constraints, macros, supplies, wires and slack
 check-routed: $(LAYOUT_STAMPS)/6.done
 	ROUTED_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_THREADS=4 \
+	  ROUTER_DRC_REPORT=$(abspath $(LAYOUT_DIR)/reports/asap7/orford/base/5_route_drc.rpt) \
 	  $(OPENROAD) -python -exit -no_splash -threads 4 scripts/check_routed.py
