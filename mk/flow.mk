@@ -131,4 +131,5 @@ final: $(LAYOUT_STAMPS)/6.done
 check-routed: $(LAYOUT_STAMPS)/6.done
 	ROUTED_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_THREADS=4 \
 	  ROUTER_DRC_REPORT=$(abspath $(LAYOUT_DIR)/reports/asap7/orford/base/5_route_drc.rpt) \
+	  FINAL_METRICS=$(abspath $(LAYOUT_DIR)/logs/asap7/orford/base/6_report.json) \
 	  $(OPENROAD) -python -exit -no_splash -threads 4 scripts/check_routed.py

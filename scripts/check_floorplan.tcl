@@ -149,6 +149,27 @@ set high_signals [lsearch -all -inline -regexp [dict keys $signal_layers] {^M[89
 check supply [expr {[lsort $supply_layers] eq {M1 M2 M8 M9}}] "supply wires on $supply_layers"
 check routing [expr {[llength $high_signals] == 0}] "signal wires on [expr {[dict size $signal_layers] ? [lsort [dict keys $signal_layers]] : {no layer yet}}]"
 
+proc next_scan_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth == 0} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set flop [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$flop ne "NULL"} {
+        return $flop
+      }
+    }
+  }
+  return "NULL"
+}
+
 # scan chains
 set scan_flops 0
 set open_inputs 0
@@ -168,16 +189,15 @@ if {$open_inputs > 0} {
   for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    # a chain may pass buffers and inverters between flops, as at the ports, so the next scan
+    # input is looked for up to three such cells away
     while {$net ne "NULL" && $length <= $scan_flops} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [[[$iterm getInst] findITerm QN] getNet]
-          incr length
-          break
-        }
+      set flop [next_scan_flop $net 3]
+      if {$flop eq "NULL"} {
+        break
       }
-      set net $next
+      incr length
+      set net [[$flop findITerm QN] getNet]
     }
     lappend lengths $length
     incr visited $length

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import json
 import os
 import subprocess
 import sys
@@ -131,26 +132,6 @@ def check_timing(design, mode, sdc_files, spef, pending):
         text = tcl(design, "sta::with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}; set text")
         endpoints = [line.strip() for line in text.splitlines() if line.strip() and "unconstrained" not in line]
         report(f"{mode}: unconstrained endpoints", endpoints)
-
-    # worst over both corners, as the parasitics are the same extraction
-    for kind, flag in (("setup", "-max"), ("hold", "-min")):
-        text = tcl(design, f"sta::with_output_to_variable text {{report_worst_slack {flag} -digits 1}}; set text")
-        words = text.split()
-        try:
-            slack = float(words[-1])
-        except (IndexError, ValueError):
-            print(f"FAIL  {mode}: {kind} slack could not be read from {text!r}")
-            failed.append(f"{mode} {kind}")
-            continue
-        keys = {f"routed_{kind}_slack", f"routed_{kind}_slack_{mode}"}
-        name = f"{mode}: {kind}"
-        if slack >= 0:
-            print(f"PASS  {name}: worst slack {slack:.1f} ps")
-        elif keys & pending:
-            print(f"OPEN  {name}: worst slack {slack:.1f} ps, listed as {sorted(keys & pending)[0]}")
-        else:
-            print(f"FAIL  {name}: worst slack {slack:.1f} ps, not listed in signoff/pending")
-            failed.append(name)
 
 
 def placed_rect(inst, shape):
@@ -386,6 +367,30 @@ def check_drc(report_path, pending):
         failed.append("router DRC")
 
 
+def check_slack(metrics_path, pending):
+    # the flow's final report, timed at both corners on its own parasitics
+    if not metrics_path.exists():
+        print(f"FAIL  slack: no final report at {metrics_path}")
+        failed.append("slack")
+        return
+    metrics = json.loads(metrics_path.read_text())
+    for kind in ("setup", "hold"):
+        name = f"finish__timing__{kind}__ws"
+        if name not in metrics:
+            print(f"FAIL  {kind} slack: {name} missing from {metrics_path}")
+            failed.append(f"{kind} slack")
+            continue
+        slack = float(metrics[name])
+        key = f"routed_{kind}_slack"
+        if slack >= 0:
+            print(f"PASS  {kind} slack: worst {slack:.1f} ps")
+        elif key in pending:
+            print(f"OPEN  {kind} slack: worst {slack:.1f} ps, listed as {key}")
+        else:
+            print(f"FAIL  {kind} slack: worst {slack:.1f} ps, not listed in signoff/pending")
+            failed.append(f"{kind} slack")
+
+
 def main():
     root = Path.cwd()
     def_path = Path(os.environ["ROUTED_DEF"]).resolve()
@@ -412,6 +417,7 @@ def main():
     check_routing(block)
     with tempfile.TemporaryDirectory() as workdir:
         check_drc(Path(os.environ["ROUTER_DRC_REPORT"]).resolve(), pending)
+        check_slack(Path(os.environ["FINAL_METRICS"]).resolve(), pending)
         spef = Path(workdir) / "routed.spef"
         tcl(design, "define_process_corner -ext_model_index 0 X")
         tcl(design, f"extract_parasitics -ext_model_file {rules}")
