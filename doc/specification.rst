@@ -804,15 +804,31 @@ row. The die adds a margin of 2.16 um on every side.
    * - core area at 62%
      - 89,700 um2
      - 47,123 um2
+   * - standard cells at RTL freeze
+     - n/a
+     - 77,161 synthesized, 13,310.5 um2 with flops as scan flops,
+       14,215.5 um2 after detailed placement
    * - core
      - about 380 x 236 um
-     - 274.4 x 171.7 um
+     - 279.018 x 174.420 um, fixed at RTL freeze
    * - die
      - about 384 x 240 um
-     - 278.7 x 176.0 um
+     - 283.338 x 178.740 um, fixed at RTL freeze
 
-The built column comes from the floorplan of run r05. The cell counts at
-two and four contexts are kept in the run records.
+The built column comes from the floorplan of run r05, and the rows at RTL
+freeze from run r06. The cell counts at two and four contexts are kept in the
+run records.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit 965335c. Its cells give a core of 279.018 x
+174.420 um at 62% and 1.6:1, and a die of 283.338 x 178.740 um with the 2.16
+um margin. The floorplan script keeps that outline from then on and warns if
+the derivation moves away from it. After detailed placement the standard
+cells take 14,215.5 um2 and the core is 63.8% full (run r06). A later RTL
+change needs a reason from a report, a review or a failing test, cited in its
+commit.
 
 Macro row
 ~~~~~~~~~

@@ -54,6 +54,17 @@ if {$core_height < $least_height} {
   set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
 }
 
+# the outline is fixed at rtl freeze (commit 965335c, run r06) and the derivation above
+# is only compared with it from then on
+set frozen_width 279.018
+set frozen_height 174.420
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+  utl::warn FLW 5 [format "derived core %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+}
+set core_width $frozen_width
+set core_height $frozen_height
+
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
