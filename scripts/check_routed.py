@@ -67,64 +67,16 @@ def load(design, platform, def_path):
         sys.exit(1)
 
 
-# constraints that match nothing: each pattern of a query and each object
-# list handed to a constraint must find something
-SDC_GUARD = r"""
-set ::unmatched {}
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename $command ::matched_$command
-  proc $command {args} [string map [list @ $command] {
-    set options {}
-    set patterns {}
-    for {set index 0} {$index < [llength $args]} {incr index} {
-      set word [lindex $args $index]
-      if {[string match -* $word]} {
-        if {$word in {-filter -of_objects -hsc}} {
-          incr index
-          lappend options $word [lindex $args $index]
-        } elseif {$word ne "-quiet"} {
-          lappend options $word
-        }
-      } else {
-        lappend patterns {*}$word
-      }
-    }
-    if {"-of_objects" ni $options} {
-      foreach pattern $patterns {
-        if {[llength [::matched_@ -quiet {*}$options $pattern]] == 0} {
-          lappend ::unmatched "@ $pattern"
-        }
-      }
-    }
-    return [::matched_@ {*}$args]
-  }]
-}
-foreach command {set_input_delay set_output_delay set_max_delay set_min_delay set_false_path
-                 set_multicycle_path set_case_analysis set_disable_timing set_load set_driving_cell
-                 set_clock_groups set_timing_derate} {
-  rename $command ::matched_$command
-  proc $command {args} [string map [list @ $command] {
-    foreach word $args {
-      if {[llength $word] == 0} {
-        lappend ::unmatched "@ with an empty object list"
-        break
-      }
-    }
-    return [::matched_@ {*}$args]
-  }]
-}
-"""
-
-
 def check_timing(design, mode, sdc_files, spef, pending):
     tcl(design, f"read_spef -corner slow {spef}")
     tcl(design, f"read_spef -corner fast {spef}")
     tcl(design, "set ::clock_tree_built 1")
-    tcl(design, SDC_GUARD)
     for sdc in sdc_files:
-        tcl(design, f"source {sdc}")
+        message = tcl(design, f"if {{[catch {{source {sdc}}} message]}} {{set message}} else {{set message ok}}")
+        if message != "ok":
+            print(f"FAIL  {mode}: {sdc} could not be read: {message}")
+            failed.append(f"{mode} constraints")
     tcl(design, "set_propagated_clock [all_clocks]")
-    report(f"{mode}: constraints that match nothing", tcl(design, "join $::unmatched \\n").splitlines())
 
     # the shift mode holds scan_en high, which leaves the functional inputs of every scan flop
     # and memory without a path, so only the main mode is held to this
@@ -430,6 +382,10 @@ def main():
             for line in result.stdout.splitlines():
                 if line.startswith(("PASS", "FAIL", "OPEN", "        ")):
                     print(line)
+            # the timer warns of every query in the constraints that finds nothing
+            unmatched = [line.strip() for line in (result.stdout + result.stderr).splitlines()
+                         if "WARNING STA" in line and "not found" in line]
+            report(f"{name}: constraints that match nothing", unmatched)
             if result.returncode != 0:
                 failed.append(f"{name} timing")
     print("check_routed: " + ("FAIL " + ", ".join(failed) if failed else "PASS"))
