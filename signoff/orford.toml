@@ -37,7 +37,7 @@ reason = "Gray-coded fifo pointers, each into a two-flop synchronizer of the oth
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_axi_master.u_ar_fifo.storage", "u_axi_master.u_aw_fifo.storage", "u_axi_master.u_w_fifo.storage", "u_axi_master.u_r_fifo.storage", "u_axi_master.u_b_fifo.storage"]
+from = ["u_axi_master.u_ar_fifo.storage", "u_axi_master.u_aw_fifo.storage", "u_axi_master.u_w_fifo.storage", "u_axi_master.u_r_fifo.storage"]
 reason = "a fifo word is read only at a read pointer that the synchronized write pointer shows written, and stays until the synchronized read pointer frees it"
 
 [[crossing]]
