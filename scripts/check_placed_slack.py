@@ -19,9 +19,10 @@ if not metrics_path.exists():
     sys.exit(1)
 
 metrics = json.loads(metrics_path.read_text())
+# hold is repaired after the clock tree, so with ideal clocks here it is only shown, and the
+# routed check holds it to zero
 names = {
     "setup": "detailedplace__timing__setup__ws",
-    "hold": "detailedplace__timing__hold__ws",
 }
 failed = []
 for kind, name in names.items():
@@ -38,6 +39,10 @@ for kind, name in names.items():
     else:
         print(f"FAIL  {kind}: worst slack {slack:.1f} ps, not listed in {pending_path}")
         failed.append(kind)
+
+hold = metrics.get("detailedplace__timing__hold__ws")
+if hold is not None:
+    print(f"note  hold worst slack {float(hold):.1f} ps with ideal clocks, before hold repair")
 
 tns = metrics.get("detailedplace__timing__setup__tns")
 if tns is not None:
