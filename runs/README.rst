@@ -16,4 +16,7 @@ r04a   ae59d28    placement    -268.1     not kept     +11.8     n/a        n/a 
 r04b   fc6f7a8    placement    -467.8     -1,148.9     +13.4     0.0997     n/a   120,116      r04_restructured_loop.rst
 r05a   75fc055    synthesis    -291.3     -622.6       n/a       n/a        n/a   71,305       r05_one_context.rst
 r05b   e7b02ef    placement    -148.5     -123.3       +9.9      0.0994     n/a   71,305       r05_one_context.rst
+r06a   965335c    placement    -97.2      -11.1        n/a       n/a        n/a   77,161       r06_first_full_pass.rst
+r06b   965335c    routed       -78.2      -4.98        >= 0      n/a        0     77,161       r06_first_full_pass.rst
+r07    130d67a    ECO dry run  -77.0      -7.09        +6.3      n/a        0     +4 cells     r07_eco_dry_run.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
