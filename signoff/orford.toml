@@ -1,6 +1,9 @@
 include = "signoff/orford.limits.toml"
 design = "design.json"
 
+# the resets runs of the bench take over 20 minutes on the routed netlist
+patience = 3
+
 [files]
 synth = "build/synth/orford.v"
 def = "build/flow/final.def"
