@@ -12,6 +12,8 @@ module orford_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int QUIET_CYCLES = 400;
   localparam int LATENCY_LIMIT = 14;
+  // one 8x4 or 4x8 cu every two cycles per context, less the half percent that the goal allows
+  localparam real SMALL_CU_RATE_MIN = 497.5;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -925,6 +927,7 @@ module orford_tb;
     int busy;
     int count;
     real window;
+    real rate;
     window_first = 0;
     window_last = 64'hffff_ffff_ffff_ffff;
     busy = 0;
@@ -951,8 +954,11 @@ module orford_tb;
              count);
     if (window < 8000.0)
       error($sformatf("steady window of %0.0f cycles is shorter than 8000", window));
-    $display("FIGURE cu_per_kcycle_per_context %0.1f", 1000.0 * count / window / busy);
+    rate = 1000.0 * count / window / busy;
+    $display("FIGURE cu_per_kcycle_per_context %0.1f", rate);
     $display("FIGURE cu_per_kcycle %0.1f", 1000.0 * count / window);
+    if (rate < SMALL_CU_RATE_MIN)
+      error($sformatf("%0.1f cus per kcycle and context, at least %0.1f expected", rate, SMALL_CU_RATE_MIN));
   endtask
 
   task automatic run_plain();
