@@ -1028,6 +1028,17 @@ module orford_tb;
     if (axi_responses_waiting == 0)
       error("no write burst waited for its response before the second phase");
     pulse_resets(1'b0, 1'b1, minimum_reset_ps(), WHOLE_STREAM);
+
+    // beat 30 on the bus and beats 31 to 38 in the W FIFO leave the writer at the second-to-last
+    // beat of the quarter, which must be dropped with the rest of the burst after the reset
+    memory.w_hold_beat = 30;
+    for (int i = 0; i < STALL_LIMIT && !memory.w_holding; i++)
+      @(negedge clk);
+    if (!memory.w_holding)
+      error("no quarter burst reached beat 30 after the second AXI reset");
+    wait_clk(200);
+    $display("bench: AXI reset after %0d items with beat 30 of a quarter held", outputs_received());
+    pulse_resets(1'b0, 1'b1, minimum_reset_ps(), WHOLE_STREAM);
     wait_phase_done();
   endtask
 

@@ -51,6 +51,9 @@ module orford_tb_axi_memory #(
   int response_latency = 1;
   int ready_pct = 100;
   int valid_pct = 100;
+  // wready stays low at this beat of a 41-beat burst until the next AXI reset, which clears it
+  int w_hold_beat = -1;
+  logic w_holding = 1'b0;
 
   logic [127:0] words [WORDS];
   logic [127:0] expect_words [WORDS];
@@ -189,6 +192,8 @@ module orford_tb_axi_memory #(
       ar_stalled <= 1'b0;
       aw_stalled <= 1'b0;
       w_stalled <= 1'b0;
+      w_hold_beat = -1;
+      w_holding = 1'b0;
     end else begin
       cycle <= cycle + 1;
 
@@ -300,7 +305,8 @@ module orford_tb_axi_memory #(
         end
       end
       axi_awready <= (aw_count + b_count < QUEUE_DEPTH - 1) && chance(ready_pct);
-      axi_wready <= (aw_count > 0) && chance(ready_pct);
+      w_holding = (aw_count > 0) && w_hold_beat >= 0 && aw_length[aw_head] == 8'd40 && w_beat == w_hold_beat;
+      axi_wready <= (aw_count > 0) && !w_holding && chance(ready_pct);
 
       // write response, in order
       if (axi_bvalid && axi_bready === 1'b1) begin
