@@ -121,6 +121,12 @@ proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
+# placement also inverts with the clock inverters
+proc is_inverter {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match INV* $master] || [string match CKINVDC* $master]}]
+}
+
 proc is_sync_first_stage {name} {
   return [regexp {\.meta(\\?\[[0-9]+\\?\])?\$} $name]
 }
@@ -367,14 +373,15 @@ while {[llength $pending] > 0} {
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[is_buffer $inst] || [string match INV* $master]} {
+    set inverting [is_inverter $inst]
+    if {$inverting || [is_buffer $inst]} {
       set out [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       if {$out ne "NULL"} {
-        lappend pending $out [expr {$inverted ^ [string match INV* $master]}]
+        lappend pending $out [expr {$inverted ^ $inverting}]
       }
     } elseif {$inverted} {
-      utl::error FLW 15 "[$inst getName] takes scan_en inverted"
+      utl::error FLW 15 "[$inst getName] ($master) takes scan_en inverted"
     } else {
       lappend sinks $iterm
     }

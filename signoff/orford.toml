@@ -4,10 +4,14 @@ design = "design.json"
 # the resets runs of the bench take over 20 minutes on the routed netlist
 patience = 3
 
+# a copy of a build can be judged while the flow works on: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/orford.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/orford.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
