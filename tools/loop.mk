@@ -3,11 +3,11 @@
 # finds (exit 1) stands.
 loop_equiv_team = env LOOP_CLOCK=$(LOOP_CLOCK) LOOP_RESET=$(LOOP_RESET) LOOP_RESET_CYCLES=$(LOOP_RESET_CYCLES) \
   LOOP_THREADS=$(LOOP_THREADS) LOOP_WALL_S=$(LOOP_WALL_S) \
-  tools/loop_equiv.sh $(1) $(LOOP_DIR)/equiv/$(1) $(LOOP_DIR)/equiv/$(1)/record.f $(LOOP_DIR)/equiv/$(1)/rtl.f; \
+  tools/loop_equiv.sh $(1) $(LOOP_DIR)/equiv/$(2) $(LOOP_DIR)/equiv/$(2)/record.f $(LOOP_DIR)/equiv/$(2)/rtl.f; \
   status=$$?; \
   if [ $$status -ne 2 ]; then exit $$status; fi; \
   echo "$(1): no answer from eqcheck, open route"; \
-  $(call loop_equiv_open,$(1))
+  $(call loop_equiv_open,$(1),$(2))
 
 LOOP_WALL_S ?= 900
 
