@@ -3,6 +3,10 @@ LOOP_RECORD_DIR ?= rtl/record
 LOOP_RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 LOOP_RECORD_FILES = $(foreach file,$(LOOP_RTL_FILES),$(or $(wildcard $(LOOP_RECORD_DIR)/$(notdir $(file))),$(file))) \
   $(filter-out $(addprefix $(LOOP_RECORD_DIR)/,$(notdir $(LOOP_RTL_FILES))),$(wildcard $(LOOP_RECORD_DIR)/*.sv))
+# a restructured version already proved against the record, and proved in turn
+# against rtl/, so the proof of a later change need not start from the record
+LOOP_PROVED_DIR ?= rtl/proved
+LOOP_PROVED_FILES = $(foreach file,$(LOOP_RTL_FILES),$(or $(wildcard $(LOOP_PROVED_DIR)/$(notdir $(file))),$(file)))
 LOOP_MODULES ?= $(sort $(foreach file,$(wildcard $(LOOP_RECORD_DIR)/*.sv),$(if $(filter %/$(notdir $(file)),$(LOOP_RTL_FILES)),$(basename $(notdir $(file))))))
 LOOP_CLOCK ?= clk
 LOOP_RESET ?= rst_n
@@ -16,12 +20,20 @@ loop_with_models = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(LOOP_
   $(filter-out $(addprefix %/,$(notdir $(1))),$(LOOP_MODELS))
 
 # open route: yosys miter, then abc
-loop_equiv_open = env LOOP_TOP=$(1) LOOP_WORK=$(LOOP_DIR)/equiv/$(1) LOOP_CLOCK=$(LOOP_CLOCK) \
+# $(call loop_equiv_open,MODULE,WORK), with the lists in $(LOOP_DIR)/equiv/WORK
+loop_equiv_open = env LOOP_TOP=$(1) LOOP_WORK=$(LOOP_DIR)/equiv/$(2) LOOP_CLOCK=$(LOOP_CLOCK) \
   LOOP_RESET=$(LOOP_RESET) LOOP_RESET_CYCLES=$(LOOP_RESET_CYCLES) \
-  LOOP_RECORD_LIST=$(LOOP_DIR)/equiv/$(1)/record_open.f LOOP_RTL_LIST=$(LOOP_DIR)/equiv/$(1)/rtl_open.f \
-  yosys -q -c scripts/loop_equiv.tcl > $(LOOP_DIR)/equiv/$(1)/yosys.log 2>&1 \
-  && grep 'proved by' $(LOOP_DIR)/equiv/$(1)/yosys.log \
-  || { grep ERROR $(LOOP_DIR)/equiv/$(1)/yosys.log; exit 1; }
+  LOOP_RECORD_LIST=$(LOOP_DIR)/equiv/$(2)/record_open.f LOOP_RTL_LIST=$(LOOP_DIR)/equiv/$(2)/rtl_open.f \
+  yosys -q -c scripts/loop_equiv.tcl > $(LOOP_DIR)/equiv/$(2)/yosys.log 2>&1 \
+  && grep 'proved by' $(LOOP_DIR)/equiv/$(2)/yosys.log \
+  || { grep ERROR $(LOOP_DIR)/equiv/$(2)/yosys.log; exit 1; }
+
+# $(call loop_lists,WORK,GOLDEN FILES,REVISED FILES)
+loop_lists = mkdir -p $(LOOP_DIR)/equiv/$(1) && \
+  printf '%s\n' $(2) > $(LOOP_DIR)/equiv/$(1)/record.f && \
+  printf '%s\n' $(3) > $(LOOP_DIR)/equiv/$(1)/rtl.f && \
+  printf '%s\n' $(call loop_with_models,$(2)) > $(LOOP_DIR)/equiv/$(1)/record_open.f && \
+  printf '%s\n' $(call loop_with_models,$(3)) > $(LOOP_DIR)/equiv/$(1)/rtl_open.f
 
 # trace simulator, with {dir}, {files}, {top} and {timescale} filled in by the script
 LOOP_TRACE_BUILD ?= verilator --binary --timing -j $(LOOP_THREADS) -Wno-fatal --timescale {timescale} \
@@ -40,13 +52,12 @@ loop-equiv: $(addprefix loop-equiv-,$(LOOP_MODULES))
 	@test -n "$(LOOP_MODULES)" || { echo "loop-equiv: no file of $(LOOP_RECORD_DIR) has a namesake in rtl/"; exit 1; }
 	@echo "loop-equiv: $(words $(LOOP_MODULES)) modules proved"
 
+# the record against rtl/, or against the proved version and that against rtl/
 $(addprefix loop-equiv-,$(LOOP_MODULES)): loop-equiv-%:
-	@mkdir -p $(LOOP_DIR)/equiv/$*
-	@printf '%s\n' $(LOOP_RECORD_FILES) > $(LOOP_DIR)/equiv/$*/record.f
-	@printf '%s\n' $(LOOP_RTL_FILES) > $(LOOP_DIR)/equiv/$*/rtl.f
-	@printf '%s\n' $(call loop_with_models,$(LOOP_RECORD_FILES)) > $(LOOP_DIR)/equiv/$*/record_open.f
-	@printf '%s\n' $(call loop_with_models,$(LOOP_RTL_FILES)) > $(LOOP_DIR)/equiv/$*/rtl_open.f
-	@$(call loop_equiv_$(LOOP_EQUIV_ROUTE),$*)
+	@$(call loop_lists,$*,$(LOOP_RECORD_FILES),$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),$(LOOP_PROVED_FILES),$(LOOP_RTL_FILES)))
+	@$(call loop_equiv_$(LOOP_EQUIV_ROUTE),$*,$*)
+	$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),@$(call loop_lists,$*.proved,$(LOOP_PROVED_FILES),$(LOOP_RTL_FILES)))
+	$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),@echo "$*: proved version against rtl/" && $(call loop_equiv_$(LOOP_EQUIV_ROUTE),$*,$*.proved))
 
 loop-trace:
 	python3 scripts/loop_trace.py --design $(LOOP_DESIGN) --record-dir $(LOOP_RECORD_DIR) \

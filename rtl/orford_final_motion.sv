@@ -458,6 +458,19 @@ module orford_final_motion
     round_mv = result;
   endfunction
 
+  // each slot's vectors and the previous cu's, rounded in both lists
+  logic [4:0][1:0][35:0] rounded_slot;
+  logic [1:0][35:0]      rounded_fm;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      rounded_fm[l] = round_mv(list_mv(fm_record, 1'(l)), t3_info.amvr);
+      for (int i = 0; i < 5; i++) begin
+        rounded_slot[i][l] = round_mv(list_mv(t3_record[i], 1'(l)), t3_info.amvr);
+      end
+    end
+  end
+
   logic [1:0][35:0] predictor;
 
   for (genvar x = 0; x < 2; x++) begin : g_amvp
@@ -491,35 +504,42 @@ module orford_final_motion
       end
     end
 
-    // A from A0 then A1, B from B0, B1 then B2
+    // A from A0 then A1, B from B0, B1 then B2. The compare after rounding selects among
+    // vectors rounded ahead of the search, so no adder stands behind the search.
     logic            found_a;
     logic            found_b;
     logic [35:0]     mv_a;
     logic [35:0]     mv_b;
+    logic [35:0]     rounded_a;
+    logic [35:0]     rounded_b;
     logic            rounded_equal;
 
     always_comb begin
       found_a = 1'b0;
       mv_a = '0;
+      rounded_a = '0;
       for (int i = 0; i < 2; i++) begin
         for (int k = 0; k < 2; k++) begin
           if (!found_a && slot_qualifies[i][k]) begin
             found_a = 1'b1;
             mv_a = list_mv(spatial[i], order[k]);
+            rounded_a = t3_pending[i] ? rounded_fm[order[k]] : rounded_slot[i][order[k]];
           end
         end
       end
       found_b = 1'b0;
       mv_b = '0;
+      rounded_b = '0;
       for (int i = 2; i < 5; i++) begin
         for (int k = 0; k < 2; k++) begin
           if (!found_b && slot_qualifies[i][k]) begin
             found_b = 1'b1;
             mv_b = list_mv(spatial[i], order[k]);
+            rounded_b = t3_pending[i] ? rounded_fm[order[k]] : rounded_slot[i][order[k]];
           end
         end
       end
-      rounded_equal = round_mv(mv_a, t3_info.amvr) == round_mv(mv_b, t3_info.amvr);
+      rounded_equal = rounded_a == rounded_b;
     end
 
     // history from the oldest of at most four updated entries, up to one predictor per list
@@ -611,10 +631,14 @@ module orford_final_motion
   end
 
   // loop, second cycle: pairwise average, zero candidate, mvd, bi to uni
+  // The sum and the sum plus one are formed side by side, and the sign of the sum picks, so
+  // that the rounding adds no second carry chain behind the first.
   function automatic logic [17:0] average(input logic [17:0] a, input logic [17:0] b);
     logic signed [18:0] sum;
+    logic signed [18:0] sum_up;
     sum = 19'($signed(a)) + 19'($signed(b));
-    average = 18'((sum + 19'sd1 - 19'(sum >= 0)) >>> 1);
+    sum_up = 19'($signed(a)) + 19'($signed(b)) + 19'sd1;
+    average = 18'((sum[18] ? sum_up : sum) >>> 1);
   endfunction
 
   // The AMVR rounding of the predictor is folded into the mvd add. Both sums are formed, with the

@@ -56,8 +56,8 @@ module orford_temporal_scale
   logic [1:0]        second_avail;
   logic [1:0]        second_plain;
   logic [1:0][37:0]  second_mv;
+  logic [1:0][37:0]  second_multiplicand;
   logic [1:0][12:0]  second_factor;
-  logic [1:0]        second_negative;
 
   logic [1:0][3:0]   target_ref;
   logic [1:0]        wanted;
@@ -153,8 +153,11 @@ module orford_temporal_scale
       if (load_second) begin
         second_avail[t] <= first_avail[t];
         second_plain[t] <= first_plain[t];
-        second_mv[t] <= {compress(first_mv[t][35:18]), compress(first_mv[t][17:0])};
-        second_negative[t] <= first_negative[t];
+        for (int k = 0; k < 2; k++) begin
+          second_mv[t][19*k +: 19] <= compress(first_mv[t][18*k +: 18]);
+          second_multiplicand[t][19*k +: 19] <= first_negative[t] ? -compress(first_mv[t][18*k +: 18])
+                                                                  : compress(first_mv[t][18*k +: 18]);
+        end
         if (first_negative[t]) begin
           second_factor[t] <= factor > 17'd4096 ? 13'd4096 : factor[12:0];
         end else begin
@@ -163,23 +166,22 @@ module orford_temporal_scale
       end
     end
 
-    // stage three: scale each component, round and clip
+    // stage three: scale each component, round and clip. The multiplicand already carries the
+    // sign of the factor, so the product is signed, and rounding its magnitude at the half
+    // becomes one added constant, 127 for a positive product and 128 for a negative one.
     for (genvar k = 0; k < 2; k++) begin : g_component
       logic signed [18:0] component;
-      logic [17:0]        magnitude_component;
-      logic               negative;
-      logic [30:0]        scaled;
-      logic [22:0]        rounded;
+      logic signed [18:0] multiplicand;
+      logic signed [32:0] scaled;
+      logic signed [24:0] rounded;
       logic [17:0]        limited;
       logic [17:0]        plain_clipped;
 
       assign component = second_mv[t][19*k +: 19];
-      assign magnitude_component = component[18] ? 18'(-component) : 18'(component);
-      assign negative = second_negative[t] ^ component[18];
-      assign scaled = second_factor[t] * magnitude_component;
-      assign rounded = 23'((scaled + 31'd127) >> 8);
-      assign limited = negative ? (rounded > 23'd131072 ? 18'h20000 : 18'(-rounded))
-                                : (rounded > 23'd131071 ? 18'h1ffff : 18'(rounded));
+      assign multiplicand = second_multiplicand[t][19*k +: 19];
+      assign scaled = $signed({1'b0, second_factor[t]}) * multiplicand + (multiplicand[18] ? 33'sd128 : 33'sd127);
+      assign rounded = 25'(scaled >>> 8);
+      assign limited = rounded > 25'sd131071 ? 18'h1ffff : rounded < -25'sd131072 ? 18'h20000 : rounded[17:0];
       assign plain_clipped = component > 19'sd131071 ? 18'h1ffff : component < -19'sd131072 ? 18'h20000 : component[17:0];
       assign col_mv[t][18*k +: 18] = second_plain[t] ? plain_clipped : limited;
     end
