@@ -145,7 +145,10 @@ First review
      - At most 16 clock-gate enables and holds per context on ``mo_ready``.
        Scaling takes three cycles, off the loop. The latency is 11 cycles,
        and at most 13 with three read rounds in stage 2.
-     - placed timing of the ``mo_ready`` paths, ``latency``
+     - placed timing of the ``mo_ready`` paths, ``latency``; routed
+       timing (r09, r10) misses by 64 ps, because the tree below each gate
+       clocks it about 125 ps ahead of its registers, which the budget
+       left out
 
 Second review
 -------------
