@@ -19,4 +19,16 @@ r05b   e7b02ef    placement    -148.5     -123.3       +9.9      0.0994     n/a 
 r06a   965335c    placement    -97.2      -11.1        n/a       n/a        n/a   77,161       r06_first_full_pass.rst
 r06b   965335c    routed       -78.2      -4.98        >= 0      n/a        0     77,161       r06_first_full_pass.rst
 r07    130d67a    ECO dry run  -77.0      -7.09        +6.3      n/a        0     +4 cells     r07_eco_dry_run.rst
+r08    965335c    routed       -71.7      -6.26        n/a       n/a        6,562 77,161       r08_power_grid_drc.rst
+r09a   4ea82d4    placement    -134.0     -6.71        -15.2     0.0994     n/a   77,341       r09_shorter_adds.rst
+r09b   4ea82d4    routed       -70.6      -0.575       +10.1     3,423 trk  0     77,341       r09_shorter_adds.rst
+r10a   4ea82d4    global route -115.8     -22.9        n/a       n/a        n/a   +58 gates    r10_mo_ready_trials.rst
+r10b   4ea82d4    global route -92.2      -16.9        n/a       n/a        n/a   +30 gates    r10_mo_ready_trials.rst
+r10c   4ea82d4    routed       -99.9      -2.52        n/a       n/a        n/a   77,341       r10_mo_ready_trials.rst
+r10d   4ea82d4    routed       -102.3     -6.30        n/a       n/a        n/a   77,341       r10_mo_ready_trials.rst
+r10e   scratch    routed       -66.6      -25.7        n/a       n/a        n/a   75,484       r10_mo_ready_trials.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
+
+The DRC figure of r08 counts M5.W.3 markers at a cut pitch of 0.114 um; at
+0.112 um the check is clear (r09b). The r10 rows are trials that were not
+kept, and their cells column counts clock-gate copies where there were any.

@@ -57,8 +57,20 @@ mo_ready at 680 ps only                         76,167    n/a         -113.5, -1
 Neither made the synthesizer put mo_ready last in the motion store's cone
 (-108.3 and -113.5 ps placed into ``fm_unretired``), so neither was kept.
 
-What is left is structural: the registers that mo_ready holds would take
-their enable as a hold multiplexer, timed at the registers' own clock, or the
-gates would need a much shallower tree below them. Either changes the loop's
-RTL (the first) or the clock tree builder's work (the second) and was not
-tried in this round.
+A last trial changed the loop's RTL in a scratch copy only: the six record
+registers and the final-motion information register took ``fm_write`` as
+a hold multiplexer on the plain clock, without gates (synthesis kept the
+multiplexers, as their enable is late). The loop's proof in two links passed
+on it. The whole flow then gave:
+
+=============================================== ================ ================ ================
+Trial                                           Placed           Global route     Routed
+=============================================== ================ ================ ================
+hold multiplexers on the records (scratch RTL)  -141.0, -64.9    -75.2, -39.9     -66.6, -25.7
+=============================================== ================ ================ ================
+
+mo_ready then reaches 528 record registers at -61.9 ps through the tree of
+buffers on ``fm_write``, and the scaling and the loop's first cycle get
+worse (-66.6 and -49.2 ps), so it was not kept. What is left is a change of
+the loop's structure that takes the records off mo_ready within the cycle,
+or a much shallower tree below the gates; neither was tried in this round.
