@@ -119,7 +119,9 @@ power        pass       143.1 mW
 The verdict was SIGNOFF FAIL, 26 passed, gatesim failed and slack open
 (lines in ``r09_signoff_excerpt.txt``, figures in ``signoff.csv``). The
 gatesim row was removed from ``signoff/pending`` after the run; the run was
-not repeated, so the verdict with the corrected list was not seen. The
+not repeated, so the verdict with the corrected list was not seen; a run of
+``--only lock,slack`` with it afterwards gave slack OPEN under the new row
+(SIGNOFF PARTIAL, 9 minutes). The
 crossings check, which failed in r06 on a configuration entry, passed.
 
 Of r06's ten mutant survivors, three are killed by the bench changes of
