@@ -253,8 +253,8 @@ takes two cycles. It holds:
 * the masked equality compares of pruning and of the history update
 * list compaction and merge-index select
 * AMVP select with AMVR rounding and the MVD add
-* the stall from ``out_ready``, which follows ``mo_ready`` and holds the final
-  motion register and L2 while ``mo_data`` is full
+* the stall from ``out_ready``, which follows ``mo_ready`` and holds L2 and
+  the output item while ``mo_data`` is full (see Stall timing below)
 
 Only CU n's record is on the loop. Position availability, the AMVP
 same-picture compares and the temporal candidate arrive registered in t3.
@@ -755,19 +755,63 @@ corners.
 mo_ready budget
 ~~~~~~~~~~~~~~~
 
-``mo_ready`` arrives 550 ps into the 847 ps period, at 65%. It stalls each
-context whose motion is waiting, so it reaches the clock-gate enables and
-final-stage holds of all contexts. The enable of an ICG cell has a setup of
-about 45 ps at SS with ordinary slews, and the gate sits near the clock root,
-so its clock pin gives back almost no insertion delay. The data path d must
-meet 1.05 d <= 847 - 550 - 25 - 45 = 227 ps, so d <= 216 ps. About 215 ps
-remain for the fan-out into the contexts.
+``mo_ready`` arrives 550 ps into the 847 ps period, at 65%, which leaves
+847 - 550 - 25 = 272 ps for the path, its setup and 5% OCV. The first plan
+let it reach clock-gate enables. Routed, the tree below each of the
+final-motion record gates clocked the gate about 125 ps ahead of its
+registers, and an ICGx1 enable needs about 52 ps of setup at SS, so that
+path missed by about 70 ps at SS (runs r09 and r10). Neither copies of the
+gates nor hold multiplexers on the records closed it, since both still sent
+``mo_ready`` to hundreds of endpoints.
 
-For that reason ``mo_ready`` drives at most 16 clock-gate enables and
-final-stage holds per context, and never a wide mux, and the contexts' loop
-logic is placed within about 150 um of the east edge. In the motion-out unit
-it reaches ``out_ready`` through one gate and the ``mo_data`` register only
-through its clock-gate enable.
+Within its cycle ``mo_ready`` therefore reaches only a few one-bit registers
+and one hold select, and no clock-gate enable, counter or wide register:
+
+* in the motion-out unit, ``mo_valid`` and, through one AND-OR level,
+  ``out_ready`` to the contexts; the ``mo_data`` register holds by a
+  multiplexer whose select is ``~mo_valid | mo_ready``, not by a clock gate
+* in each context, through ``out_ready``, the write ``fm_write`` of the CU in
+  L2, which reaches only the valid bits of L2 and of the output item and two
+  one-bit ``fm_written`` registers, one in the final-motion unit and one in
+  the motion store
+
+These registers are placed within a short reach of the east pins, and
+``mo_ready`` has one buffer tree from its pin.
+
+Stall timing
+~~~~~~~~~~~~
+
+All wide state that a stall holds is either rewritten in every cycle with
+values that the stall keeps, or updated one cycle after the write from the
+registered ``fm_written``, with a bypass for the readers of that cycle. The
+ports see the same values in every cycle as with the first plan, in which
+this state was written at the write itself.
+
+* **Last record.** An 88-bit register takes L2's final record in every cycle
+  in which L2 holds a CU. L2 changes only when a CU enters it, and that
+  never happens while it is full, so during a stall it is rewritten with the
+  same value, and its last write is at the write of the CU. The loop reads
+  CU n's record there: when CU n+1 enters, L2 is empty, and the register
+  holds CU n's record.
+* **Six newest records and the output item's header.** They shift, and the
+  header loads, at the edge after the cycle in which ``fm_written`` is high,
+  from the last-record register and from L2's header, which have not changed
+  since the write, because L2 reloads at that edge at the earliest. In that
+  cycle the readers (the output item, the motion store's write-back, the
+  resolution of pending neighbours in t3 and at its entry) see the shifted
+  list and L2's header through a multiplexer selected by ``fm_written``.
+* **Motion store.** The done flag of the CU written and the count of finished
+  CUs that are not retired update one cycle later from the store's own
+  ``fm_written`` and a copy of the written tag taken in every cycle. In the
+  cycle between, the readers see the flag ORed with a match of that tag and
+  the count plus ``fm_written``. The loop's start compares that sum with six
+  as a choice between two compares of the register.
+* **History table.** It is updated when the next CU enters the loop, and
+  that entry depends only on registers (t3 valid, L2 valid and the count
+  above). ``mo_ready`` does not reach it.
+
+A reset clears ``fm_written`` with the rest, so no update is left over from
+a CU that the reset discards.
 
 Floorplan
 ---------
