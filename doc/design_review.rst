@@ -224,3 +224,137 @@ the ECO revision, which is not built yet.
        (about 268 cells, about 124 added).
      - ECO revision bench with an AMVP CU inside a region and a level change
        between contexts, ECO dry run on the first routed database
+
+Third review
+------------
+
+The planned stall timing (Orford specification, sections mo_ready budget and
+Stall timing) was worked through, cycle by cycle, against the final-motion,
+motion-store and motion-out RTL of record. Below, CU n is written at the edge
+that ends cycle A, the cycle after it is cycle B (``fm_written`` high), and
+CU n+1 enters the loop in cycle B at the earliest. ``fm_written`` is never
+high in two cycles in a row, because L2 is empty in cycle B. DR-20 and DR-21
+are faults of the plan as written. The other rows hold with the plan, but
+each depends on one detail that a test must keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - A core reset is asserted in a cycle in which ``mo_ready`` is low and
+       the beat register holds a refused beat. The record keeps that beat on
+       ``mo_data`` at the first reset edge, because its hold select comes from
+       the valid register ahead of the reset gate, and loads zero at the
+       second edge. The planned select ``~mo_valid | mo_ready``, taken from
+       the port ``mo_valid``, which the reset pulls low at once, loads zero
+       one edge early, so ``mo_data`` differs for one cycle. A reset term on
+       the data register does the same.
+     - medium
+     - The select is taken from the valid register before the reset gate,
+       and the data register has no reset of its own. ``mo_data`` in reset
+       is now stated in the interface and checked by the testbench.
+     - ``+test=stall_reset +seed=1``, ``+test=stall_reset +seed=2``
+   * - DR-21
+     - At two to four contexts the motion-out round-robin pointer moves at
+       every edge at which a beat loads, so ``mo_ready`` reaches its
+       NUM_CONTEXTS - 1 bits within its cycle, and the plan's list leaves them
+       out. Moved a cycle later, two contexts that alternate bi items give the
+       second beat to the context just served, whose next item was written at
+       the same edge, and the beat order changes.
+     - medium
+     - The pointer bits join the one-bit registers that ``mo_ready`` may
+       reach. They do not exist at one context.
+     - not at the built size, because the testbench runs at one context.
+       ``+test=stall_toggle +case=directed`` covers the one-context grant.
+   * - DR-22
+     - The record's ``fm_record`` feeds the loop, the output item and the
+       newest records. After the change the loop reads the last-record
+       register, which takes CU n+1's record from the edge after CU n+1
+       enters L2. If the output item is also formed from it, a stall of three
+       cycles or more from cycle B, with CU n+1 in L2, shows CU n+1's motion
+       under CU n's header from the third cycle on.
+     - low
+     - The output item is formed from the newest of the six records, through
+       the bypass in cycle B, and never from the last-record register.
+     - ``+test=stall_walk +case=directed``, ``+test=stall_walk +case=mixed``
+   * - DR-23
+     - A CU that enters t3 at the end of cycle B resolves its pending
+       neighbours at entry against the six newest records. In the 8x4
+       sequence of DR-2 the fourth CU, at (8,4) in samples, finds A1 in the
+       second CU. When that second CU is CU n, a bypass of entry 0 alone, or
+       none, leaves the neighbour pending, and the loop then gives it the
+       third CU's record.
+     - low
+     - Every reader at t3 entry sees the whole shifted list in cycle B.
+     - ``+test=stall_toggle +case=directed``, ``+test=stall_toggle
+       +case=directed +ready_start=0``, ``+test=stall_walk +case=directed``
+   * - DR-24
+     - After a long stall CU n is the only CU in the table. In the record it
+       becomes the active head in cycle B, writes its lanes and its line-buffer
+       record there, and a CU of two units retires in cycle B. The done flag
+       is also read by the pair test of the second entry and the refresh of
+       its view, and the unretired count by the loop's start. A reader that
+       takes the register alone moves the head's writes and retire a cycle
+       late. A start in cycle B while five earlier CUs are unretired lets
+       CU n+1's record push the head out of the six newest records, and the
+       head then writes zero into the store.
+     - low
+     - Every reader takes the done flag ORed with the tag match and the count
+       plus ``fm_written``, as planned.
+     - ``+test=stall_long +case=workload``, ``+test=stall_long
+       +case=directed``
+   * - DR-25
+     - A core reset is asserted in cycle B. The delayed shift of the newest
+       records, the output header, the done flag and the count then fall on
+       the first reset edge. If the shift wins there, a newest record keeps
+       its valid bit and tag. Tags restart at 0 after the reset, and the
+       second CU of the new stream, with A1 in the first, resolves A1 at t3
+       entry from the stale record with tag 0.
+     - low
+     - The reset wins over every delayed update at that edge, as it wins over
+       the write in the record.
+     - ``+test=stall_reset +seed=1``, ``+test=stall_reset +seed=2``
+   * - DR-26
+     - The last-record register is rewritten only while L2 holds a CU, so a
+       reset that discards an inter CU in L2 leaves its record there. The
+       first CU after the reset takes it as the previous CU's record, where
+       the record reads zero from the reset newest records. The first CU after
+       a reset starts CTU 0 of a picture and clears the history, so the value
+       never reaches a port in a stream that keeps the ordering rules.
+     - low
+     - Reset the two ``inter_dir`` bits of the last-record register, off the
+       ``mo_ready`` path, so the first CU after a reset sees what it sees in
+       the record.
+     - ``+test=stall_reset +seed=1``, ``+test=stall_reset +seed=2``
+   * - DR-27
+     - A configuration packet between slices waits for an idle context, which
+       needs CU n to leave the table. Its earliest retire is in cycle B, so the
+       packet applies two edges after the write at the earliest, after every
+       delayed update. CU n's item can still wait at the output then, and it
+       is formed from registers only. No hazard.
+     - low
+     - None needed.
+     - ``+test=stall_walk +case=mixed``, ``+test=stall_walk +case=scaling``
+   * - DR-28
+     - CU n+1 enters the loop in cycle B while CU n's item waits behind a
+       refused beat, and the history table is updated then. It takes CU n's
+       record from the last-record register, which holds the same value as
+       the record's register in that cycle. No hazard.
+     - low
+     - None needed.
+     - ``+test=stall_walk +case=directed``, ``+test=stall_long
+       +case=directed``
+   * - DR-29
+     - With ``mo_ready`` toggling every cycle the L2 and output valid bits
+       follow ``out_ready`` in each cycle, and every cycle of the loop meets
+       both values. No delayed update can meet the next write. No hazard.
+     - low
+     - None needed.
+     - ``+test=stall_toggle +case=directed``, ``+test=stall_toggle
+       +case=directed +ready_start=0``, ``+test=stall_toggle +case=mixed``
