@@ -275,6 +275,14 @@ cycle in which its domain's reset pin asserts, and stays low while the logic
 behind it is in reset. The minimum reset lengths and what each reset does are
 given in the Orford specification, section Resets.
 
+``mo_data`` comes from a register that keeps a refused beat (``mo_valid`` high
+and ``mo_ready`` low) and otherwise loads the next beat, or zero when there is
+none. ``mo_data`` is therefore zero in every cycle in which ``mo_valid`` is
+low, except at a core reset. In the cycle in which ``core_rst_n`` asserts,
+``mo_data`` keeps its beat while ``mo_valid`` falls. If it holds a beat and
+``mo_ready`` is low in that cycle, the beat stays for one more cycle. From the
+second ``clk`` edge of the reset on, ``mo_data`` is zero.
+
 Motion record
 -------------
 

@@ -183,6 +183,11 @@ module orford_tb;
   int clk_high_ps;
   int clk_low_ps;
   int mo_ready_pct;
+  string ready_pattern;
+  logic ready_start;
+  int stall_min;
+  int stall_max;
+  int stall_resets;
   int cu_gap_pct;
   int cu_gap_max;
   int single_cus;
@@ -229,6 +234,10 @@ module orford_tb;
   int idle = 0;
 
   // resets
+  realtime core_fell = 0.0;
+  realtime axi_fell = 0.0;
+  realtime core_shortest = 1.0e9;
+  realtime axi_shortest = 1.0e9;
   int core_release_edges = -1;
   logic core_reset_seen = 1'b0;
   logic axi_reset_seen = 1'b0;
@@ -456,17 +465,127 @@ module orford_tb;
     endcase
   endtask
 
-  logic mo_stalled = 1'b0;
-  logic [127:0] mo_stalled_data;
+  // mo_ready patterns
+  int ready_step = 0;
+  int ready_left = 0;
+  logic ready_level = 1'b1;
+  int walk_low = 1;
+  int walk_high = 1;
+  int walk_lead = 0;
+  logic ready_forced_low = 1'b0;
+
+  // walk: low runs of 1 to 8 cycles, each followed by high runs of 1 to 3, and every sweep
+  // shifted by one more leading high cycle, so that stalls start at every offset of the loop
+  function automatic logic walk_next();
+    if (ready_left == 0) begin
+      if (!ready_level) begin
+        ready_level = 1'b1;
+        ready_left = walk_high;
+        if (walk_high < 3) begin
+          walk_high = walk_high + 1;
+        end else begin
+          walk_high = 1;
+          if (walk_low < 8) begin
+            walk_low = walk_low + 1;
+          end else begin
+            walk_low = 1;
+            walk_lead = (walk_lead + 1) % 4;
+            ready_left = ready_left + walk_lead;
+          end
+        end
+      end else begin
+        ready_level = 1'b0;
+        ready_left = walk_low;
+      end
+    end
+    ready_left = ready_left - 1;
+    return ready_level;
+  endfunction
+
+  // long: stalls of stall_min to stall_max cycles between open runs of 100 to 400
+  function automatic logic long_next();
+    if (ready_left == 0) begin
+      ready_level = !ready_level;
+      ready_left = ready_level ? $urandom_range(400, 100) : $urandom_range(stall_max, stall_min);
+    end
+    ready_left = ready_left - 1;
+    return ready_level;
+  endfunction
+
+  function automatic logic ready_next();
+    logic level;
+    case (ready_pattern)
+      "toggle": level = ((ready_step % 2) == 0) ? ready_start : !ready_start;
+      "walk": level = walk_next();
+      "long": level = long_next();
+      default: level = (mo_ready_pct >= 100) || chance(mo_ready_pct);
+    endcase
+    ready_step = ready_step + 1;
+    return level && !ready_forced_low;
+  endfunction
+
+  // stall starts by cycles since the last transfer, counted while cus are in flight
+  localparam int STALL_OFFSETS = 5;
+  int stall_offset_count [STALL_OFFSETS];
+  int since_transfer = STALL_OFFSETS;
+  logic ready_before = 1'b1;
 
   always @(posedge clk) begin
+    if (!mo_ready && ready_before && core_rst_n && cus_in_flight() > 0)
+      stall_offset_count[(since_transfer < STALL_OFFSETS) ? since_transfer : STALL_OFFSETS - 1]++;
+    if (mo_valid === 1'b1 && mo_ready)
+      since_transfer <= 0;
+    else if (since_transfer < STALL_OFFSETS)
+      since_transfer <= since_transfer + 1;
+    ready_before <= mo_ready;
+  end
+
+  // a refused beat stays on mo_data until it is taken, also over the first edge of a core reset, and mo_data
+  // is zero while mo_valid is low outside that reset's first two cycles. a reset pin that falls within 2 ps
+  // of an edge leaves that edge open, so the checks skip it
+  int beats_taken = 0;
+  int beats_refused = 0;
+  logic mo_held = 1'b0;
+  logic [127:0] mo_held_data;
+  logic core_pin_before = 1'b1;
+  int core_low_edges = 0;
+  int mo_skip = 0;
+  realtime clk_edge_before = 0.0;
+
+  always @(posedge clk) begin
+    logic fell;
+    logic register_valid;
+    fell = core_pin_before && !core_rst_n;
+    if (fell && ($realtime - core_fell < 0.002 || core_fell - clk_edge_before < 0.002))
+      mo_skip = 3;
+
     if (mo_valid === 1'b1 && mo_ready)
       take_beat(mo_data);
-    if (mo_stalled && core_rst_n && (mo_valid !== 1'b1 || mo_data !== mo_stalled_data))
-      error("mo_valid fell or mo_data changed before mo_ready");
-    mo_stalled <= core_rst_n && mo_valid === 1'b1 && !mo_ready;
-    mo_stalled_data <= mo_data;
-    mo_ready <= (mo_ready_pct >= 100) || chance(mo_ready_pct);
+    if (mo_held && core_rst_n && mo_valid !== 1'b1)
+      error("mo_valid fell before mo_ready");
+    if (mo_skip == 0 && core_low_edges >= 3) begin
+      if (mo_held && mo_data !== mo_held_data)
+        error($sformatf("mo_data changed from %h to %h before mo_ready%s", mo_held_data, mo_data,
+                        core_rst_n ? "" : " in a core reset"));
+      else if (!mo_held && !fell && mo_valid !== 1'b1 && mo_data !== '0)
+        error($sformatf("mo_data %h while mo_valid is low", mo_data));
+    end
+
+    // the register's own valid is the port's, except in the cycle in which reset pulls the port low
+    register_valid = fell ? (mo_data !== '0) : (mo_valid === 1'b1);
+    if (mo_valid === 1'b1 && mo_ready)
+      beats_taken <= beats_taken + 1;
+    if (core_rst_n && register_valid && !mo_ready)
+      beats_refused <= beats_refused + 1;
+    mo_held <= register_valid && !mo_ready;
+    mo_held_data <= mo_data;
+    core_pin_before <= core_rst_n;
+    if (!core_rst_n && core_low_edges < 3)
+      core_low_edges <= core_low_edges + 1;
+    if (mo_skip > 0)
+      mo_skip = mo_skip - 1;
+    clk_edge_before = $realtime;
+    mo_ready <= ready_next();
   end
 
   // activity, for quiet periods and the watchdog
@@ -488,11 +607,6 @@ module orford_tb;
     if (idle > STALL_LIMIT && cus_in_flight() + (play_end - play_index) + axi_reads_open + axi_writes_open > 0)
       stop($sformatf("watchdog: no transfer on any port for %0d cycles, %s", STALL_LIMIT, state_text()));
   end
-
-  realtime core_fell = 0.0;
-  realtime axi_fell = 0.0;
-  realtime core_shortest = 1.0e9;
-  realtime axi_shortest = 1.0e9;
 
   always @(negedge core_rst_n) begin
     core_resets = core_resets + 1;
@@ -654,12 +768,17 @@ module orford_tb;
         case_name = "mixed";
       if (test_name == "latency" && !file_exists({case_root, "/latency/cu.hex"}))
         case_name = "directed";
+      if (test_name == "stall_toggle" || test_name == "stall_walk" || test_name == "stall_long")
+        case_name = "directed";
+      if (test_name == "stall_reset")
+        case_name = "reset_core";
     end
     case_dir = {case_root, "/", case_name};
 
     for (int i = 0; i < 64; i++)
       latency_histogram[i] = 0;
     mo_ready_pct = 100;
+    ready_pattern = "random";
     cu_gap_pct = 0;
     cu_gap_max = 1;
     single_cus = 0;
@@ -696,9 +815,21 @@ module orford_tb;
         memory.ready_pct = 80;
         memory.valid_pct = 80;
       end
+      "stall_toggle":
+        ready_pattern = "toggle";
+      "stall_walk", "stall_reset":
+        ready_pattern = "walk";
+      "stall_long":
+        ready_pattern = "long";
       default: ;
     endcase
     mo_ready_pct = plusarg_int("mo_ready_pct", mo_ready_pct);
+    ready_start = plusarg_int("ready_start", 1) != 0;
+    stall_min = plusarg_int("stall_min", 200);
+    stall_max = plusarg_int("stall_max", 600);
+    stall_resets = plusarg_int("stall_resets", 16);
+    for (int i = 0; i < STALL_OFFSETS; i++)
+      stall_offset_count[i] = 0;
     cu_gap_pct = plusarg_int("cu_gap_pct", cu_gap_pct);
     cu_gap_max = plusarg_int("cu_gap_max", cu_gap_max);
     single_cus = plusarg_int("single", single_cus);
@@ -714,6 +845,8 @@ module orford_tb;
     $display("bench: test %s, case %s, seed %0d, clk %0d ps, mo_ready %0d%%, AXI read latency %0d, ready %0d%%",
              test_name, case_dir, seed, clk_high_ps + clk_low_ps, mo_ready_pct, memory.read_latency,
              memory.ready_pct);
+    if (ready_pattern != "random")
+      $display("bench: mo_ready pattern %s, first level %0d", ready_pattern, ready_start);
     if (field_offset != 40'd0)
       $display("bench: fields and memory window moved up by %h", field_offset);
   endtask
@@ -1135,6 +1268,87 @@ module orford_tb;
     wait_phase_done();
   endtask
 
+  task automatic report_stall_offsets();
+    string text;
+    text = "";
+    for (int i = 0; i < STALL_OFFSETS - 1; i++)
+      text = {text, $sformatf(" %0d:%0d", i, stall_offset_count[i])};
+    text = {text, $sformatf(" %0d+:%0d", STALL_OFFSETS - 1, stall_offset_count[STALL_OFFSETS - 1])};
+    $display("bench: stall starts by cycles after the last transfer:%s", text);
+    if (ready_pattern == "walk")
+      for (int i = 0; i < STALL_OFFSETS - 1; i++)
+        if (stall_offset_count[i] == 0)
+          error($sformatf("no stall started %0d cycles after a transfer", i));
+  endtask
+
+  task automatic run_stall();
+    power_up();
+    start_phase(WHOLE_STREAM);
+    wait_phase_done();
+    report_stall_offsets();
+  endtask
+
+  // a core reset asserted within the cycle that follows the current edge, away from both edges
+  task automatic reset_core_in_cycle(int next_phase);
+    realtime asserted;
+    #($urandom_range(clk_high_ps + clk_low_ps - 100, 50) * 1ps);
+    core_rst_n = 1'b0;
+    asserted = $realtime;
+    @(negedge clk);
+    drive_on = 1'b0;
+    wait_clk(2);
+    start_phase(next_phase);
+    #(minimum_reset_ps() * 1ps - ($realtime - asserted));
+    core_rst_n = 1'b1;
+    ready_forced_low = 1'b0;
+  endtask
+
+  // core resets alternately in a stall, a few cycles after a beat was refused, and in the cycle right
+  // after a transfer, each time restarting phase 1, then phase 2 after a last reset
+  task automatic run_stall_reset();
+    int count;
+    int in_stall;
+    int after_transfer;
+    int waited;
+
+    power_up();
+    start_phase(PHASE_FIRST);
+    in_stall = 0;
+    after_transfer = 0;
+    for (int i = 0; i < stall_resets; i++) begin
+      wait_outputs(first_phase_items() * $urandom_range(60, 5) / 100);
+      if (i % 2 == 0) begin
+        ready_forced_low = 1'b1;
+        count = beats_refused;
+        for (waited = 0; waited < STALL_LIMIT && beats_refused == count; waited++) begin
+          @(posedge clk);
+          #1ps;
+        end
+        repeat ($urandom_range(6, 0)) @(posedge clk);
+        in_stall++;
+      end else begin
+        count = beats_taken;
+        for (waited = 0; waited < STALL_LIMIT && beats_taken == count; waited++) begin
+          @(posedge clk);
+          #1ps;
+        end
+        after_transfer++;
+      end
+      if (waited >= STALL_LIMIT) begin
+        error("no beat to reset against");
+        break;
+      end
+      reset_core_in_cycle(PHASE_FIRST);
+    end
+    $display("bench: %0d core resets in a stall, %0d in the cycle after a transfer", in_stall, after_transfer);
+    if (phases > 1) begin
+      wait_clk($urandom_range(40, 0));
+      pulse_resets(1'b1, 1'b0, minimum_reset_ps(), PHASE_SECOND);
+    end
+    wait_phase_done();
+    report_stall_offsets();
+  endtask
+
   // verdict
   task automatic finish_run();
     for (int k = 0; k < CONTEXTS; k++)
@@ -1172,6 +1386,8 @@ module orford_tb;
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "resets": run_resets();
+      "stall_toggle", "stall_walk", "stall_long": run_stall();
+      "stall_reset": run_stall_reset();
       default: run_plain();
     endcase
     finish_run();
