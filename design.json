@@ -72,16 +72,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=scaling",
-      "+test=stall_toggle +case=directed",
-      "+test=stall_toggle +case=directed +ready_start=0",
-      "+test=stall_toggle +case=mixed +ready_start=0",
-      "+test=stall_walk +case=directed",
-      "+test=stall_walk +case=mixed",
-      "+test=stall_walk +case=scaling",
-      "+test=stall_long +case=workload",
-      "+test=stall_long +case=directed",
-      "+test=stall_reset +seed=1",
-      "+test=stall_reset +seed=2"
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",

@@ -235,7 +235,9 @@ that ends cycle A, the cycle after it is cycle B (``fm_written`` high), and
 CU n+1 enters the loop in cycle B at the earliest. ``fm_written`` is never
 high in two cycles in a row, because L2 is empty in cycle B. DR-20 and DR-21
 are faults of the plan as written. The other rows hold with the plan, but
-each depends on one detail that a test must keep.
+each depends on one detail that a test must keep. The stall run of the
+testbench plays nine segments, listed with the bench cases, and
+``+segment=N`` plays one alone.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +261,7 @@ each depends on one detail that a test must keep.
      - The select is taken from the valid register before the reset gate,
        and the data register has no reset of its own. ``mo_data`` in reset
        is now stated in the interface and checked by the testbench.
-     - ``+test=stall_reset +seed=1``, ``+test=stall_reset +seed=2``
+     - ``+test=stalls``, segment 8
    * - DR-21
      - At two to four contexts the motion-out round-robin pointer moves at
        every edge at which a beat loads, so ``mo_ready`` reaches its
@@ -271,7 +273,7 @@ each depends on one detail that a test must keep.
      - The pointer bits join the one-bit registers that ``mo_ready`` may
        reach. They do not exist at one context.
      - not at the built size, because the testbench runs at one context.
-       ``+test=stall_toggle +case=directed`` covers the one-context grant.
+       ``+test=stalls``, segments 0, 1 and 4, cover the one-context grant.
    * - DR-22
      - The record's ``fm_record`` feeds the loop, the output item and the
        newest records. After the change the loop reads the last-record
@@ -282,7 +284,7 @@ each depends on one detail that a test must keep.
      - low
      - The output item is formed from the newest of the six records, through
        the bypass in cycle B, and never from the last-record register.
-     - ``+test=stall_walk +case=directed``, ``+test=stall_walk +case=mixed``
+     - ``+test=stalls``, segments 2 and 5
    * - DR-23
      - A CU that enters t3 at the end of cycle B resolves its pending
        neighbours at entry against the six newest records. In the 8x4
@@ -292,8 +294,7 @@ each depends on one detail that a test must keep.
        third CU's record.
      - low
      - Every reader at t3 entry sees the whole shifted list in cycle B.
-     - ``+test=stall_toggle +case=directed``, ``+test=stall_toggle
-       +case=directed +ready_start=0``, ``+test=stall_walk +case=directed``
+     - ``+test=stalls``, segments 0, 1 and 2
    * - DR-24
      - After a long stall CU n is the only CU in the table. In the record it
        becomes the active head in cycle B, writes its lanes and its line-buffer
@@ -307,8 +308,7 @@ each depends on one detail that a test must keep.
      - low
      - Every reader takes the done flag ORed with the tag match and the count
        plus ``fm_written``, as planned.
-     - ``+test=stall_long +case=workload``, ``+test=stall_long
-       +case=directed``
+     - ``+test=stalls``, segments 3 and 7
    * - DR-25
      - A core reset is asserted in cycle B. The delayed shift of the newest
        records, the output header, the done flag and the count then fall on
@@ -319,7 +319,7 @@ each depends on one detail that a test must keep.
      - low
      - The reset wins over every delayed update at that edge, as it wins over
        the write in the record.
-     - ``+test=stall_reset +seed=1``, ``+test=stall_reset +seed=2``
+     - ``+test=stalls``, segment 8
    * - DR-26
      - The last-record register is rewritten only while L2 holds a CU, so a
        reset that discards an inter CU in L2 leaves its record there. The
@@ -331,7 +331,7 @@ each depends on one detail that a test must keep.
      - Reset the two ``inter_dir`` bits of the last-record register, off the
        ``mo_ready`` path, so the first CU after a reset sees what it sees in
        the record.
-     - ``+test=stall_reset +seed=1``, ``+test=stall_reset +seed=2``
+     - ``+test=stalls``, segment 8
    * - DR-27
      - A configuration packet between slices waits for an idle context, which
        needs CU n to leave the table. Its earliest retire is in cycle B, so the
@@ -340,7 +340,7 @@ each depends on one detail that a test must keep.
        is formed from registers only. No hazard.
      - low
      - None needed.
-     - ``+test=stall_walk +case=mixed``, ``+test=stall_walk +case=scaling``
+     - ``+test=stalls``, segments 4, 5 and 6
    * - DR-28
      - CU n+1 enters the loop in cycle B while CU n's item waits behind a
        refused beat, and the history table is updated then. It takes CU n's
@@ -348,13 +348,11 @@ each depends on one detail that a test must keep.
        the record's register in that cycle. No hazard.
      - low
      - None needed.
-     - ``+test=stall_walk +case=directed``, ``+test=stall_long
-       +case=directed``
+     - ``+test=stalls``, segments 2 and 3
    * - DR-29
      - With ``mo_ready`` toggling every cycle the L2 and output valid bits
        follow ``out_ready`` in each cycle, and every cycle of the loop meets
        both values. No delayed update can meet the next write. No hazard.
      - low
      - None needed.
-     - ``+test=stall_toggle +case=directed``, ``+test=stall_toggle
-       +case=directed +ready_start=0``, ``+test=stall_toggle +case=mixed``
+     - ``+test=stalls``, segments 0, 1 and 4

@@ -188,6 +188,7 @@ module orford_tb;
   int stall_min;
   int stall_max;
   int stall_resets;
+  int max_cycles = 600000;
   int cu_gap_pct;
   int cu_gap_max;
   int single_cus;
@@ -768,10 +769,8 @@ module orford_tb;
         case_name = "mixed";
       if (test_name == "latency" && !file_exists({case_root, "/latency/cu.hex"}))
         case_name = "directed";
-      if (test_name == "stall_toggle" || test_name == "stall_walk" || test_name == "stall_long")
+      if (test_name == "stalls")
         case_name = "directed";
-      if (test_name == "stall_reset")
-        case_name = "reset_core";
     end
     case_dir = {case_root, "/", case_name};
 
@@ -815,21 +814,13 @@ module orford_tb;
         memory.ready_pct = 80;
         memory.valid_pct = 80;
       end
-      "stall_toggle":
-        ready_pattern = "toggle";
-      "stall_walk", "stall_reset":
-        ready_pattern = "walk";
-      "stall_long":
-        ready_pattern = "long";
       default: ;
     endcase
     mo_ready_pct = plusarg_int("mo_ready_pct", mo_ready_pct);
-    ready_start = plusarg_int("ready_start", 1) != 0;
+    ready_start = 1'b1;
     stall_min = plusarg_int("stall_min", 200);
     stall_max = plusarg_int("stall_max", 600);
-    stall_resets = plusarg_int("stall_resets", 16);
-    for (int i = 0; i < STALL_OFFSETS; i++)
-      stall_offset_count[i] = 0;
+    stall_resets = plusarg_int("stall_resets", 24);
     cu_gap_pct = plusarg_int("cu_gap_pct", cu_gap_pct);
     cu_gap_max = plusarg_int("cu_gap_max", cu_gap_max);
     single_cus = plusarg_int("single", single_cus);
@@ -845,8 +836,6 @@ module orford_tb;
     $display("bench: test %s, case %s, seed %0d, clk %0d ps, mo_ready %0d%%, AXI read latency %0d, ready %0d%%",
              test_name, case_dir, seed, clk_high_ps + clk_low_ps, mo_ready_pct, memory.read_latency,
              memory.ready_pct);
-    if (ready_pattern != "random")
-      $display("bench: mo_ready pattern %s, first level %0d", ready_pattern, ready_start);
     if (field_offset != 40'd0)
       $display("bench: fields and memory window moved up by %h", field_offset);
   endtask
@@ -1281,11 +1270,58 @@ module orford_tb;
           error($sformatf("no stall started %0d cycles after a transfer", i));
   endtask
 
-  task automatic run_stall();
-    power_up();
-    start_phase(WHOLE_STREAM);
-    wait_phase_done();
-    report_stall_offsets();
+  // stall segments, each a case under one mo_ready pattern from power-up
+  localparam int STALL_SEGMENTS = 9;
+
+  task automatic stall_segment(int segment);
+    case (segment)
+      0: begin case_name = "directed"; ready_pattern = "toggle"; ready_start = 1'b1; end
+      1: begin case_name = "directed"; ready_pattern = "toggle"; ready_start = 1'b0; end
+      2: begin case_name = "directed"; ready_pattern = "walk"; end
+      3: begin case_name = "directed"; ready_pattern = "long"; end
+      4: begin case_name = "mixed"; ready_pattern = "toggle"; ready_start = 1'b0; end
+      5: begin case_name = "mixed"; ready_pattern = "walk"; end
+      6: begin case_name = "scaling"; ready_pattern = "walk"; end
+      7: begin case_name = "workload"; ready_pattern = "long"; end
+      default: begin case_name = "reset_core"; ready_pattern = "walk"; end
+    endcase
+    case_dir = {case_root, "/", case_name};
+    ready_step = 0;
+    ready_left = 0;
+    ready_level = 1'b1;
+    walk_low = 1;
+    walk_high = 1;
+    walk_lead = 0;
+    for (int i = 0; i < STALL_OFFSETS; i++)
+      stall_offset_count[i] = 0;
+  endtask
+
+  task automatic run_stalls();
+    int first;
+    int last;
+    first = plusarg_int("segment", 0);
+    max_cycles = plusarg_int("max_cycles", 1200000);
+    last = $test$plusargs("segment=") ? first : STALL_SEGMENTS - 1;
+    for (int segment = first; segment <= last; segment++) begin
+      if (segment > first)
+        errors = errors + axi_errors + memory.compare_expectation();
+      stall_segment(segment);
+      load_case();
+      if (ready_pattern == "toggle" && ready_start)
+        $display("bench: stall segment %0d, case %s, mo_ready toggle, high first", segment, case_name);
+      else if (ready_pattern == "toggle")
+        $display("bench: stall segment %0d, case %s, mo_ready toggle, low first", segment, case_name);
+      else
+        $display("bench: stall segment %0d, case %s, mo_ready %s", segment, case_name, ready_pattern);
+      if (case_name == "reset_core") begin
+        run_stall_reset();
+      end else begin
+        power_up();
+        start_phase(WHOLE_STREAM);
+        wait_phase_done();
+        report_stall_offsets();
+      end
+    end
   endtask
 
   // a core reset asserted within the cycle that follows the current edge, away from both edges
@@ -1370,8 +1406,6 @@ module orford_tb;
     $finish;
   endtask
 
-  int max_cycles = 600000;
-
   always @(posedge clk)
     if (cycle >= longint'(max_cycles))
       stop($sformatf("watchdog: run longer than %0d cycles, %s", max_cycles, state_text()));
@@ -1386,8 +1420,7 @@ module orford_tb;
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "resets": run_resets();
-      "stall_toggle", "stall_walk", "stall_long": run_stall();
-      "stall_reset": run_stall_reset();
+      "stalls": run_stalls();
       default: run_plain();
     endcase
     finish_run();
