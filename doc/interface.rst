@@ -996,3 +996,40 @@ the records are not inter. Write responses are taken and not checked.
 
 The fabric bandwidth that each throughput figure assumes is derived in the
 Orford specification, section AXI bandwidth.
+
+Timing without a bound
+----------------------
+
+A check can rely on the order and contents of every transfer, on the
+handshake rules and on the bounds of this document and of the Orford
+specification (latency, throughput, reset lengths and opening times). The
+cycles below are free within the rule given, and no check may depend on
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Behaviour
+     - Rule
+   * - slot reads of the collocated loader
+     - A context asks for slots when it starts a CTU, and a request for a
+       window bank waits until no CU of the CTU that last used that bank is
+       between stage 2 and t1. The cycle of each burst on AR is otherwise
+       free and moves with the CUs in flight. Only the order of slots and of
+       the bursts of a slot is specified.
+   * - AXI ports after a core reset
+     - No new burst starts while ``core_rst_n`` is low. The cycle of the
+       first address after the AXI ports open again is free.
+   * - row 0 of a picture
+     - Row 0 is held against the last row of the previous picture inside
+       the engine only, until that row has written back CTU min(c, W - 1).
+       With the ordering rules kept, the hold never stops the intake for
+       longer than a full queue, and the engine always goes on to take
+       beats and give items. The cycle in which a CU of row 0 leaves stage 2
+       is free.
+   * - end of a CTU
+     - A CTU is written back when its last CU leaves the CU table, after its
+       line-buffer writes have left the queue and the writer has taken the
+       previous CTU. Its slot is then written completely (header and four
+       quarters). The cycle in which the last CU leaves the table is free.

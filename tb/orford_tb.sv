@@ -713,6 +713,42 @@ module orford_tb;
     awvalid_before <= axi_rst_n && axi_awvalid === 1'b1 && !axi_awready;
   end
 
+  // the bursts of a slot on AR: header, then quarters 0 to 3, and the next slot only after quarter 3.
+  // a reset lets the loader resume a slot at any burst
+  int ar_part_before = 4;
+  logic [27:0] ar_slot_before = '0;
+  logic ar_reset_between = 1'b1;
+
+  function automatic int slot_part(logic [11:0] offset, logic [7:0] length);
+    case ({offset, length})
+      {12'd0, 8'd2}: return 0;
+      {12'd48, 8'd40}: return 1;
+      {12'd704, 8'd40}: return 2;
+      {12'd1360, 8'd40}: return 3;
+      {12'd2016, 8'd40}: return 4;
+      default: return -1;
+    endcase
+  endfunction
+
+  always @(posedge axi_clk) begin
+    int part;
+    if (!core_rst_n || !axi_rst_n) begin
+      ar_reset_between <= 1'b1;
+    end else if (axi_arvalid === 1'b1 && axi_arready) begin
+      part = slot_part(axi_araddr[11:0], axi_arlen);
+      if (part < 0)
+        error($sformatf("read burst at %h, length %0d, is no part of a slot", axi_araddr, axi_arlen));
+      else if (!ar_reset_between && part == 0 && ar_part_before != 4)
+        error($sformatf("read of slot %h starts before quarter 3 of slot %h", axi_araddr[39:12], ar_slot_before));
+      else if (!ar_reset_between && part > 0 && (part != ar_part_before + 1 || axi_araddr[39:12] != ar_slot_before))
+        error($sformatf("read burst %0d of slot %h follows burst %0d of slot %h", part, axi_araddr[39:12],
+                        ar_part_before, ar_slot_before));
+      ar_part_before <= part;
+      ar_slot_before <= axi_araddr[39:12];
+      ar_reset_between <= 1'b0;
+    end
+  end
+
   // clocks
   logic clocks_on = 1'b0;
 
