@@ -188,6 +188,7 @@ module orford_tb;
   int stall_min;
   int stall_max;
   int stall_resets;
+  int long_stalls;
   int max_cycles = 600000;
   int cu_gap_pct;
   int cu_gap_max;
@@ -473,6 +474,7 @@ module orford_tb;
   int walk_low = 1;
   int walk_high = 1;
   int walk_lead = 0;
+  int long_stalls_left = 0;
   logic ready_forced_low = 1'b0;
 
   // walk: low runs of 1 to 8 cycles, each followed by high runs of 1 to 3, and every sweep
@@ -503,10 +505,13 @@ module orford_tb;
     return ready_level;
   endfunction
 
-  // long: stalls of stall_min to stall_max cycles between open runs of 100 to 400
+  // long: stalls of stall_min to stall_max cycles between open runs of 100 to 400, as many as
+  // long_stalls allows, then open
   function automatic logic long_next();
     if (ready_left == 0) begin
-      ready_level = !ready_level;
+      ready_level = !ready_level || long_stalls_left == 0;
+      if (!ready_level)
+        long_stalls_left = long_stalls_left - 1;
       ready_left = ready_level ? $urandom_range(400, 100) : $urandom_range(stall_max, stall_min);
     end
     ready_left = ready_left - 1;
@@ -857,6 +862,7 @@ module orford_tb;
     stall_min = plusarg_int("stall_min", 200);
     stall_max = plusarg_int("stall_max", 600);
     stall_resets = plusarg_int("stall_resets", 24);
+    long_stalls = plusarg_int("long_stalls", 40);
     cu_gap_pct = plusarg_int("cu_gap_pct", cu_gap_pct);
     cu_gap_max = plusarg_int("cu_gap_max", cu_gap_max);
     single_cus = plusarg_int("single", single_cus);
@@ -1328,6 +1334,7 @@ module orford_tb;
     walk_low = 1;
     walk_high = 1;
     walk_lead = 0;
+    long_stalls_left = long_stalls;
     for (int i = 0; i < STALL_OFFSETS; i++)
       stall_offset_count[i] = 0;
   endtask
