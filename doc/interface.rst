@@ -1024,10 +1024,10 @@ them.
    * - row 0 of a picture
      - Row 0 is held against the last row of the previous picture inside
        the engine only, until that row has written back CTU min(c, W - 1).
-       With the ordering rules kept, the hold never stops the intake for
-       longer than a full queue, and the engine always goes on to take
-       beats and give items. The cycle in which a CU of row 0 leaves stage 2
-       is free.
+       With the ordering rules kept, that row is already in the engine, so
+       the hold always ends and the engine never stops taking beats and
+       giving items for good. The cycle in which a CU of row 0 leaves stage
+       2 is free.
    * - end of a CTU
      - A CTU is written back when its last CU leaves the CU table, after its
        line-buffer writes have left the queue and the writer has taken the
