@@ -289,9 +289,11 @@ testbench plays nine segments, listed with the bench cases, and
      - A CU that enters t3 at the end of cycle B resolves its pending
        neighbours at entry against the six newest records. In the 8x4
        sequence of DR-2 the fourth CU, at (8,4) in samples, finds A1 in the
-       second CU. When that second CU is CU n, a bypass of entry 0 alone, or
-       none, leaves the neighbour pending, and the loop then gives it the
-       third CU's record.
+       second, and the seventh finds B1 in the fourth. When the third or the
+       sixth CU is CU n+1, a list without the bypass leaves the fourth CU's
+       A1 pending, and a bypass that replaces entry 0 instead of shifting
+       leaves the seventh CU's B1 pending. The loop then gives each the
+       record of CU n+1.
      - low
      - Every reader at t3 entry sees the whole shifted list in cycle B.
      - ``+test=stalls``, segments 0, 1 and 2
@@ -310,14 +312,15 @@ testbench plays nine segments, listed with the bench cases, and
        plus ``fm_written``, as planned.
      - ``+test=stalls``, segments 3 and 7
    * - DR-25
-     - A core reset is asserted in cycle B. The delayed shift of the newest
-       records, the output header, the done flag and the count then fall on
-       the first reset edge. If the shift wins there, a newest record keeps
-       its valid bit and tag. Tags restart at 0 after the reset, and the
-       second CU of the new stream, with A1 in the first, resolves A1 at t3
-       entry from the stale record with tag 0.
+     - A core reset is asserted in cycle B, so the delayed shift of the
+       newest records, the output header, the done flag and the count fall
+       due at the first reset edge. Whichever wins there, ``fm_written`` is
+       low from that edge on, and the reset lasts at least 16 edges and
+       clears the newest records, the done flags and the count at the next
+       one. Nothing of CU n is left when the reset ends. No hazard, as long
+       as each of these registers has the reset that it has in the record.
      - low
-     - The reset wins over every delayed update at that edge, as it wins over
+     - None needed. The reset should still win at that edge, as it wins over
        the write in the record.
      - ``+test=stalls``, segment 8
    * - DR-26
