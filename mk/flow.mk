@@ -133,3 +133,19 @@ check-routed: $(LAYOUT_STAMPS)/6.done
 	  ROUTER_DRC_REPORT=$(abspath $(LAYOUT_DIR)/reports/asap7/orford/base/5_route_drc.rpt) \
 	  FINAL_METRICS=$(abspath $(LAYOUT_DIR)/logs/asap7/orford/base/6_report.json) \
 	  $(OPENROAD) -python -exit -no_splash -threads 4 scripts/check_routed.py
+
+# hold cells on the scan links, links across clock leaves, and slack and
+# power from the routed metal
+CENSUS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+CENSUS_SDC ?= $(LAYOUT_RESULTS)/6_final.sdc
+CENSUS_DIR := $(LAYOUT_DIR)/census
+
+.PHONY: hold-census
+hold-census:
+	mkdir -p $(CENSUS_DIR)
+	set -o pipefail; CENSUS_DB=$(abspath $(CENSUS_DB)) CENSUS_SDC=$(abspath $(CENSUS_SDC)) \
+	  CENSUS_SPEF=$(abspath $(CENSUS_DIR)/routed.spef) CENSUS_ESTIMATE=1 \
+	  CENSUS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  CENSUS_SLOW_LIBS="$(call ECO_CELL_LIBS,SS) $(ECO_MEMORY_LIBS)" \
+	  CENSUS_FAST_LIBS="$(call ECO_CELL_LIBS,FF) $(ECO_MEMORY_LIBS)" \
+	  $(call layout_script,scripts/hold_census.tcl) 2>&1 | tee $(CENSUS_DIR)/census.log
