@@ -183,6 +183,9 @@ dict for {cluster members} $clusters {
 # supplies of the new leaves
 global_connect
 
+# chains again, now that each flop has its leaf
+source $::env(ORFORD_ROOT)/flow/scan_reorder.tcl
+
 # the constraints again, now that port budgets can follow the tree
 set ::clock_tree_built 1
 source $::env(ORFORD_SDC_FILE)
@@ -199,7 +202,16 @@ foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1
 }
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# The platform bars the HB delay cells with every other *xp* cell. Hold
+# repair may use them, as one gives a scan link the hold that takes two or
+# three BUFx2; setup repair and the later stages keep the bar, or the
+# resizer picks them as small buffers.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

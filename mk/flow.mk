@@ -86,7 +86,7 @@ check-floorplan: $(LAYOUT_STAMPS)/3.done
 
 # clock trees, then setup and hold repair on the propagated clocks
 $(LAYOUT_STAMPS)/4.inputs: $(LAYOUT_STAMPS)/3.done FORCE
-	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/3.inputs flow/cts_prepare.tcl flow/cts_finish.tcl)
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/3.inputs flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl)
 
 $(LAYOUT_STAMPS)/4.done: $(LAYOUT_STAMPS)/4.inputs
 	$(ORFS) do-cts
