@@ -70,5 +70,8 @@ export ORFORD_SDC_FILE = $(SDC_FILE)
 # routed ECO mends what is left on extracted wires.
 export HOLD_SLACK_MARGIN = 10
 
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(ORFORD_ROOT)/flow/global_route.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(ORFORD_ROOT)/flow/final_report.tcl

@@ -96,7 +96,7 @@ cts: $(LAYOUT_STAMPS)/4.done
 
 # global routing
 $(LAYOUT_STAMPS)/5_1.inputs: $(LAYOUT_STAMPS)/4.done FORCE
-	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/4.inputs)
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/4.inputs flow/global_route.tcl)
 
 $(LAYOUT_STAMPS)/5_1.done: $(LAYOUT_STAMPS)/5_1.inputs
 	$(ORFS) do-5_1_grt
