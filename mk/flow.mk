@@ -74,7 +74,7 @@ early: $(LAYOUT_STAMPS)/3.done
 	signoff run signoff/orford.toml --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
 
 # the routed layout, drawn at 0.1 um a pixel, then averaged down to 700 pixels wide
-picture: $(LAYOUT_STAMPS)/6.done
+picture: $(LAYOUT_STAMPS)/7.done
 	LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/final.def) PICTURE_RAW=$(abspath $(LAYOUT_DIR)/final.ppm) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl
 	PICTURE_RAW=$(LAYOUT_DIR)/final.ppm PICTURE=$(PICTURE) PICTURE_WIDTH=700 \
@@ -114,30 +114,57 @@ $(LAYOUT_STAMPS)/5_2.done: $(LAYOUT_STAMPS)/5_2.inputs
 
 route: $(LAYOUT_STAMPS)/5_2.done
 
-# final database, DEF, netlist and the merged GDS
+# final database of the routed layout, with its report
 $(LAYOUT_STAMPS)/6.inputs: $(LAYOUT_STAMPS)/5_2.done FORCE
 	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/5_2.inputs flow/final_report.tcl)
 
 $(LAYOUT_STAMPS)/6.done: $(LAYOUT_STAMPS)/6.inputs
-	$(ORFS) do-finish do-gds
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
-	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	$(ORFS) do-finish
 	touch $@
 
-final: $(LAYOUT_STAMPS)/6.done
+# routed ECO: setup and hold repair on the extracted wires, by sizing and
+# buffering, then the final report, DEF, netlist and merged GDS of its own
+# flow variant
+ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/orford/eco
+ECO_STAGE_DIR := $(LAYOUT_DIR)/eco
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 3
+
+$(LAYOUT_STAMPS)/7.inputs: $(LAYOUT_STAMPS)/6.done FORCE
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/6.inputs flow/eco.tcl flow/global_route.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(LAYOUT_STAMPS)/7.done: $(LAYOUT_STAMPS)/7.inputs
+	mkdir -p $(ECO_RESULTS) $(ECO_STAGE_DIR)
+	set -o pipefail; ECO_DB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) ECO_SDC=$(abspath $(LAYOUT_RESULTS)/6_final.sdc) \
+	  ECO_OUT_DB=$(abspath $(ECO_RESULTS)/6_1_fill.odb) ECO_DIR=$(abspath $(ECO_STAGE_DIR)) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  ECO_FILL_CELLS="$(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	    DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))" \
+	  ECO_SLOW_LIBS="$(call ECO_CELL_LIBS,SS) $(ECO_MEMORY_LIBS)" \
+	  ECO_FAST_LIBS="$(call ECO_CELL_LIBS,FF) $(ECO_MEMORY_LIBS)" ORFORD_ROOT=$(CURDIR) \
+	  $(call layout_script,flow/eco.tcl) 2>&1 | tee $(ECO_STAGE_DIR)/eco.log
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	touch $@
+
+final: $(LAYOUT_STAMPS)/7.done
 
 # routed design against its constraints, macros, supplies, wires and slack
-check-routed: $(LAYOUT_STAMPS)/6.done
+check-routed: $(LAYOUT_STAMPS)/7.done
 	ROUTED_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_THREADS=4 \
 	  ROUTER_DRC_REPORT=$(abspath $(LAYOUT_DIR)/reports/asap7/orford/base/5_route_drc.rpt) \
-	  FINAL_METRICS=$(abspath $(LAYOUT_DIR)/logs/asap7/orford/base/6_report.json) \
+	  FINAL_METRICS=$(abspath $(LAYOUT_DIR)/logs/asap7/orford/eco/6_report.json) \
 	  $(OPENROAD) -python -exit -no_splash -threads 4 scripts/check_routed.py
 
 # hold cells on the scan links, links across clock leaves, and slack and
 # power from the routed metal
-CENSUS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
-CENSUS_SDC ?= $(LAYOUT_RESULTS)/6_final.sdc
+CENSUS_DB ?= $(ECO_RESULTS)/6_final.odb
+CENSUS_SDC ?= $(ECO_RESULTS)/6_final.sdc
 CENSUS_DIR := $(LAYOUT_DIR)/census
 
 .PHONY: hold-census

@@ -112,7 +112,7 @@ dict for {master count} $hold_masters {
 }
 puts "census: scan links $links, $links_buffered with hold cells, $scan_hold hold cells on them"
 puts "census: scan links across clock leaves $links_apart, $links_apart_buffered of them with hold cells"
-puts "census: scan-in port links $port_links, $port_hold hold cells on them"
+puts "census: SI pins fed from a port or through repair inverters $port_links, $port_hold hold cells on them"
 dict for {master count} $port_sources {
   puts "census:   from $master $count"
 }
