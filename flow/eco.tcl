@@ -71,7 +71,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $clock_cells clock cells held"
-set_opt_config -copy_registers off
+set_opt_config -keep_logic 1 -copy_registers off -close_reachable 1
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
