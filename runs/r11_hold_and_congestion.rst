@@ -198,6 +198,32 @@ routed only to measure hold and the ECO. The miss is mo_ready into the
 record gates, which the tree clocks 120 to 150 ps before the mean port
 register. The spread of r10 (about 40 ps on this path) shows here too: the
 path read -97.0 ps at global route and -64.1 ps routed in r09, and -89.6 ps
-and -72.5 ps in r11. The power at SS rose by 8.9 mW although 16,817 fewer cells are
-placed; its cause was not isolated. Equivalence of the new netlist, the
+and -72.5 ps in r11.
+
+Whether the gates could take useful skew was measured on the global-route
+database of r11 (placement estimate, SS). Each record gate is clocked at
+214 to 217 ps and its 92 registers at 335 to 342 ps, through a BUFx16f and
+one level of BUFx4 or BUFx8 leaves. Delaying a gate and its registers
+together costs the paths that its registers launch:
+
+=========================== =============== =============== ================ ===============
+Gate (ps)                   Gate CLK        Registers       Enable setup     Launch setup
+=========================== =============== =============== ================ ===============
+``g_recent[0]`` record      217.1           338.3           -101.8           +1.5
+``g_recent[1]`` to ``[5]``  213.8 to 215.3  335.3 to 341.8  -105.7 to -102.7 +57.4 to +99.3
+information gate            256.4           342.7           -54.6            +607.8
+motion-out data gate        250.8           347.4           -56.7            +86.1
+=========================== =============== =============== ================ ===============
+
+The newest record launches into ``l2_record`` with 1.5 ps to spare, and the
+motion-out data gate's registers drive ``mo_data``, and sign-off holds
+registers on port paths within 30 ps of the mean arrival, so neither can
+move with its gate. Taking out the BUFx16f under a gate would gain about
+30 ps without moving its registers. Both together would bring the gates of
+``g_recent[1]`` to ``[5]`` to between -18 and +23 ps at this estimate, but
+the newest record's gate would stay near -70 ps, so no skew was applied in
+this run.
+
+The power at SS rose by 8.9 mW although 16,817 fewer cells are placed; its
+cause was not isolated. Equivalence of the new netlist, the
 other sign-off groups, the layout picture and CI were not run.
