@@ -63,11 +63,10 @@ export PRE_CTS_TCL = $(ORFORD_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(ORFORD_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ORFORD_SDC_FILE = $(SDC_FILE)
-# On the routed r09 layout the placement estimate that hold repair works on
-# read at most 9.3 ps more hold slack than the extracted wires, over the
-# 17,581 ends within 30 ps (99.9% within 6.5 ps), and sign-off read 1.7 ps
-# more than the flow's extraction at FF. 10 ps covers the estimate; the
-# routed ECO mends what is left on extracted wires.
+# on the routed r09 layout the placement estimate read at most 9.3 ps more
+# hold than the extracted wires at the 17,581 ends within 30 ps, and the
+# flow's extraction and sign-off differ by about 2 ps at FF (r09, r11); the
+# routed ECO mends what the estimate leaves on extracted wires
 export HOLD_SLACK_MARGIN = 10
 
 # global routing

@@ -204,10 +204,9 @@ foreach corner {slow fast} {
 
 repair_timing_helper -setup
 
-# The platform bars the HB delay cells with every other *xp* cell. Hold
-# repair may use them, as one gives a scan link the hold that takes two or
-# three BUFx2; setup repair and the later stages keep the bar, or the
-# resizer picks them as small buffers.
+# the platform bars the HB delay cells with every *xp* cell; hold repair
+# alone may use them, because the resizer otherwise takes them for small
+# buffers, the scan-in port buffers among them
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing_helper -hold

@@ -55,8 +55,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nothing on the clock network may change, and no logic: sizing and
-# buffering of data paths only.
+# sizing and buffering of data paths only, the clock network held
 set clock_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -88,7 +87,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip
   -skip_last_gasp -skip_cell_moves -verbose
 set_dont_use $delay_cells
 
-# new and resized cells find legal sites, every other cell stays put
+# new and resized cells legalized, every other cell locked
 set added {}
 set resized {}
 set kept [dict create]

@@ -128,6 +128,8 @@ $(LAYOUT_STAMPS)/6.done: $(LAYOUT_STAMPS)/6.inputs
 ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/orford/eco
 ECO_STAGE_DIR := $(LAYOUT_DIR)/eco
 ECO_SETUP_MARGIN ?= 0
+# the flow's extracted hold and sign-off's differed by 1.7 and 0.5 ps at FF
+# (r09, r11)
 ECO_HOLD_MARGIN ?= 3
 
 $(LAYOUT_STAMPS)/7.inputs: $(LAYOUT_STAMPS)/6.done FORCE
