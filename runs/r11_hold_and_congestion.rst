@@ -5,7 +5,9 @@ Run r09 routed with 19,302 hold buffers for 18,350 flops, and global routing
 left 3,423 tracks over the adjusted capacity. This run finds the causes of
 both on the r09 layout, changes the flow, and adds a routed ECO stage to
 ``make final``. The RTL and its netlist are those of r09 (RTL 4ea82d4); only
-the flow changed. Every stage ran at 4 threads.
+the flow changed. Every stage ran at 4 threads. The figures below were
+made again by ``make final`` and ``make hold-census`` from commit 6729692,
+from the floorplan on, and came out the same.
 
 Hold buffers
 ------------
@@ -162,7 +164,10 @@ Checks
 
 ``make scan-sim`` on ``final.v`` with the new chain file passed: 16 chains
 of 1,129 to 1,130 flops on clk and 1,404 on axi_clk, every flop measured and
-no error.
+no error. ``make check-routed`` passed (10 minutes), with setup open under
+``routed_setup_slack`` and hold at +7.9 ps. It still reads the router report
+of ``5_2_route``; the ECO's own is ``build/flow/eco/eco_route_drc.rpt``,
+which was empty.
 
 ``signoff run signoff/orford.toml --only lock,slack -D
 build=/var/cache/orford/wt_flowx -j 2`` on this layout (15 minutes) ended
@@ -224,6 +229,9 @@ move with its gate. Taking out the BUFx16f under a gate would gain about
 the newest record's gate would stay near -70 ps, so no skew was applied in
 this run.
 
-The power at SS rose by 8.9 mW although 16,817 fewer cells are placed; its
-cause was not isolated. Equivalence of the new netlist, the
+The power at SS rose by 8.9 mW although 16,817 fewer cells are placed, and
+holding scan_en low in the power report changes neither figure by more than
+0.1 mW. Its cause was not isolated. Setup repair after the tree rebuilt 602
+cones and resized 47,312 cells, against 201 and 25,827 in r09, so the logic
+that the default activities run through differs. Equivalence of the new netlist, the
 other sign-off groups, the layout picture and CI were not run.
