@@ -63,8 +63,14 @@ export PRE_CTS_TCL = $(ORFORD_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(ORFORD_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ORFORD_SDC_FILE = $(SDC_FILE)
-# a hold margin of 10 ps left a scan path 0.75 ps short in sign-off at FF
-export HOLD_SLACK_MARGIN = 20
+# on the routed r09 layout the placement estimate read at most 9.3 ps more
+# hold than the extracted wires at the 17,581 ends within 30 ps, and the
+# flow's extraction and sign-off differ by about 2 ps at FF (r09, r11); the
+# routed ECO mends what the estimate leaves on extracted wires
+export HOLD_SLACK_MARGIN = 10
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(ORFORD_ROOT)/flow/global_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(ORFORD_ROOT)/flow/final_report.tcl
