@@ -1,7 +1,7 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_PLACED_DEF ?= $(LAYOUT_DIR)/placed.def
 CHECK_FINAL_DEF ?= $(LAYOUT_DIR)/final.def
-CHECK_FINAL_SPEF ?= $(LAYOUT_DIR)/results/asap7/orford/eco/6_final.spef
+CHECK_FINAL_SPEF ?= $(LAYOUT_DIR)/results/asap7/orford/repair/6_final.spef
 CHECK_NETLIST ?= $(NETLIST)
 CHECK_SDC ?= $(wildcard constraints/*.sdc)
 CHECK_CORNERS ?= slow fast

@@ -125,33 +125,33 @@ $(LAYOUT_STAMPS)/6.done: $(LAYOUT_STAMPS)/6.inputs
 # routed ECO: setup and hold repair on the extracted wires, by sizing and
 # buffering, then the final report, DEF, netlist and merged GDS of its own
 # flow variant
-ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/orford/eco
-ECO_STAGE_DIR := $(LAYOUT_DIR)/eco
+REPAIR_RESULTS := $(LAYOUT_DIR)/results/asap7/orford/repair
+REPAIR_DIR := $(LAYOUT_DIR)/repair
 ECO_SETUP_MARGIN ?= 0
 # the flow's extracted hold and sign-off's differed by 1.7 and 0.5 ps at FF
 # (r09, r11)
 ECO_HOLD_MARGIN ?= 3
 
 $(LAYOUT_STAMPS)/7.inputs: $(LAYOUT_STAMPS)/6.done FORCE
-	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/6.inputs flow/eco.tcl flow/global_route.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/6.inputs flow/routed_repair.tcl flow/global_route.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(LAYOUT_STAMPS)/7.done: $(LAYOUT_STAMPS)/7.inputs
-	mkdir -p $(ECO_RESULTS) $(ECO_STAGE_DIR)
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_DIR)
 	set -o pipefail; ECO_DB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) ECO_SDC=$(abspath $(LAYOUT_RESULTS)/6_final.sdc) \
-	  ECO_OUT_DB=$(abspath $(ECO_RESULTS)/6_1_fill.odb) ECO_DIR=$(abspath $(ECO_STAGE_DIR)) \
+	  ECO_OUT_DB=$(abspath $(REPAIR_RESULTS)/6_1_fill.odb) ECO_DIR=$(abspath $(REPAIR_DIR)) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  ECO_FILL_CELLS="$(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	    DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))" \
 	  ECO_SLOW_LIBS="$(call ECO_CELL_LIBS,SS) $(ECO_MEMORY_LIBS)" \
 	  ECO_FAST_LIBS="$(call ECO_CELL_LIBS,FF) $(ECO_MEMORY_LIBS)" ORFORD_ROOT=$(CURDIR) \
-	  $(call layout_script,flow/eco.tcl) 2>&1 | tee $(ECO_STAGE_DIR)/eco.log
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
-	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
-	cp $(ECO_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	  $(call layout_script,flow/routed_repair.tcl) 2>&1 | tee $(REPAIR_DIR)/repair.log
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=repair do-6_report do-gds
+	cp $(REPAIR_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(REPAIR_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(REPAIR_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 	touch $@
 
 final: $(LAYOUT_STAMPS)/7.done
@@ -160,13 +160,13 @@ final: $(LAYOUT_STAMPS)/7.done
 check-routed: $(LAYOUT_STAMPS)/7.done
 	ROUTED_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_THREADS=4 \
 	  ROUTER_DRC_REPORT=$(abspath $(LAYOUT_DIR)/reports/asap7/orford/base/5_route_drc.rpt) \
-	  FINAL_METRICS=$(abspath $(LAYOUT_DIR)/logs/asap7/orford/eco/6_report.json) \
+	  FINAL_METRICS=$(abspath $(LAYOUT_DIR)/logs/asap7/orford/repair/6_report.json) \
 	  $(OPENROAD) -python -exit -no_splash -threads 4 scripts/check_routed.py
 
 # hold cells on the scan links, links across clock leaves, and slack and
 # power from the routed metal
-CENSUS_DB ?= $(ECO_RESULTS)/6_final.odb
-CENSUS_SDC ?= $(ECO_RESULTS)/6_final.sdc
+CENSUS_DB ?= $(REPAIR_RESULTS)/6_final.odb
+CENSUS_SDC ?= $(REPAIR_RESULTS)/6_final.sdc
 CENSUS_DIR := $(LAYOUT_DIR)/census
 
 .PHONY: hold-census

@@ -126,7 +126,7 @@ iterations, but it ended with no violation.
 Routed ECO
 ----------
 
-``make final`` now ends in a routed ECO (``flow/eco.tcl``). It reads
+``make final`` now ends in a routed ECO (``flow/routed_repair.tcl``). It reads
 ``6_final.odb``, extracts with the platform's rules and reads the SPEF for
 both corners, holds every clock net and its drivers, and runs setup repair
 by sizing, buffering and Vt (no pin swaps, rebuilt logic or copied
@@ -135,7 +135,7 @@ the spread of about 2 ps between the flow's extracted hold and sign-off's
 (below). New and resized
 cells are legalized with all others locked, the touched nets lose their
 wires and are routed by ``global_route -end_incremental`` and
-``detailed_route``, and the fill goes back. The result is the eco flow
+``detailed_route``, and the fill goes back. The result is the repair flow
 variant's ``6_1_fill.odb``, whose final report and GDS merge give
 ``final.def``, ``final.v`` and ``final.gds``. On this layout::
 
