@@ -107,6 +107,7 @@ module orford_context
   logic [7:0][2:0] entry_log2w;
   logic [7:0][2:0] entry_log2h;
   logic [3:0]      fm_unretired;
+  logic            loop_room;
   logic            store_idle;
 
   logic [3:0]      store_read_ce;
@@ -308,6 +309,7 @@ module orford_context
     .entry_log2w(entry_log2w),
     .entry_log2h(entry_log2h),
     .fm_unretired(fm_unretired),
+    .loop_room(loop_room),
     .idle(store_idle),
     .fm_write(fm_write),
     .fm_tag(fm_write_tag),
@@ -539,7 +541,7 @@ module orford_context
     .num_ref_l1(num_ref_l1),
     .poc16(poc16),
     .long_term(long_term),
-    .loop_ok(fm_unretired < 4'(RECENT_RECORDS)),
+    .loop_ok(loop_room),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_data(out_data),

@@ -74,6 +74,7 @@ module orford_final_motion
   logic [4:0][87:0]  history;
 
   logic [87:0]       fm_record;
+  logic [87:0]       item_record;
   cu_info_t          fm_info;
   logic              fm_pending;
 
@@ -608,7 +609,8 @@ module orford_final_motion
   end
 
   assign loop_column0 = t3_info.x4 == '0;
-  assign loop_a1 = spatial[SLOT_A1];
+  // the newest record's view, not the last record, as the port is read outside the start too
+  assign loop_a1 = t3_pending[SLOT_A1] ? recent_record[0] : t3_record[SLOT_A1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -770,22 +772,51 @@ module orford_final_motion
     endcase
   end
 
-  // final motion register and the newest records, clocked only when a record is written or
-  // on reset, so that the late mo_ready drives the gates' enables and no hold multiplexers.
-  // test_enable stays low as on the gates that synthesis infers; the scan stitching connects it.
-  assign fm_record = recent_record[0];
+  // newest records
+  // mo_ready reaches fm_write late in the cycle, so fm_write only sets one-bit registers. The
+  // last record is rewritten from L2 in every cycle that L2 holds a cu, and L2 is held while
+  // the cu waits, so its last write is the cu's own write. The six newest records and the
+  // item's header follow a cycle later from fm_written, and readers in that cycle see the
+  // shifted list through the view below.
+  logic        fm_written;
+  logic [87:0] last_record;
+  logic        last_clk;
+  logic        record_enable;
+
   assign fm_write = l2_valid & fm_accept;
   assign fm_write_tag = l2_info.tag;
+  assign fm_record = last_record;
+  assign record_enable = fm_written | ~rst_n;
 
-  logic record_enable;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fm_written <= 1'b0;
+    end else begin
+      fm_written <= fm_write;
+    end
+  end
 
-  assign record_enable = fm_write | ~rst_n;
+  orford_clock_gate u_last_gate (
+    .clk(clk),
+    .enable(l2_valid | ~rst_n),
+    .test_enable(1'b0),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    if (!rst_n) begin
+      last_record <= '0;
+    end else begin
+      last_record <= final_record;
+    end
+  end
+
+  logic [RECENT_RECORDS-1:0]       stored_valid;
+  logic [RECENT_RECORDS-1:0][2:0]  stored_tag;
+  logic [RECENT_RECORDS-1:0][87:0] stored_record;
 
   for (genvar r = 0; r < RECENT_RECORDS; r++) begin : g_recent
     logic        record_clk;
-    logic        entry_valid;
-    logic [2:0]  entry_tag;
-    logic [87:0] entry_record;
     logic        next_valid;
     logic [2:0]  next_tag;
     logic [87:0] next_record;
@@ -800,44 +831,56 @@ module orford_final_motion
     if (r == 0) begin : g_newest
       assign next_valid = 1'b1;
       assign next_tag = l2_info.tag;
-      assign next_record = final_record;
+      assign next_record = last_record;
     end else begin : g_older
-      assign next_valid = recent_valid[r-1];
-      assign next_tag = recent_tag[r-1];
-      assign next_record = recent_record[r-1];
+      assign next_valid = stored_valid[r-1];
+      assign next_tag = stored_tag[r-1];
+      assign next_record = stored_record[r-1];
     end
 
     always_ff @(posedge record_clk) begin
       if (!rst_n) begin
-        entry_valid <= 1'b0;
-        entry_tag <= '0;
-        entry_record <= '0;
+        stored_valid[r] <= 1'b0;
+        stored_tag[r] <= '0;
+        stored_record[r] <= '0;
       end else begin
-        entry_valid <= next_valid;
-        entry_tag <= next_tag;
-        entry_record <= next_record;
+        stored_valid[r] <= next_valid;
+        stored_tag[r] <= next_tag;
+        stored_record[r] <= next_record;
       end
     end
 
-    assign recent_valid[r] = entry_valid;
-    assign recent_tag[r] = entry_tag;
-    assign recent_record[r] = entry_record;
+    // view
+    assign recent_valid[r] = fm_written ? next_valid : stored_valid[r];
+    assign recent_tag[r] = fm_written ? next_tag : stored_tag[r];
+    assign recent_record[r] = fm_written ? next_record : stored_record[r];
   end
 
-  logic info_clk;
+  // the header has no reset, so a write in the reset cycle still loads it
+  logic     info_written;
+  logic     info_clk;
+  cu_info_t stored_info;
+
+  always_ff @(posedge clk) begin
+    info_written <= fm_write;
+  end
 
   orford_clock_gate u_info_gate (
     .clk(clk),
-    .enable(fm_write),
+    .enable(info_written),
     .test_enable(1'b0),
     .gated_clk(info_clk)
   );
 
   always_ff @(posedge info_clk) begin
-    fm_info <= l2_info;
+    stored_info <= l2_info;
   end
 
+  assign fm_info = info_written ? l2_info : stored_info;
+
   // output item
+  assign item_record = recent_record[0];
+
   logic [127:0] item;
   logic [63:0]  header;
 
@@ -850,29 +893,29 @@ module orford_final_motion
     header[OUT_LOG2W_HI:OUT_LOG2W_LO] = fm_info.log2w;
     header[OUT_LOG2H_HI:OUT_LOG2H_LO] = fm_info.log2h;
     item = {64'd0, header};
-    case (fm_record[81:80])
+    case (item_record[81:80])
       DIR_NONE: begin
         item[OUT_KIND_HI:OUT_KIND_LO] = OUT_SHORT;
         item[OUT_INTRA] = 1'b1;
       end
       DIR_L0, DIR_L1: begin
         item[OUT_KIND_HI:OUT_KIND_LO] = OUT_SHORT;
-        item[OUT_LIST] = fm_record[81];
-        item[OUT_REF_HI:OUT_REF_LO] = fm_record[81] ? fm_record[79:76] : fm_record[75:72];
-        item[OUT_HPEL] = fm_record[85];
-        item[OUT_MV_X_HI:OUT_MV_X_LO] = fm_record[81] ? fm_record[53:36] : fm_record[17:0];
-        item[OUT_MV_Y_HI:OUT_MV_Y_LO] = fm_record[81] ? fm_record[71:54] : fm_record[35:18];
+        item[OUT_LIST] = item_record[81];
+        item[OUT_REF_HI:OUT_REF_LO] = item_record[81] ? item_record[79:76] : item_record[75:72];
+        item[OUT_HPEL] = item_record[85];
+        item[OUT_MV_X_HI:OUT_MV_X_LO] = item_record[81] ? item_record[53:36] : item_record[17:0];
+        item[OUT_MV_Y_HI:OUT_MV_Y_LO] = item_record[81] ? item_record[71:54] : item_record[35:18];
       end
       default: begin
         item[OUT_KIND_HI:OUT_KIND_LO] = OUT_BI;
-        item[OUT_BI_REF_L0_HI:OUT_BI_REF_L0_LO] = fm_record[75:72];
-        item[OUT_BI_REF_L1_HI:OUT_BI_REF_L1_LO] = fm_record[79:76];
-        item[OUT_BI_BCW_HI:OUT_BI_BCW_LO] = fm_record[84:82];
-        item[OUT_BI_HPEL] = fm_record[85];
-        item[OUT_BI_SLOT0_MV_L1_Y_HI:OUT_BI_SLOT0_MV_L1_Y_LO] = fm_record[71:54];
-        item[OUT_BI_MV_L0_X_HI:OUT_BI_MV_L0_X_LO] = fm_record[17:0];
-        item[OUT_BI_MV_L0_Y_HI:OUT_BI_MV_L0_Y_LO] = fm_record[35:18];
-        item[OUT_BI_MV_L1_X_HI:OUT_BI_MV_L1_X_LO] = fm_record[53:36];
+        item[OUT_BI_REF_L0_HI:OUT_BI_REF_L0_LO] = item_record[75:72];
+        item[OUT_BI_REF_L1_HI:OUT_BI_REF_L1_LO] = item_record[79:76];
+        item[OUT_BI_BCW_HI:OUT_BI_BCW_LO] = item_record[84:82];
+        item[OUT_BI_HPEL] = item_record[85];
+        item[OUT_BI_SLOT0_MV_L1_Y_HI:OUT_BI_SLOT0_MV_L1_Y_LO] = item_record[71:54];
+        item[OUT_BI_MV_L0_X_HI:OUT_BI_MV_L0_X_LO] = item_record[17:0];
+        item[OUT_BI_MV_L0_Y_HI:OUT_BI_MV_L0_Y_LO] = item_record[35:18];
+        item[OUT_BI_MV_L1_X_HI:OUT_BI_MV_L1_X_LO] = item_record[53:36];
       end
     endcase
   end

@@ -29,7 +29,6 @@ module orford_motion_out
   logic                    mo_valid_q;
   logic [127:0]            mo_data_q;
   logic                    load;
-  logic                    data_clk;
 
   // lowest request at or above the mask, else the lowest request
   function automatic logic [NUM_CONTEXTS-1:0] first_from(
@@ -95,7 +94,8 @@ module orford_motion_out
 
   // late mo_ready
   // mo_ready reaches out_ready through one AND-OR level, and the data register only through
-  // the enable of its clock gate.
+  // its hold select. A clock gate's enable setup and the tree below the gate cost more than
+  // the port's budget leaves.
   assign load = ~mo_valid_q | mo_ready;
   assign out_ready = grant & {NUM_CONTEXTS{load}};
 
@@ -107,16 +107,13 @@ module orford_motion_out
     end
   end
 
-  orford_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(load),
-    .test_enable(scan_en),
-    .gated_clk(data_clk)
-  );
-
   // idle beats are loaded as zero, and reset clears the register through the same path
-  always_ff @(posedge data_clk) begin
-    mo_data_q <= beat;
+  always_ff @(posedge clk) begin
+    if (mo_valid_q & ~mo_ready) begin
+      mo_data_q <= mo_data_q;
+    end else begin
+      mo_data_q <= beat;
+    end
   end
 
   assign mo_valid = mo_valid_q & rst_n;

@@ -26,6 +26,7 @@ module orford_motion_store
   output logic [7:0][2:0]       entry_log2w,
   output logic [7:0][2:0]       entry_log2h,
   output logic [3:0]            fm_unretired,
+  output logic                  loop_room,
   output logic                  idle,
 
   // final motion and the newest records
@@ -69,6 +70,11 @@ module orford_motion_store
   localparam logic [1:0] PHASE_DONE = 2'd2;
 
   logic [7:0]        fm_done;
+  logic [7:0]        done_stored;
+  logic              fm_written;
+  logic [2:0]        written_tag;
+  logic [7:0]        written_select;
+  logic [3:0]        unretired_stored;
   logic [7:0]        last_of_ctu;
   logic [7:0]        last_row;
   logic [7:0][5:0]   ctu_col;
@@ -232,19 +238,19 @@ module orford_motion_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      fm_done <= '0;
+      done_stored <= '0;
       entry_edges_done <= '0;
       alloc_pointer <= '0;
       head <= '0;
     end else begin
       if (alloc) begin
         entry_valid[alloc_pointer] <= 1'b1;
-        fm_done[alloc_pointer] <= 1'b0;
+        done_stored[alloc_pointer] <= 1'b0;
         entry_edges_done[alloc_pointer] <= 1'b0;
         alloc_pointer <= alloc_pointer + 3'd1;
       end
-      if (fm_write) begin
-        fm_done[fm_tag] <= 1'b1;
+      if (fm_written) begin
+        done_stored[written_tag] <= 1'b1;
       end
       if (head_active && phase == PHASE_EDGE && group_complete && 7'(edge_index) + 7'd4 >= 7'(edge_length)) begin
         entry_edges_done[head] <= 1'b1;
@@ -275,29 +281,57 @@ module orford_motion_store
     end
   end
 
-  // finished cus still in the table, counted as they finish and retire, so that the loop's
-  // start sees a register rather than a sum over the table. fm_write follows mo_ready late in
-  // the cycle, so it only picks between the two counts.
-  // retire is late as well, so the sums are made from the register alone and retire picks
+  // write of the loop, a cycle late
+  // fm_write follows mo_ready late in the cycle, so it only sets fm_written. The done flag and
+  // the count of finished cus still in the table take the write a cycle later, and readers
+  // in that cycle see it through fm_done and fm_unretired.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fm_written <= 1'b0;
+    end else begin
+      fm_written <= fm_write;
+    end
+    written_tag <= fm_tag;
+    written_select <= 8'd1 << fm_tag;
+  end
+
+  assign fm_done = done_stored | (written_select & {8{fm_written}});
+
+  // retire is late, so the sums are made from the register alone and retire picks
   logic [3:0] unretired_kept;
   logic [3:0] unretired_added;
   logic [3:0] unretired_less_one;
   logic [3:0] unretired_less_two;
   logic [3:0] unretired_more_one;
 
-  assign unretired_less_one = fm_unretired - 4'd1;
-  assign unretired_less_two = fm_unretired - 4'd2;
-  assign unretired_more_one = fm_unretired + 4'd1;
-  assign unretired_kept = !retire ? fm_unretired : pair_retire ? unretired_less_two : unretired_less_one;
-  assign unretired_added = !retire ? unretired_more_one : pair_retire ? unretired_less_one : fm_unretired;
+  assign unretired_less_one = unretired_stored - 4'd1;
+  assign unretired_less_two = unretired_stored - 4'd2;
+  assign unretired_more_one = unretired_stored_more;
+  assign unretired_kept = !retire ? unretired_stored : pair_retire ? unretired_less_two : unretired_less_one;
+  assign unretired_added = !retire ? unretired_more_one : pair_retire ? unretired_less_one : unretired_stored;
+
+  // the count plus one is kept beside it for the view. The loop's start reads a register of
+  // its own, which fm_write only selects, as the count's update waits for fm_written.
+  logic [3:0] unretired_next;
+  logic [3:0] unretired_stored_more;
+  logic       room;
+
+  assign unretired_next = fm_written ? unretired_added : unretired_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fm_unretired <= '0;
+      unretired_stored <= '0;
+      unretired_stored_more <= 4'd1;
+      room <= 1'b1;
     end else begin
-      fm_unretired <= fm_write ? unretired_added : unretired_kept;
+      unretired_stored <= unretired_next;
+      unretired_stored_more <= unretired_next + 4'd1;
+      room <= fm_write ? unretired_next < 4'(RECENT_RECORDS - 1) : unretired_next < 4'(RECENT_RECORDS);
     end
   end
+
+  assign fm_unretired = fm_written ? unretired_stored_more : unretired_stored;
+  assign loop_room = room;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
