@@ -38,7 +38,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # enabled registers get an lvt gate in place of their hold multiplexer.
 # gatesyn ties the gate's SE low, so the scan stitching must move SE to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# the port's late mo_ready selects the hold of mo_data, and a gate's enable setup
+# and its subtree cost more than the port budget leaves
+set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_motion_out.mo_data_q*}
 
 file mkdir $report_dir
 # the stages guide the equivalence proof of the layout's netlist and leave the
