@@ -1,0 +1,375 @@
+Orford integration
+==================
+
+Orford is delivered as one flat hard block in ASAP7, 283.338 x 178.740 um,
+with its pins on all four edges and its supply on M9. Two revisions are
+delivered in the same outline, with the same pins and the same clock trees:
+the base revision and the ECO revision, which adds the parallel merge level.
+The port behaviour is specified in the Orford interface document and the
+design in the Orford specification.
+
+Views
+-----
+
+``make handoff`` builds the views of both revisions from a clean checkout,
+and ``make handoff-base`` or ``make handoff-eco`` builds one of them. The
+base views come from the routed database of the layout flow, the ECO views
+from the routed database of the ECO step, whose path is the make variable
+``ECO_ROUTED_ODB`` (default ``build/eco/eco_final.odb``). If that database
+is missing, ``make handoff-eco`` stops with a message. None of the views is
+kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File, in ``build/handoff/REVISION/``
+     - Contents
+   * - ``orford.gds``
+     - layout, with the SRAM macros as empty cells of their own names, for
+       the top to fill with the SRAM layouts
+   * - ``orford.lef``
+     - abstract: pins as in the DEF, M1 to M9 blocked over the whole outline
+   * - ``orford.v``
+     - routed netlist, without fill, decap and tap cells
+   * - ``orford_ss.lib``, ``orford_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``orford_ss.spef``, ``orford_ff.spef``
+     - parasitics extracted from the routed metal
+   * - ``orford_func.sdc``, ``orford_shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+Each timing model and each SPEF is written in a session of its own, in which
+only that corner's libraries are loaded. The models are written from the
+layout's constraints without ``set_driving_cell``, because the model would
+otherwise count the driving cell into every arc. The platform's extraction
+rules have one RC model, so the SS and FF SPEF files carry the same
+resistance and capacitance. The models drop the exceptions that name a
+``-to`` point, which leaves the reset inputs timed as ordinary inputs, and
+have no arc for ``axi_bresp[1:0]`` and ``axi_rresp[0]``, which the block does
+not read.
+
+The SDC files are written after the constraints are read on the routed
+database, so every port delay names the register at the mean clock arrival
+(``-reference_pin``) as the sign-off timing does. The SRAM models have one
+Liberty view for every corner, and the constraints derate them by 10%.
+
+Every build ends with a check of the views against the routed DEF: all nine
+files present, the LEF pins and shapes equal to the DEF's, the netlist ports,
+the setup, hold and clock-to-output arcs of both models, a shorter
+clock-to-output at FF than at SS on every output, equal net counts in both
+SPEF files, the clocks of each mode and the GDS top cell and outline.
+
+Pins
+----
+
+Every signal pin is 24 nm wide on its layer's track. The west and east pins
+are on M4, the north and south pins on M5. Buses run in bit order, bit 0
+first, in the direction given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 40 23 28
+
+   * - Edge
+     - Pins, in order
+     - Direction of the order
+     - Span, um
+   * - west
+     - ``cu_valid``, ``cu_ready``, ``cu_data[0:127]``
+     - north to south
+     - y 174.588 to 88.140
+   * - east
+     - ``mo_valid``, ``mo_ready``, ``mo_data[0:127]``
+     - north to south
+     - y 174.588 to 88.140
+   * - north
+     - ``axi_rdata[0:127]``, ``axi_rresp[0:1]``, ``axi_rlast``,
+       ``axi_rvalid``, ``axi_rready``
+     - west to east
+     - x 4.140 to 96.540
+   * - north
+     - ``axi_araddr[0:39]``, ``axi_arlen[0:7]``, ``axi_arsize[0:2]``,
+       ``axi_arburst[0:1]``, ``axi_arvalid``, ``axi_arready``
+     - west to east
+     - x 97.212 to 135.036
+   * - north
+     - ``axi_awaddr[0:39]``, ``axi_awlen[0:7]``, ``axi_awsize[0:2]``,
+       ``axi_awburst[0:1]``, ``axi_awvalid``, ``axi_awready``
+     - west to east
+     - x 135.708 to 173.532
+   * - north
+     - ``axi_bresp[0:1]``, ``axi_bvalid``, ``axi_bready``
+     - west to east
+     - x 174.204 to 176.316
+   * - north
+     - ``axi_wdata[0:127]``, ``axi_wstrb[0:15]``, ``axi_wlast``,
+       ``axi_wvalid``, ``axi_wready``
+     - west to east
+     - x 176.988 to 279.180
+   * - south
+     - ``scan_in[0:15]``, ``scan_en``
+     - west to east
+     - x 81.660 to 129.660
+   * - south
+     - ``axi_rst_n``, ``axi_clk``, ``clk``, ``core_rst_n``
+     - west to east
+     - x 135.660, 139.692, 143.676, 147.660
+   * - south
+     - ``scan_out[0:15]``
+     - west to east
+     - x 153.660 to 201.660
+
+Pins of one group are spread evenly and snapped to the 48 nm tracks, so
+neighbouring pins stand one of two track counts apart: 0.672 or 0.624 um on
+the west and east edges, 0.720 or 0.672 um along the north edge (which holds
+its 394 pins as one evenly spread row), about 3.0 um for the scan inputs and
+about 3.2 um for the scan outputs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - Clock
+     - Period
+     - Source
+     - Insertion delay in the models, min to max
+   * - ``clk``
+     - 0.847 ns
+     - the decoder core clock
+     - 220 to 287 ps at SS, 135 to 171 ps at FF
+   * - ``axi_clk``
+     - 1.25 ns
+     - the clock of the AXI fabric on the north edge
+     - 187 to 202 ps at SS, 121 to 131 ps at FF
+
+The two clocks are asynchronous to each other, and every crossing lies
+inside the block's AXI FIFOs, so the top needs no exception between them.
+In scan shift both clocks run at 10 ns. The insertion delays are the models'
+clock tree paths at the smallest input slew (run r11). Port budgets count
+from the mean clock arrival at the port registers, so a top that balances
+its clocks to the block must take these delays into account.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer of their own clock inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Reset
+     - Clock
+     - Minimum assertion
+   * - ``core_rst_n``
+     - ``clk``
+     - 16 cycles of ``clk`` and 16 of ``axi_clk``: 20 ns in the functional
+       mode, 160 ns in scan shift
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - as ``core_rst_n``
+
+The same lengths hold when both resets are asserted together, in either
+order. What each reset clears is given in the Orford specification, section
+Resets.
+
+Port budgets
+------------
+
+The input and output delays of every port, its drive (``BUFx4_ASAP7_75t_L``)
+and its load (10 fF) are given in the port table of the Orford interface
+document, and the SDC files of both modes carry them. The top must meet them
+at the pins, counted from the mean clock arrival of the block's port
+registers.
+
+Power
+-----
+
+The block is fed only through M9. Its supply pins are vertical M9 straps,
+0.544 um wide on a 10.8 um pitch, which the top must connect to along their
+length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Net
+     - Straps
+     - Centre lines, x in um
+     - Extent, y in um
+   * - ``VDD``
+     - 26
+     - 10.004 + 10.8 k, k = 0 to 25
+     - 2.151 to 176.589
+   * - ``VSS``
+     - 26
+     - 4.860 + 10.8 k, k = 0 to 25
+     - 2.120 to 176.620
+   * - ``VSS``
+     - 2
+     - 94.516 and 256.276
+     - 2.120 to 86.980, over the macro row
+
+M8 is used inside the block for straps 0.8 um wide over the SRAM row, which
+join the macros' M4 rails to M9, and carries no pin. The abstract blocks M1
+to M9 over the whole outline, so the top connects to the block only on the
+M9 pin shapes. The block's grid stacks from the M1 and M2 rails straight up
+to M9 (``flow/pdn.tcl``).
+
+The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r09
+measured 1.11% on ``VDD``, with ideal sources on the 26 VDD and 28 VSS M9
+pin shapes, so the block takes 37% of the limit and leaves 1.89% (11.9 mV)
+for the top's grid down to these pins. The ``VSS`` figure passed in the same
+run and is not recorded in its excerpt. The power of the workload run was
+143.1 mW (r09).
+
+The SRAM power in that analysis is an estimate, not characterized data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Macro
+     - Power, mW (estimate)
+     - Count
+     - Total, mW (estimate)
+   * - ``fakeram_256x128``
+     - 2.4
+     - 6
+     - 14.4
+   * - ``fakeram_256x64``
+     - 1.5
+     - 8
+     - 12.0
+   * - ``fakeram7_256x32``
+     - 1.0
+     - 8
+     - 8.0
+   * - all macros
+     -
+     - 22
+     - 34.4
+
+AXI bandwidth
+-------------
+
+Each CTU costs one 167-beat slot read on R and one 167-beat slot write on W,
+16 bytes a beat. The block is built with one context. The figures below are
+derived in the Orford specification, section AXI bandwidth, and assume a
+fabric at 800 M beats/s on each channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Workload, one context
+     - CTU every
+     - Bandwidth on R and on W
+   * - 8x4 and 4x8 CUs (the small-CU rate)
+     - 1,024 cycles (868 ns)
+     - 192 M beats/s (3.08 GB/s), 24% of the channel
+   * - larger CUs
+     - as little as 512 cycles (434 ns)
+     - 385 M beats/s (6.16 GB/s), 48% of the channel
+
+The reads need not arrive in time for small CUs, which have no temporal
+candidate. The writes must keep pace, or write-back waits on the writer. A
+fabric that gives less bandwidth lowers the rate in proportion.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Revision
+     - Change
+   * - base
+     - As specified. The merge level field of the slice packet is ignored,
+       so merge estimation regions take the minimum size.
+   * - ECO
+     - Each context keeps the three ``merge_level`` bits of its slice packet.
+       Spatial merge neighbours inside the current merge estimation region
+       are unavailable, and only a CU that ends a region updates the history
+       table. AMVP is unchanged. The ports, pins, outline, supply and clock
+       trees are those of the base revision, and at most 150 cells are added
+       and 600 moved.
+
+The ECO is applied by script to the base's routed database (``make
+eco-layout``), so the views of both revisions have the same form and the
+same pins. The timing models and SPEF files differ only around the changed
+logic.
+
+Sign-off status
+---------------
+
+Neither revision is signed off. The last whole sign-off run of the base
+revision was r09, on commit ea0a8a2, and ended SIGNOFF FAIL with 26 checks
+passed. A new run will follow, and this table is updated with its results.
+The ECO revision has not been built, because its RTL patch does not exist
+yet. Its layout script has run on a stand-in edit list only (r11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - Check
+     - Base revision
+     - Run
+     - ECO revision
+   * - setup, functional mode, SS
+     - open, -70.6 ps on 31 endpoints (``mo_ready`` into the record gates'
+       enables)
+     - r09
+     - not run
+   * - hold, both modes, SS and FF
+     - met
+     - r09
+     - not run
+   * - other timing checks (clocks, electrical, sdc, constrained,
+       exceptions, corners, parasitics)
+     - passed
+     - r09
+     - not run
+   * - equivalence and RTL
+     - passed
+     - r09
+     - not run
+   * - DRC
+     - passed on 105 of 522 windows
+     - r09
+     - not run
+   * - LVS
+     - passed
+     - r09
+     - not run
+   * - static IR drop
+     - passed, 1.11% on ``VDD``
+     - r09
+     - not run
+   * - bench, coverage, mutants
+     - passed
+     - r09
+     - not run
+   * - gate-level bench
+     - failed on a stale pending row only, every run passed
+     - r09
+     - not run
+   * - frozen (clock tree, pins, pin order, outline)
+     - not applicable
+     - r09
+     - not run (``signoff/orford_eco.toml``)
+   * - cells added and moved (at most 150 and 600)
+     - not applicable
+     -
+     - not run; 5 added and 0 moved for the stand-in
+   * - hand-off views and their check
+     - built and passed
+     - r11
+     - passed for the stand-in only
