@@ -158,6 +158,7 @@ set cluster_y 0
 set spares {}
 set emptied_nets {}
 set spares_used 0
+set changed_endpoints {}
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -206,7 +207,7 @@ proc new_net {name} {
   if {[find_net $name] ne "NULL"} {
     utl::error FLW 62 "eco: net $name exists already"
   }
-  touch [odb::dbNet_create $::block $name]
+  touch [odb::dbNet_create $::block [escaped $name]]
 }
 
 # a signal is INSTANCE/PIN, for the net on that pin, or a net by name
@@ -298,7 +299,7 @@ proc new_gate {name cell pins} {
   if {$master eq "NULL"} {
     utl::error FLW 65 "eco: no cell $cell for $name"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [escaped $name]]
   connect_pins $inst $pins
   place_near_pins $inst $pins
   lappend ::new_cells $inst
@@ -318,21 +319,26 @@ proc new_register {name cell pins {clock_like ""}} {
   } else {
     set leaf [[[find_inst ${::cluster}_clock_leaf] findITerm Y] getNet]
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [escaped $name]]
   connect_pins $inst $pins
   attach [$inst findITerm CLK] $leaf
   place_near_pins $inst $pins
   lappend ::new_cells $inst
   lappend ::new_registers $inst
+  lappend ::changed_endpoints "[$inst getName]/D"
   puts "eco: $name new $cell on [$leaf getName]"
 }
 
 proc reconnect {inst_name pin name} {
-  set iterm [[find_inst $inst_name] findITerm $pin]
+  set inst [find_inst $inst_name]
+  set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 67 "eco: $inst_name has no pin $pin"
   }
   attach $iterm [signal $name]
+  if {[regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
+    lappend ::changed_endpoints "[$inst getName]/$pin"
+  }
 }
 
 proc resize_cell {inst_name cell} {
@@ -471,6 +477,7 @@ dict for {leaf registers} $by_leaf {
     touch $scan_net
   }
   [$next_flop findITerm SI] connect $scan_net
+  lappend changed_endpoints "[$next_flop getName]/SI" {*}[lmap inst $registers {string cat [$inst getName] /SI}]
   set names [lmap inst $registers {plain [$inst getName]}]
   set chain_name none
   set updated {}
@@ -488,27 +495,52 @@ dict for {leaf registers} $by_leaf {
 global_connect
 
 # legal places for the new cells only
+proc place_new_cells {} {
+  set kept_status [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::before [$inst getName]]} {
+      continue
+    }
+    dict set kept_status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $kept_status {
+    [$::block findInst $name] setPlacementStatus $status
+  }
+}
 remove_fillers
-set kept_status [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] >= 0} {
-    continue
-  }
-  dict set kept_status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
-    $inst setPlacementStatus LOCKED
+place_new_cells
+
+# hold at the changed endpoints, from the base's wires and estimates of the
+# new ones; a delay buffer goes ahead of each pin below the flow's margin,
+# because the hold buffers of a rewired cone are swept with it
+set hold_margin 20
+set hold_buffers 0
+foreach endpoint [lsort -unique $changed_endpoints] {
+  set pin [get_pins $endpoint]
+  for {set count 0} {$count < 4 && [get_property $pin slack_min] < $hold_margin} {incr count} {
+    puts [format "eco: hold at %s %.1f ps, one more buffer" [plain $endpoint] [get_property $pin slack_min]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr hold_buffers
   }
 }
-detailed_placement
-dict for {name status} $kept_status {
-  [$block findInst $name] setPlacementStatus $status
+if {$hold_buffers} {
+  place_new_cells
 }
-check_placement -verbose
+set new_cells [lmap inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [is_physical $inst]} continue
+  set inst
+}]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
 }
+check_placement -verbose
+puts "eco: $hold_buffers hold buffers at [llength [lsort -unique $changed_endpoints]] changed endpoints"
 
 # fill
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
@@ -586,9 +618,9 @@ if {$clock_changes} {
 # timing after
 extract_for_timing after
 report_slack after
-foreach inst $new_registers {
-  report_checks -to [$inst getName]/D -path_delay max -corner slow -format end -digits 1
-  report_checks -to [$inst getName]/SI -path_delay min -corner fast -format end -digits 1
+foreach endpoint [lsort -unique $changed_endpoints] {
+  report_checks -to $endpoint -path_delay max -corner slow -format end -digits 1
+  report_checks -to $endpoint -path_delay min -corner fast -format end -digits 1
 }
 
 # results

@@ -23,14 +23,22 @@ eco-dry-run:
 
 # the functional ECO on a copy of the routed base: the edit list, incremental
 # routing, fill and the merged GDS of the patched layout
-ECO_EDITS ?= eco/edits.tcl
+ECO_NETLIST ?= $(ECO_DIR)/synth/orford.v
+ECO_EDITS ?= $(ECO_DIR)/edits.tcl
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_FLOW_RESULTS = $(ECO_FLOW_DIR)/results/asap7/orford/eco
 ECO_FLOW_LOGS = $(ECO_FLOW_DIR)/logs/asap7/orford/eco
 
 .PHONY: eco-layout eco-standin
 
-eco-layout: final
+# the cones whose structure differs from the base's synthesis, rebuilt onto
+# the routed netlist's matching nets
+$(ECO_DIR)/edits.tcl: final
+	@test -f $(ECO_NETLIST) || { echo "eco: no resynthesized netlist $(ECO_NETLIST); set ECO_NETLIST"; exit 1; }
+	mkdir -p $(@D)
+	python3 scripts/eco_edits.py --base $(LAYOUT_DIR)/final.v --base-synth $(NETLIST) --new $(ECO_NETLIST) --output $@
+
+eco-layout: final $(ECO_EDITS)
 	@test -f $(ECO_EDITS) || { echo "eco: no edit list $(ECO_EDITS); set ECO_EDITS to the list of the patch"; exit 1; }
 	rm -rf $(ECO_DIR)/eco_final.* $(ECO_FLOW_DIR)
 	mkdir -p $(ECO_DIR) $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS)
