@@ -29,6 +29,7 @@ r10d   4ea82d4    routed       -102.3     -6.30        n/a       n/a        n/a 
 r10e   scratch    routed       -66.6      -25.7        n/a       n/a        n/a   75,484       r10_mo_ready_trials.rst
 r11a   4ea82d4    hand-off     -64.1      -0.823       +10.1     n/a        0     77,341       r11_handoff_and_eco_script.rst
 r11b   4ea82d4    ECO stand-in -64.1      -0.823       +10.1     n/a        0     +5 cells     r11_handoff_and_eco_script.rst
+r11c   4ea82d4    ECO test     -64.1      -0.823       +10.1     n/a        0     +7 cells     r11_handoff_and_eco_script.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 The DRC figure of r08 counts M5.W.3 markers at a cut pitch of 0.114 um; at

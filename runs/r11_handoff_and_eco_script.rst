@@ -1,8 +1,8 @@
 r11: hand-off views and the ECO script on the routed base
 =========================================================
 
-Both runs used a copy of the routed layout of r09 (RTL 4ea82d4) at 4 threads.
-The flow's stamps matched the checkout, so neither run rebuilt a stage.
+All runs used a copy of the routed layout of r09 (RTL 4ea82d4) at 4 threads.
+The flow's stamps matched the checkout, so no run rebuilt a stage.
 
 Hand-off views
 --------------
@@ -81,6 +81,49 @@ patched netlist and chain list passed on all 16 chains, chain 3 with 1,132
 shifts and no inversion. ``make handoff-eco`` on the stand-in, written to a
 folder of its own, passed its check (109,260 nets in each SPEF).
 
-Not run or not checked: sign-off of the stand-in layout, equivalence, the
-DRC deck on its GDS and antennas beyond the router's own repair. The netlist
-comparison that will write the real edit list does not exist yet.
+Edit list from a netlist
+------------------------
+
+``scripts/eco_edits.py`` compares the resynthesized netlist with the base's
+synthesis cone by cone and writes the edit list onto the routed netlist's
+nets. The base's synthesized netlist against itself gave no edit (5 s). The
+routed netlist could not serve for that comparison: the flow's repair had
+restructured so much logic that 8,236 cones of registers, clock gates,
+macros and ports differed from the
+synthesized ones.
+
+A test netlist was made by hand from the base's synthesized netlist: a new
+register ``g_context[0].u_context.merge_level_q[0]`` on ``clk``, fed by an
+XOR2 of ``cu_data[3]`` and ``released_row``, and an AND2 of its output with
+the old D of ``row_credits[6]``. The script found the two changed cones and
+wrote two gates and the register. ``make eco-layout`` on that netlist put
+the XOR2 on the spare ``spare_context0_xor2x1_0``, added the AND2, hung the
+register on ``spare_context0_clock_leaf`` and stitched it alone into chain 3,
+which the script warned turns that chain's scan-out polarity.
+
+The new register's D missed hold by 9.0 ps at FF after routing in a first
+run. The script now puts delay buffers ahead of every changed endpoint below
+the flow's 20 ps margin, judged on the base's wires with estimates for the
+new ones. It added four BUFx2 (from -25.5 ps estimated), and D then held by
+29.2 ps after routing.
+
+=========================== ============ ============ ============
+Figure                      Base         Stand-in     Test netlist
+=========================== ============ ============ ============
+Cells added / moved         n/a          5 / 0        7 / 0
+Spares used                 n/a          1            1
+Hold buffers added          n/a          0            4
+Nets rewired                n/a          15           17
+Router violations           0            0            0
+Setup WNS at SS (ps)        -64.1        -64.1        -64.1
+Worst hold (ps)             +10.1        +10.1        +10.1
+Chain 3 flops, inverted     1,130, no    1,132, no    1,131, yes
+=========================== ============ ============ ============
+
+``make scan-sim`` passed on both patched netlists with their chain lists.
+
+Not run or not checked: sign-off of either patched layout, equivalence, the
+DRC deck on their GDS and antennas beyond the router's own repair. The real
+ECO netlist does not exist yet, so the comparison has not met a resynthesis
+of changed RTL, whose unchanged cones must come out of synthesis as they
+did for the base.
