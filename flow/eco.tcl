@@ -183,6 +183,7 @@ proc use_cluster {name} {
   set ::spares {}
   set x 0.0
   set y 0.0
+  set members 0
   foreach inst [$::block getInsts] {
     if {![string match ${name}_* [$inst getName]]} {
       continue
@@ -190,6 +191,7 @@ proc use_cluster {name} {
     lassign [centre_of $inst] inst_x inst_y
     set x [expr {$x + $inst_x}]
     set y [expr {$y + $inst_y}]
+    incr members
     if {![regexp {_(tie|clock_leaf)$} [$inst getName]]} {
       lappend ::spares $inst
     }
@@ -197,8 +199,8 @@ proc use_cluster {name} {
   if {![llength $::spares]} {
     utl::error FLW 61 "eco: no spare cluster $name"
   }
-  set ::cluster_x [expr {round($x / [llength $::spares])}]
-  set ::cluster_y [expr {round($y / [llength $::spares])}]
+  set ::cluster_x [expr {round($x / $members)}]
+  set ::cluster_y [expr {round($y / $members)}]
   puts [format "eco: cluster %s, %d spares around (%.2f, %.2f) um" $name [llength $::spares] \
     [expr {double($::cluster_x) / $::dbu}] [expr {double($::cluster_y) / $::dbu}]]
 }
@@ -405,9 +407,10 @@ while {[llength $emptied_nets]} {
 }
 puts "eco: [llength $new_registers] new registers, [llength $new_cells] new cells, $spares_used spares used, $swept gates swept"
 
-# scan: new registers go into the chain of the nearest stitched register on
-# their leaf, ahead of it, each link with a hold buffer as the flow gave the
-# others; they go in pairs, so that the chain keeps its polarity at scan_out
+# scan: the new registers of a leaf go into the chain of the nearest
+# stitched register on it, ahead of that register, each link with a hold
+# buffer as the flow gave the others. An even number keeps the chain's
+# polarity at scan_out, so an odd one is warned of.
 set hold_master [$db findMaster BUFx2_ASAP7_75t_L]
 set by_leaf [dict create]
 foreach inst $new_registers {
@@ -525,6 +528,9 @@ foreach endpoint [lsort -unique $changed_endpoints] {
     puts [format "eco: hold at %s %.1f ps, one more buffer" [plain $endpoint] [get_property $pin slack_min]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold
     incr hold_buffers
+  }
+  if {[get_property $pin slack_min] < $hold_margin} {
+    utl::warn FLW 73 [format "eco: hold at %s still %.1f ps after four buffers" [plain $endpoint] [get_property $pin slack_min]]
   }
 }
 if {$hold_buffers} {

@@ -87,10 +87,9 @@ Edit list from a netlist
 ``scripts/eco_edits.py`` compares the resynthesized netlist with the base's
 synthesis cone by cone and writes the edit list onto the routed netlist's
 nets. The base's synthesized netlist against itself gave no edit (5 s). The
-routed netlist could not serve for that comparison: the flow's repair had
+routed netlist cannot serve for that comparison, because the flow's repair
 restructured so much logic that 8,236 cones of registers, clock gates,
-macros and ports differed from the
-synthesized ones.
+macros and ports differ from the synthesized ones.
 
 A test netlist was made by hand from the base's synthesized netlist: a new
 register ``g_context[0].u_context.merge_level_q[0]`` on ``clk``, fed by an
@@ -104,8 +103,10 @@ which the script warned turns that chain's scan-out polarity.
 The new register's D missed hold by 9.0 ps at FF after routing in a first
 run. The script now puts delay buffers ahead of every changed endpoint below
 the flow's 20 ps margin, judged on the base's wires with estimates for the
-new ones. It added four BUFx2 (from -25.5 ps estimated), and D then held by
-29.2 ps after routing.
+new ones, four at most. It added four BUFx2, which took the estimate from
+-25.5 to 14.2 ps (a warning names the pin), and D held by 29.2 ps once the
+routed wires were extracted. The estimate of the new wires is the more
+pessimistic one here.
 
 =========================== ============ ============ ============
 Figure                      Base         Stand-in     Test netlist
