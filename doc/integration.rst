@@ -312,8 +312,9 @@ Sign-off status
 Neither revision is signed off. The last whole sign-off run of the base
 revision was r09, on commit ea0a8a2, and ended SIGNOFF FAIL with 26 checks
 passed. A new run will follow, and this table is updated with its results.
-The ECO revision has not been built, because its RTL patch does not exist
-yet. Its layout script has run on a stand-in edit list only (r11).
+The ECO revision has not been built, because no RTL patch for it has landed
+yet. Its layout script has run on a stand-in edit list and on a hand-made
+test netlist only (r11).
 
 .. list-table::
    :header-rows: 1

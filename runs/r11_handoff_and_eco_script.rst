@@ -124,7 +124,7 @@ Chain 3 flops, inverted     1,130, no    1,132, no    1,131, yes
 ``make scan-sim`` passed on both patched netlists with their chain lists.
 
 Not run or not checked: sign-off of either patched layout, equivalence, the
-DRC deck on their GDS and antennas beyond the router's own repair. The real
-ECO netlist does not exist yet, so the comparison has not met a resynthesis
-of changed RTL, whose unchanged cones must come out of synthesis as they
+DRC deck on their GDS and antennas beyond the router's own repair. No
+resynthesis of the changed RTL was at hand, so the comparison has not met
+one, and it relies on the unchanged cones coming out of synthesis as they
 did for the base.

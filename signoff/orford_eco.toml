@@ -1,14 +1,15 @@
 include = "signoff/orford.limits.toml"
-design = "$eco_src/design.json"
+design = "$eco_design"
 
 # the resets runs of the bench take over 20 minutes on the routed netlist
 patience = 3
 
-# the patched RTL is a copy of rtl/ with the patches in eco/ applied, and
-# its design file lists the copy; the netlist is its resynthesis
+# the patched RTL is a copy of rtl/ and tb/ with the patches in eco/ applied,
+# listed by a design file of its own; the netlist is its resynthesis
 [vars]
 build = "build"
 eco_src = "build/eco/src"
+eco_design = "build/eco/design.json"
 eco_synth = "build/eco/synth/orford.v"
 
 [files]

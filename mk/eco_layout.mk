@@ -1,0 +1,41 @@
+# the functional ECO on a copy of the routed base: the edit list, incremental
+# routing, fill and the merged GDS of the patched layout
+ECO_NETLIST ?= $(ECO_DIR)/synth/orford.v
+ECO_EDITS ?= $(ECO_DIR)/edits.tcl
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_FLOW_RESULTS = $(ECO_FLOW_DIR)/results/asap7/orford/eco
+ECO_FLOW_LOGS = $(ECO_FLOW_DIR)/logs/asap7/orford/eco
+
+.PHONY: eco-layout eco-standin
+
+# the cones whose structure differs from the base's synthesis, rebuilt onto
+# the routed netlist's matching nets
+$(ECO_DIR)/edits.tcl: final
+	@test -f $(ECO_NETLIST) || { echo "eco: no resynthesized netlist $(ECO_NETLIST); set ECO_NETLIST"; exit 1; }
+	mkdir -p $(@D)
+	python3 scripts/eco_edits.py --base $(LAYOUT_DIR)/final.v --base-synth $(NETLIST) --new $(ECO_NETLIST) --output $@
+
+eco-layout: final $(ECO_EDITS)
+	@test -f $(ECO_EDITS) || { echo "eco: no edit list $(ECO_EDITS); set ECO_EDITS to the list of the patch"; exit 1; }
+	rm -rf $(ECO_DIR)/eco_final.* $(ECO_FLOW_DIR)
+	mkdir -p $(ECO_DIR) $(ECO_FLOW_RESULTS) $(ECO_FLOW_LOGS)
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_DIR)/base.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_DIR)/base.sdc
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	cp $(LAYOUT_DIR)/final.def $(ECO_DIR)/base.def
+	set -o pipefail; ECO_DB=$(abspath $(ECO_DIR)/base.odb) ECO_SDC=$(abspath $(ECO_DIR)/base.sdc) \
+	  ECO_CHAINS=$(abspath $(ECO_DIR)/scan_chains.txt) ECO_DIR=$(abspath $(ECO_DIR)) \
+	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_OUT=$(abspath $(ECO_DIR)/eco_final.new) \
+	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  ECO_SLOW_LIBS="$(call ECO_CELL_LIBS,SS) $(ECO_MEMORY_LIBS)" \
+	  ECO_FAST_LIBS="$(call ECO_CELL_LIBS,FF) $(ECO_MEMORY_LIBS)" \
+	  $(call layout_script,flow/eco.tcl) 2>&1 | tee $(ECO_DIR)/eco.log
+	cp $(ECO_DIR)/eco_final.new.def $(ECO_FLOW_RESULTS)/6_final.def
+	$(ORFS) WORK_HOME=$(abspath $(ECO_FLOW_DIR)) FLOW_VARIANT=eco do-gds
+	for kind in odb def sdc v; do mv $(ECO_DIR)/eco_final.new.$$kind $(ECO_DIR)/eco_final.$$kind; done
+	cp $(ECO_FLOW_RESULTS)/6_final.gds $(ECO_DIR)/eco_final.gds
+
+# the stand-in edit list, into a folder of its own so that it is never
+# taken for the ECO revision
+eco-standin:
+	$(MAKE) --no-print-directory eco-layout ECO_EDITS=eco/standin_edits.tcl ECO_DIR=$(BUILD)/eco_standin
