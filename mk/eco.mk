@@ -10,8 +10,8 @@ ECO_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
 eco-dry-run: PNR_THREADS = 4
 eco-dry-run:
 	mkdir -p $(ECO_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_DIR)/base.odb
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_DIR)/base.sdc
+	cp $(FINAL_RESULTS)/6_final.odb $(ECO_DIR)/base.odb
+	cp $(FINAL_RESULTS)/6_final.sdc $(ECO_DIR)/base.sdc
 	cp $(LAYOUT_RESULTS)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
 	set -o pipefail; ECO_DB=$(abspath $(ECO_DIR)/base.odb) ECO_SDC=$(abspath $(ECO_DIR)/base.sdc) \
 	  ECO_CHAINS=$(abspath $(ECO_DIR)/scan_chains.txt) ECO_DIR=$(abspath $(ECO_DIR)) \

@@ -127,6 +127,8 @@ $(LAYOUT_STAMPS)/6.done: $(LAYOUT_STAMPS)/6.inputs
 # flow variant
 REPAIR_RESULTS := $(LAYOUT_DIR)/results/asap7/orford/repair
 REPAIR_DIR := $(LAYOUT_DIR)/repair
+# the signed-off database and its constraints
+FINAL_RESULTS := $(REPAIR_RESULTS)
 ECO_SETUP_MARGIN ?= 0
 # the flow's extracted hold and sign-off's differed by 1.7 and 0.5 ps at FF
 # (r09, r11)

@@ -29,6 +29,9 @@ r10d   4ea82d4    routed       -102.3     -6.30        n/a       n/a        n/a 
 r10e   scratch    routed       -66.6      -25.7        n/a       n/a        n/a   75,484       r10_mo_ready_trials.rst
 r11a   4ea82d4    global route -89.6      -0.74        n/a       264 trk    n/a   77,341       r11_hold_and_congestion.rst
 r11b   4ea82d4    routed       -73.4      -0.530       +7.4      235 trk    0     77,341       r11_hold_and_congestion.rst
+r12a   4ea82d4    hand-off     -64.1      -0.823       +10.1     n/a        0     77,341       r12_handoff_and_eco_script.rst
+r12b   4ea82d4    ECO stand-in -64.1      -0.823       +10.1     n/a        0     +5 cells     r12_handoff_and_eco_script.rst
+r12c   4ea82d4    ECO test     -64.1      -0.823       +10.1     n/a        0     +7 cells     r12_handoff_and_eco_script.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -36,3 +39,5 @@ from global route after its repair; its hold buffers fell from 19,302 to
 2,488. The DRC figure of r08 counts M5.W.3 markers at a cut pitch of 0.114 um; at
 0.112 um the check is clear (r09b). The r10 rows are trials that were not
 kept, and their cells column counts clock-gate copies where there were any.
+The r12 rows are the routed r09 layout timed by the hand-off and ECO scripts'
+own extraction.
