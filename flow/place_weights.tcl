@@ -19,3 +19,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place_weights: weight $weight on the nets of $count macro inputs"
+source $::env(ORFORD_ROOT)/flow/east_region.tcl
