@@ -309,7 +309,10 @@ testbench plays nine segments, listed with the bench cases, and
        head then writes zero into the store.
      - low
      - Every reader takes the done flag ORed with the tag match and the count
-       plus ``fm_written``, as planned.
+       plus ``fm_written``, as planned. The match is a one-hot copy of the
+       tag taken in every cycle, the count plus one is a register beside the
+       count, and the start reads a room register that ``fm_write`` selects,
+       so none of them adds a sum to the start.
      - ``+test=stalls``, segments 3 and 7
    * - DR-25
      - A core reset is asserted in cycle B, so the delayed shift of the
@@ -331,9 +334,9 @@ testbench plays nine segments, listed with the bench cases, and
        a reset starts CTU 0 of a picture and clears the history, so the value
        never reaches a port in a stream that keeps the ordering rules.
      - low
-     - Reset the two ``inter_dir`` bits of the last-record register, off the
-       ``mo_ready`` path, so the first CU after a reset sees what it sees in
-       the record.
+     - The reset opens the last-record register's clock gate and clears it,
+       as it clears the newest records, so the first CU after a reset sees
+       what it sees in the record. ``make loop-equiv`` proves it from reset.
      - ``+test=stalls``, segment 8
    * - DR-27
      - A configuration packet between slices waits for an idle context, which

@@ -767,13 +767,16 @@ gates nor hold multiplexers on the records closed it, since both still sent
 Within its cycle ``mo_ready`` therefore reaches only a few one-bit registers
 and one hold select, and no clock-gate enable, counter or wide register:
 
-* in the motion-out unit, ``mo_valid`` and, through one AND-OR level,
-  ``out_ready`` to the contexts; the ``mo_data`` register holds by a
-  multiplexer whose select is ``~mo_valid | mo_ready``, not by a clock gate
+* in the motion-out unit, the ``mo_valid`` register and, through one AND-OR
+  level, ``out_ready`` to the contexts. The ``mo_data`` register holds by a
+  multiplexer whose select is the valid register (ahead of its reset gate)
+  and ``mo_ready``, not by a clock gate, and it has no reset of its own. At
+  two to four contexts the round-robin pointer (``NUM_CONTEXTS`` - 1 bits)
+  moves with each loaded beat too.
 * in each context, through ``out_ready``, the write ``fm_write`` of the CU in
-  L2, which reaches only the valid bits of L2 and of the output item and two
-  one-bit ``fm_written`` registers, one in the final-motion unit and one in
-  the motion store
+  L2, which reaches only the valid bits of L2 and of the output item, the
+  one-bit ``fm_written`` registers of the final-motion unit and the motion
+  store, the header's ``info_written`` and the store's room register
 
 These registers are placed within a short reach of the east pins, and
 ``mo_ready`` has one buffer tree from its pin.
@@ -798,14 +801,19 @@ this state was written at the write itself.
   from the last-record register and from L2's header, which have not changed
   since the write, because L2 reloads at that edge at the earliest. In that
   cycle the readers (the output item, the motion store's write-back, the
-  resolution of pending neighbours in t3 and at its entry) see the shifted
-  list and L2's header through a multiplexer selected by ``fm_written``.
+  resolution of pending neighbours in t3 and at its entry, and the A1 record
+  that the column-0 above-left register takes) see the shifted list and L2's
+  header through a multiplexer selected by ``fm_written``. The header has no
+  reset, and its own ``info_written`` has none either, so a write in the
+  cycle in which a reset is asserted still loads it, as before.
 * **Motion store.** The done flag of the CU written and the count of finished
   CUs that are not retired update one cycle later from the store's own
-  ``fm_written`` and a copy of the written tag taken in every cycle. In the
-  cycle between, the readers see the flag ORed with a match of that tag and
-  the count plus ``fm_written``. The loop's start compares that sum with six
-  as a choice between two compares of the register.
+  ``fm_written`` and a one-hot copy of the written tag taken in every cycle.
+  In the cycle between, the readers see the flag ORed with that copy and the
+  count plus ``fm_written``, which is a register kept beside the count. The
+  loop's start reads a room register that holds the count's compare with
+  six, for which ``fm_write`` selects between the compares of the next count
+  and of the next count plus one.
 * **History table.** It is updated when the next CU enters the loop, and
   that entry depends only on registers (t3 valid, L2 valid and the count
   above). ``mo_ready`` does not reach it.
