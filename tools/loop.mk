@@ -13,4 +13,5 @@ LOOP_WALL_S ?= 900
 
 # four-state traces, compiled and run in one step
 LOOP_TRACE_BUILD =
-LOOP_TRACE_RUN = poppy sim -f {files} --top {top} --timescale {timescale} --threads $(LOOP_THREADS)
+LOOP_TRACE_RUN = poppy sim -f {files} --top {top} --timescale {timescale} --threads $(LOOP_THREADS) \
+  --build-threads $(LOOP_THREADS)

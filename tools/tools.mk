@@ -2,6 +2,9 @@ SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
+EQUIV_THREADS ?= $(PNR_THREADS)
+EQUIV_WALL_S ?= 1800
+SIM_THREADS ?= 4
 
 # $(call synthesize,FILE_LIST,SDC,NETLIST,REPORT_DIR)
 synthesize = FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(SYNTH_THREADS) NUM_CONTEXTS=$(NUM_CONTEXTS) \
@@ -14,10 +17,10 @@ LAYOUT_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 layout_script = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS) $(1)
 
 # $(call four_state_sim,TOP,FILES AND PLUSARGS)
-four_state_sim = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) $(2)
+four_state_sim = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
 # $(call gate_sim,TOP,FILES AND PLUSARGS), a netlist with the kit's cell models, timing checks off
-gate_sim = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) $(2)
+gate_sim = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
 # $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIR), scan_en held low
-prove_equal = EQUIV_THREADS=$(PNR_THREADS) tools/equiv.sh $(1) $(2) $(3) $(4)
+prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(1) $(2) $(3) $(4)
