@@ -41,8 +41,10 @@ rm -rf in/* job.yaml report.json ./*.log
 # an array give x in the reference (its findings list them), so an x there may
 # take any value
 (cd "$root" && gatesyn ref --top orford "${lib_flags[@]}" --remove-port scan_out -o "$here/in/ref.v" \
-  --findings "$here/in/ref.findings" -f "$file_list") > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
-python3 "$root/scripts/drop_port.py" "$netlist" scan_out "$here/in/net.v"
+  --findings "$here/in/ref.findings" -f "$file_list") > ref.log 2>&1 \
+  || { tail -5 ref.log; echo "equivalence: FAIL, the reference could not be written (ref.log)"; exit 1; }
+python3 "$root/scripts/drop_port.py" "$netlist" scan_out "$here/in/net.v" \
+  || { echo "equivalence: FAIL, scan_out could not be taken off $netlist"; exit 1; }
 cp -r "$hints" in/hints
 
 lib_list=$(printf "'%s', " "${libs[@]}")
@@ -70,7 +72,29 @@ budget_wall_s: $wall
 report_json: 'report.json'
 EOF
 
+# Only exit 0 with an EQUIVALENT report passes. No answer (exit 2), a run past
+# its budget, a crash or a missing report all fail, each with its own line.
+limit=$((wall + 300))
 status=0
-eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
-echo "equivalence: $(grep -o 'Verdict: [A-Z-]* (exit [0-9])' eqcheck.log | tail -1) in $(realpath --relative-to="$root" "$here")"
-exit $status
+timeout --kill-after=30 "$limit" eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' report.json 2>/dev/null || true)
+where=$(realpath --relative-to="$root" "$here")
+grep -o 'Verdict: .*' eqcheck.log | tail -1 | cut -c1-160 || true
+case $status:$verdict in
+  0:EQUIVALENT)
+    echo "equivalence: PASS, netlist equal to the RTL ($where)"
+    exit 0 ;;
+  0:*)
+    echo "equivalence: FAIL, eqcheck ended 0 without an EQUIVALENT report ($where)" ;;
+  1:*)
+    echo "equivalence: FAIL, the netlist differs from the RTL ($where)" ;;
+  2:*)
+    echo "equivalence: FAIL, no answer within the ${wall} s budget, which counts as a failure ($where)" ;;
+  124:* | 137:*)
+    echo "equivalence: FAIL, eqcheck still running after ${limit} s and stopped ($where)"
+    status=2 ;;
+  *)
+    echo "equivalence: FAIL, eqcheck stopped with exit $status and no verdict ($where)" ;;
+esac
+[ "$status" -ne 0 ] || status=1
+exit "$status"

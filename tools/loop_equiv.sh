@@ -37,17 +37,22 @@ rm -rf in/* job_*.yaml report_*.json *.log
 
 # references and the netlist
 (cd "$root" && gatesyn ref --top "$top" "${lib_flags[@]}" -o "$here/in/record.v" \
-  --findings "$here/in/record.findings" -f "$record_list") > ref_record.log 2>&1 || { tail -5 ref_record.log; exit 1; }
+  --findings "$here/in/record.findings" -f "$record_list") > ref_record.log 2>&1 \
+  || { tail -5 ref_record.log; echo "$top: FAIL, the record's reference could not be written"; exit 1; }
 (cd "$root" && gatesyn ref --top "$top" "${lib_flags[@]}" -o "$here/in/rtl.v" \
-  --findings "$here/in/rtl.findings" -f "$rtl_list") > ref_rtl.log 2>&1 || { tail -5 ref_rtl.log; exit 1; }
+  --findings "$here/in/rtl.findings" -f "$rtl_list") > ref_rtl.log 2>&1 \
+  || { tail -5 ref_rtl.log; echo "$top: FAIL, the reference of rtl/ could not be written"; exit 1; }
 (cd "$root" && gatesyn --top "$top" "${lib_flags[@]}" --period "$period" --same-polarity \
-  --threads "$threads" --stages "$here/in/st" -o "$here/in/net.v" -f "$rtl_list") > synth.log 2>&1 || { tail -5 synth.log; exit 1; }
+  --threads "$threads" --stages "$here/in/st" -o "$here/in/net.v" -f "$rtl_list") > synth.log 2>&1 \
+  || { tail -5 synth.log; echo "$top: FAIL, rtl/ could not be synthesized"; exit 1; }
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 lib_list="[${lib_list%, }]"
 
 # record against the netlist of rtl/, then rtl/ against the same netlist
-# Exit 1 on a difference, else 2 if either job had no answer.
+# Exit 1 on a difference, a crash or a missing report, else 2 if either job
+# had no answer or ran past its budget. Only 2 lets the caller try another route.
+limit=$((wall + 120))
 status=0
 for golden in record rtl; do
   cat > "job_$golden.yaml" <<EOF
@@ -77,9 +82,18 @@ EOF
     echo "mode: strict" >> "job_$golden.yaml"
   fi
   result=0
-  eqcheck --config "job_$golden.yaml" > "eqcheck_$golden.log" 2>&1 || result=$?
-  echo "$top: $golden = netlist: $(grep -o 'Verdict: [A-Z-]* (exit [0-9])' "eqcheck_$golden.log" | tail -1)"
-  if [ $result -eq 1 ] || [ $result -gt 2 ]; then
+  timeout --kill-after=30 "$limit" eqcheck --config "job_$golden.yaml" > "eqcheck_$golden.log" 2>&1 || result=$?
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "report_$golden.json" 2>/dev/null || true)
+  case $result:$verdict in
+    0:EQUIVALENT) outcome="EQUIVALENT" ;;
+    0:*) outcome="FAIL, exit 0 without an EQUIVALENT report"; result=1 ;;
+    1:*) outcome="NOT-EQUIVALENT" ;;
+    2:*) outcome="no answer within ${wall} s" ;;
+    124:* | 137:*) outcome="no answer, stopped after ${limit} s"; result=2 ;;
+    *) outcome="FAIL, eqcheck stopped with exit $result and no verdict"; result=1 ;;
+  esac
+  echo "$top: $golden = netlist: $outcome (eqcheck_$golden.log)"
+  if [ $result -eq 1 ]; then
     status=1
   elif [ $result -eq 2 ] && [ $status -eq 0 ]; then
     status=2
