@@ -5,5 +5,6 @@ EQUIV_DIR := $(BUILD)/equiv
 
 # the layout's last netlist against the rtl, with the synthesis hints
 equiv: $(BUILD)/synth/done
-	@test -f $(FINAL_NETLIST) || { echo "equiv: no netlist at $(FINAL_NETLIST)"; exit 1; }
+	@test -f $(FINAL_NETLIST) || { echo "equiv: FAIL, no netlist at $(FINAL_NETLIST)"; exit 1; }
+	$(if $(value prove_equal),,@echo "equiv: FAIL, prove_equal is not defined (tools/tools.mk)"; exit 1)
 	$(call prove_equal,$(FINAL_NETLIST),$(EQUIV_DIR),$(SYNTH_DIR)/files.f,$(SYNTH_DIR)/reports/stages)

@@ -20,13 +20,25 @@ loop_with_models = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(LOOP_
   $(filter-out $(addprefix %/,$(notdir $(1))),$(LOOP_MODELS))
 
 # open route: yosys miter, then abc
+# Only a proof passes. A difference, no answer from every engine, a run past
+# LOOP_OPEN_WALL_S and a crash all fail, each with a line that says which.
+LOOP_OPEN_WALL_S ?= 1800
+LOOP_ABC_LIMIT_S ?= 600
+
 # $(call loop_equiv_open,MODULE,WORK), with the lists in $(LOOP_DIR)/equiv/WORK
-loop_equiv_open = env LOOP_TOP=$(1) LOOP_WORK=$(LOOP_DIR)/equiv/$(2) LOOP_CLOCK=$(LOOP_CLOCK) \
-  LOOP_RESET=$(LOOP_RESET) LOOP_RESET_CYCLES=$(LOOP_RESET_CYCLES) \
+loop_equiv_open = log=$(LOOP_DIR)/equiv/$(2)/yosys.log; status=0; \
+  env LOOP_TOP=$(1) LOOP_WORK=$(LOOP_DIR)/equiv/$(2) LOOP_CLOCK=$(LOOP_CLOCK) \
+  LOOP_RESET=$(LOOP_RESET) LOOP_RESET_CYCLES=$(LOOP_RESET_CYCLES) LOOP_ABC_LIMIT_S=$(LOOP_ABC_LIMIT_S) \
   LOOP_RECORD_LIST=$(LOOP_DIR)/equiv/$(2)/record_open.f LOOP_RTL_LIST=$(LOOP_DIR)/equiv/$(2)/rtl_open.f \
-  yosys -q -c scripts/loop_equiv.tcl > $(LOOP_DIR)/equiv/$(2)/yosys.log 2>&1 \
-  && grep 'proved by' $(LOOP_DIR)/equiv/$(2)/yosys.log \
-  || { grep ERROR $(LOOP_DIR)/equiv/$(2)/yosys.log; exit 1; }
+  timeout --kill-after=30 $(LOOP_OPEN_WALL_S) yosys -q -c scripts/loop_equiv.tcl > $$log 2>&1 || status=$$?; \
+  if [ $$status -eq 0 ] && grep 'proved by' $$log; then exit 0; fi; \
+  case $$status in \
+    0) echo "$(1): FAIL, the open route ended without a proof ($$log)" ;; \
+    1) grep ERROR $$log || echo "$(1): FAIL, yosys exit 1 without a message ($$log)" ;; \
+    124|137) echo "$(1): FAIL, no answer within $(LOOP_OPEN_WALL_S) s ($$log)" ;; \
+    *) echo "$(1): FAIL, yosys stopped with exit $$status ($$log)" ;; \
+  esac; \
+  exit 1
 
 # $(call loop_lists,WORK,GOLDEN FILES,REVISED FILES)
 loop_lists = mkdir -p $(LOOP_DIR)/equiv/$(1) && \
@@ -54,6 +66,7 @@ loop-equiv: $(addprefix loop-equiv-,$(LOOP_MODULES))
 
 # the record against rtl/, or against the proved version and that against rtl/
 $(addprefix loop-equiv-,$(LOOP_MODULES)): loop-equiv-%:
+	$(if $(value loop_equiv_$(LOOP_EQUIV_ROUTE)),,@echo "loop-equiv: FAIL, no route named $(LOOP_EQUIV_ROUTE)"; exit 1)
 	@$(call loop_lists,$*,$(LOOP_RECORD_FILES),$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),$(LOOP_PROVED_FILES),$(LOOP_RTL_FILES)))
 	@$(call loop_equiv_$(LOOP_EQUIV_ROUTE),$*,$*)
 	$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),@$(call loop_lists,$*.proved,$(LOOP_PROVED_FILES),$(LOOP_RTL_FILES)))

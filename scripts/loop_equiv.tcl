@@ -59,15 +59,18 @@ proc abc_run {engine} {
   return $output
 }
 
+# an engine that gives up, runs out of time or crashes leaves the next one to try,
+# and no proof from any of them is a failure
+set limit $::env(LOOP_ABC_LIMIT_S)
 file delete $work/abc.log
-foreach engine {dprove {pdr -T 600} {int -T 600}} {
+foreach engine [list dprove "pdr -T $limit" "int -T $limit"] {
   set output [abc_run $engine]
-  if {[regexp {Networks are equivalent|Property proved|UNSATISFIABLE} $output]} {
+  if {[regexp -line -nocase {^[^\n]*(not equivalent|was asserted|\mSATISFIABLE)[^\n]*} $output line]} {
+    error "$top: record and rtl differ: [string trim $line]"
+  }
+  if {[regexp -line {^(Networks are equivalent|Property proved|UNSATISFIABLE)} $output]} {
     puts "$top: record = rtl: proved by [lindex $engine 0]"
     return
   }
-  if {[regexp -nocase {[^\n]*(not equivalent|was asserted|\mSATISFIABLE)[^\n]*} $output line]} {
-    error "$top: record and rtl differ: [string trim $line]"
-  }
 }
-error "$top: undecided after dprove, pdr and int"
+error "$top: FAIL, no answer from dprove, nor from pdr or int in $limit s each"
