@@ -14,9 +14,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # a stamp holds the sums of its stage's inputs and of the stamp before, and
 # is rewritten only when they change, so stages follow content, not dates
+# Each make writes its own temporary file, because ci runs checks of the
+# same layout side by side and each of them walks the stamps again.
 # $(call content_stamp,STAMP,FILES,WORDS)
-content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new$$$$ && \
+  if cmp -s $(1).new$$$$ $(1); then rm $(1).new$$$$; else mv $(1).new$$$$ $(1); fi
 
 .PHONY: FORCE synth floorplan place cts grt route final early picture check-floorplan check-routed
 FORCE:
@@ -70,8 +72,10 @@ $(LAYOUT_STAMPS)/3.done: $(LAYOUT_STAMPS)/3.inputs
 
 place: $(LAYOUT_STAMPS)/3.done
 
+EARLY_JOBS ?= $(SIGNOFF_JOBS)
+
 early: $(LAYOUT_STAMPS)/3.done
-	signoff run signoff/orford.toml --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
+	signoff run signoff/orford.toml -j $(EARLY_JOBS) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff-early
 
 # the routed layout, drawn at 0.1 um a pixel, then averaged down to 700 pixels wide
 picture: $(LAYOUT_STAMPS)/6.done
@@ -129,7 +133,7 @@ final: $(LAYOUT_STAMPS)/6.done
 
 # routed design against its constraints, macros, supplies, wires and slack
 check-routed: $(LAYOUT_STAMPS)/6.done
-	ROUTED_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_THREADS=4 \
+	ROUTED_DEF=$(abspath $(LAYOUT_DIR)/final.def) CHECK_THREADS=$(CHECK_THREADS) \
 	  ROUTER_DRC_REPORT=$(abspath $(LAYOUT_DIR)/reports/asap7/orford/base/5_route_drc.rpt) \
 	  FINAL_METRICS=$(abspath $(LAYOUT_DIR)/logs/asap7/orford/base/6_report.json) \
-	  $(OPENROAD) -python -exit -no_splash -threads 4 scripts/check_routed.py
+	  $(OPENROAD) -python -exit -no_splash -threads $(CHECK_THREADS) scripts/check_routed.py

@@ -1,4 +1,5 @@
 SIGNOFF_DIR := $(BUILD)/signoff/orford
+SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
 
@@ -9,4 +10,4 @@ signoff: final
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory bench-4state
-	signoff run signoff/orford.toml -j 4 --out $(SIGNOFF_DIR)
+	signoff run signoff/orford.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)
