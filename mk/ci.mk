@@ -20,10 +20,10 @@ ci-coverage:
 # lanes
 # The steps run in five lanes, one step of a lane at a time. The thread counts
 # below keep the lanes within 15 cores together: layout 8 (4 once routed),
-# placed checks 1, routed checks 4, sign-off runs 4 and loop proofs 2.
+# placed checks 2, routed checks 4, sign-off runs 4 and loop proofs 1.
 CI_LANES := 5
 CI_THREADS ?= SYNTH_THREADS=8 PNR_THREADS=8 CHECK_THREADS=4 EQUIV_THREADS=4 SIM_THREADS=4 \
-  SIGNOFF_JOBS=4 EARLY_JOBS=1 LOOP_THREADS=2 BENCH_JOBS=4
+  SIGNOFF_JOBS=4 EARLY_JOBS=2 LOOP_THREADS=1 BENCH_JOBS=4
 
 # steps whose results a step reads
 CI_NEEDS_place := synth
