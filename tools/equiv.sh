@@ -78,7 +78,7 @@ limit=$((wall + 300))
 status=0
 timeout --kill-after=30 "$limit" eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
 verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' report.json 2>/dev/null || true)
-where=$(realpath --relative-to="$root" "$here")
+where=$work
 grep -o 'Verdict: .*' eqcheck.log | tail -1 | cut -c1-160 || true
 case $status:$verdict in
   0:EQUIVALENT)
