@@ -59,7 +59,7 @@ $(foreach step,$(CI_STEPS),$(eval ci-step-$(step): \
 # make, so that it never rebuilds the layout beside another lane.
 # Each step ends 0 for make, and its result file holds the verdict.
 $(CI_STEP_TARGETS): ci-step-%:
-	@log=$(CI_DIR)/$*.log; start=$$(date +%s); blocked=; \
+	@mkdir -p $(CI_DIR); log=$(CI_DIR)/$*.log; start=$$(date +%s); blocked=; \
 	for need in $(filter $(CI_STEPS),$(CI_NEEDS_$*)); do \
 	  grep -qs '^passed' $(CI_DIR)/$$need.result || blocked="$$blocked $$need"; \
 	done; \
