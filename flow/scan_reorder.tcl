@@ -47,18 +47,29 @@ proc scan_sink {net} {
   return $found
 }
 
-# the pin on a net from which the path to a scan_out port starts
-proc tail_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![is_plain_buffer [$iterm getInst]]} {
-      continue
+# the input of the first buffer on the path to a scan_out port that drives
+# nothing else; a buffer that also feeds logic stays on the old flop
+proc tail_pin {port} {
+  set net [$port getNet]
+  set pin NULL
+  while {1} {
+    set driver [reorder_driver $net]
+    if {$driver eq "NULL" || ![is_plain_buffer [$driver getInst]]} {
+      break
     }
-    set out [[[$iterm getInst] findITerm Y] getNet]
-    if {$out ne "NULL" && [lsearch -index 0 [scan_sink $out] port] >= 0} {
-      return $iterm
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
     }
+    if {$loads != 1} {
+      break
+    }
+    set pin [[$driver getInst] findITerm A]
+    set net [$pin getNet]
   }
-  return NULL
+  return $pin
 }
 
 proc is_sync_first_stage {name} {
@@ -104,10 +115,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend flops $inst
     set sinks [scan_sink [[$inst findITerm QN] getNet]]
   }
-  set last_net [[[lindex $flops end] findITerm QN] getNet]
-  set tail [tail_pin $last_net]
+  set tail [tail_pin [$block findBTerm "scan_out\[$chain\]"]]
   if {$tail eq "NULL"} {
-    utl::error FLW 31 "chain $chain reaches scan_out\[$chain\] through no buffer"
+    utl::error FLW 31 "chain $chain reaches scan_out\[$chain\] through no buffer of its own"
   }
   lappend chains [list $head_net $tail $flops]
 }
