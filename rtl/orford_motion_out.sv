@@ -107,9 +107,10 @@ module orford_motion_out
     end
   end
 
-  // idle beats are loaded as zero, and reset clears the register through the same path
+  // idle beats are loaded as zero, and reset clears the register through the same path.
+  // scan_en loads it in every cycle, as the test enable of a clock gate would.
   always_ff @(posedge clk) begin
-    if (mo_valid_q & ~mo_ready) begin
+    if (mo_valid_q & ~mo_ready & ~scan_en) begin
       mo_data_q <= mo_data_q;
     end else begin
       mo_data_q <= beat;
