@@ -75,6 +75,7 @@ module orford_motion_store
   logic [2:0]        written_tag;
   logic [7:0]        written_select;
   logic [3:0]        unretired_stored;
+  logic [3:0]        unretired_stored_more;
   logic [7:0]        last_of_ctu;
   logic [7:0]        last_row;
   logic [7:0][5:0]   ctu_col;
@@ -313,7 +314,6 @@ module orford_motion_store
   // the count plus one is kept beside it for the view. The loop's start reads a register of
   // its own, which fm_write only selects, as the count's update waits for fm_written.
   logic [3:0] unretired_next;
-  logic [3:0] unretired_stored_more;
   logic       room;
 
   assign unretired_next = fm_written ? unretired_added : unretired_kept;
