@@ -576,7 +576,8 @@ Subtype 0, slice:
      - 1 to 6
    * - [35:33]
      - ``merge_level``
-     - log2 parallel merge level minus 2, ignored by the base revision
+     - log2 parallel merge level minus 2 (sps_log2_parallel_merge_level_minus2
+       of ITU-T H.266), ignored by the base revision
    * - [32:0]
      - zero
      -
@@ -899,7 +900,7 @@ packet when it pops it from its queue, in order with its CUs.
      - slice packet
    * - ``merge_level``
      - 3
-     -
+     - 0
      - slice packet, kept only in the ECO revision
    * - ``cur_field_base``, ``col_field_base``
      - 28 + 28
@@ -914,6 +915,42 @@ packet when it pops it from its queue, in order with its CUs.
 2^16 and read as a signed 16-bit value, because the lists carry the reference
 POCs modulo 2^16. It is the POC distance that temporal scaling uses for tb, and
 the header copy gives td.
+
+Parallel merge level, ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision reads no bit of ``merge_level`` and behaves as at level 0
+whatever the packet carries. The ECO revision keeps the field in each
+context's copy and applies it to every CU that the context takes after the
+packet. A context applies a slice packet only when all its older CUs have
+left it, so every CU is decoded with the level of the slice packet that the
+parser sent ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - ``merge_level``
+     - Parallel merge level
+     - Use
+   * - 0
+     - 4 (4x4 regions)
+     - same motion as the base revision
+   * - 1 to 4
+     - 8 to 64
+     - merge estimation regions of that side
+   * - 5
+     - 128, the CTU
+     - one region per CTU
+   * - 6, 7
+     - reserved
+     - taken as 5
+
+A change of level between slices, between pictures or between contexts takes
+effect at the packet, in order with the context's CUs, because nothing of the
+level is shared between contexts. The motion that the ECO revision gives at
+each level is specified in the Orford specification, sections Merge
+estimation regions and History table.
 
 ``col_ref_idx`` is not kept, because ``col_field_base`` already names the
 collocated picture's field and the slot headers give td.

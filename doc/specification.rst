@@ -86,6 +86,53 @@ registered in stage 2. The loop only ANDs them with the record's
 position that the current CTU has not written yet still holds a record of an
 earlier CTU.
 
+Merge estimation regions, ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision divides each CTU into square merge estimation regions whose
+side is the parallel merge level, 2^(``merge_level`` + 2) luma samples, and
+drops every spatial merge neighbour that lies in the CU's own region (ITU-T
+H.266, clause 8.5.2.3). A neighbour at (xN, yN) of the CU at (xCb, yCb) is in
+the region when xN >> L equals xCb >> L and yN >> L equals yCb >> L, where L
+is log2 of the level. The CU's position is that of its top-left sample, so a
+CU larger than a region, or one that reaches across a region edge, tests its
+neighbours against the region of that sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``merge_level``
+     - Region
+     - Effect
+   * - 0
+     - 4x4
+     - none, since no neighbour shares the unit of a CU's top-left sample
+       (the base revision's behaviour)
+   * - 1, 2, 3, 4
+     - 8x8 to 64x64
+     - neighbours of the same region are dropped
+   * - 5
+     - 128x128
+     - every neighbour inside the CTU is dropped
+   * - 6, 7
+     - reserved
+     - taken as 5
+
+The standard allows the level up to the CTU size, so 6 and 7 never occur in a
+conforming stream. A region never crosses a CTU edge, so neighbours in the CTU
+to the left and in the row above are never dropped. The line buffer, the corner
+register and the column register therefore serve the ECO revision unchanged.
+
+The rule applies to merge CUs only. AMVP and intra CUs keep the base
+availability, because clause 8.5.2.3 is the derivation of spatial merging
+candidates and the AMVP derivation has no such rule. The term depends only on
+the CU's position, size and kind and on the context's level, so stage 2 forms
+it and ANDs it into the position availability before that is registered. A
+dropped neighbour is therefore neither read nor waited for. Pruning and the
+B2 condition see the dropped neighbours as unavailable, as the clause
+requires.
+
 The bottom-right collocated position is used only when it lies in the same CTU
 row and inside the picture, again in 8-sample units. Otherwise the centre
 position is used. CUs of 32 samples (8x4 and 4x8) have no temporal candidate.
@@ -108,6 +155,28 @@ Each context keeps five history entries. The table is emptied at the
 first CTU of every CTU row and of every slice, so no history passes between
 contexts. In the base revision every inter CU updates the table after its
 final motion, with the compare above.
+
+In the ECO revision only an inter CU that ends a merge estimation region
+updates the table. That holds when (xCb + cbWidth) >> L is greater than
+xCb >> L and (yCb + cbHeight) >> L is greater than yCb >> L (ITU-T H.266,
+clause 8.5.2.1, which invokes the update of clause 8.5.2.16 only then). The
+rule applies to merge and AMVP CUs alike. A CU that reaches across a region
+edge without ending on it, such as the middle part of a ternary split, counts
+as ending its region. Where the picture's right or bottom edge cuts a region,
+no CU of that region reaches its far edge, so none of them updates the table.
+At level 0 every CU ends its region.
+
+Stage 2 registers this term with the CU (``ends_region`` in the CU's
+information). The history update of CU n is made when CU n+1 enters the loop,
+and CU n's information is then still in L2, so the loop only ANDs the term
+with the record's ``inter_dir`` test. The pending-neighbour test, which uses
+the same ``inter_dir`` test of CU n's record, is left as it is.
+
+The level is loaded from the slice packet when the context applies it. Every
+older CU has left the context by then, and the table is emptied at the first
+CTU of the new slice, so a level change between slices needs no further rule.
+Each context keeps its own level, so contexts in different slices, pictures or
+sequences decode with their own levels at the same time.
 
 Units
 -----
@@ -1010,14 +1079,40 @@ Change
 The ECO revision honours the parallel merge level (``merge_level``, which is
 ``log2_parallel_merge_level`` minus 2). Spatial merge neighbours inside the
 current merge estimation region become unavailable (ITU-T H.266, clause
-8.5.2.3), and only a CU that ends a region updates the history table. The
-neighbour term applies to merge CUs only, so AMVP candidates are unchanged.
-Each context keeps three level bits and loads them when it applies a
-slice packet, in order with its CUs, because contexts can be in different
+8.5.2.3), and only a CU that ends a region updates the history table (clause
+8.5.2.1). The neighbour term applies to merge CUs only, so AMVP candidates are
+unchanged. Each context keeps three level bits and loads them when it applies
+a slice packet, in order with its CUs, because contexts can be in different
 pictures or sequences. Both terms depend only on the CU's position, size and
 kind, so they are formed and registered in stage 2. The neighbour term joins
 the registered position availability, and the loop gains only an AND on the
-history update. The base revision ignores the field.
+history update. The base revision ignores the field. The function is given
+in the sections Merge estimation regions and History table above.
+
+The RTL change is kept as patches in ``eco/`` against the frozen RTL, so the
+base revision's sources stay as they are. ``make eco-rtl`` applies them to a
+copy in ``build/eco/src``, and the ECO targets build and check that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Change
+   * - ``orford_ctx_config``
+     - three level bits ``merge_level``, loaded with the slice packet, reset to 0
+   * - ``orford_neighbor_fetch``
+     - the region test of each neighbour against the CU, ANDed into the
+       availability of merge CUs ahead of the ``s_posavail`` register, and
+       the region-end term, registered beside it as ``s_ends_region``
+   * - ``orford_pkg``
+     - the field ``ends_region`` of ``cu_info_t``, at its most significant
+       end, so that no existing register bit changes its index
+   * - ``orford_context``
+     - the level from the configuration to stage 2
+   * - ``orford_final_motion``
+     - the history fold ANDed with ``ends_region`` of the CU in L2, in the
+       RTL of record too
 
 Cell count
 ~~~~~~~~~~
