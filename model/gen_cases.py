@@ -16,7 +16,8 @@ WINDOW_WORDS = 1 << 16
 STAMP = "// made by model/gen_cases.py"
 
 
-def make_slice(poc, width, height, lists, first_ctu=0, tmvp=1, max_merge=6, col=(0, 0), filler=None):
+def make_slice(poc, width, height, lists, first_ctu=0, tmvp=1, max_merge=6, col=(0, 0), filler=None,
+               merge_level=0):
     """lists: two lists of (poc, long_term); col: (list, index) of the collocated picture;
     filler: POC of the unused entries, the slice POC by default."""
     config = SliceConfig()
@@ -29,6 +30,7 @@ def make_slice(poc, width, height, lists, first_ctu=0, tmvp=1, max_merge=6, col=
     config.col_ref_idx = col[1]
     config.tmvp = tmvp
     config.max_merge = max_merge
+    config.merge_level = merge_level
     for lst in range(2):
         # unused entries repeat the slice POC, which reduces them to zero
         entries = [(unsigned(ref_poc, 16), long_term) for ref_poc, long_term in lists[lst]]
@@ -276,12 +278,12 @@ def fixed(syntax):
 # a stream of pictures, built CU by CU in decoding order
 
 class StreamBuilder:
-    def __init__(self, contexts, memory, rng, mix):
+    def __init__(self, contexts, memory, rng, mix, merge_regions=False):
         self.contexts = contexts
         self.memory = memory
         self.rng = rng
         self.mix = mix
-        self.decoder = MotionDecoder(memory)
+        self.decoder = MotionDecoder(memory, merge_regions)
         self.chunks = []
         self.sent = [None] * contexts
         self.pictures = []
@@ -434,8 +436,9 @@ MIXED_WEIGHTS = {128: 0.3, 64: 0.5, 32: 1.0, 16: 1.5, 8: 3.0}
 
 
 class Case:
-    def __init__(self, name, contexts, seed):
+    def __init__(self, name, contexts, seed, merge_regions=False):
         self.name = name
+        self.merge_regions = merge_regions
         self.contexts = contexts
         self.rng = random.Random(seed)
         self.init = Memory()
@@ -900,6 +903,115 @@ def case_scaling(contexts, seed):
     return case
 
 
+ECO_WEIGHTS = {128: 0.1, 64: 0.4, 32: 1.0, 16: 1.5, 8: 2.0}
+
+
+def eco_chooser(builder, x, y, width, height, config, rng):
+    # half of the merge CUs take a history candidate, so the table's contents show at the output
+    syntax = random_syntax(rng, config, width, height, builder.mix)
+    if syntax["kind"] == KIND_MERGE and rng.random() < 0.5:
+        _, sources = builder.decoder.merge_list(x, y, width, height)
+        history = [index for index, name in enumerate(sources) if name.startswith("H")]
+        if history:
+            syntax["merge_idx"] = rng.choice(history)
+    return syntax
+
+
+def amvp_from(source):
+    """AMVP uni syntax whose predictor comes from spatial candidate A or B."""
+    def choose(builder, x, y, width, height, config, rng):
+        options = [(lst, ref_idx, amvr) for lst in range(2 if config.b_slice else 1)
+                   for ref_idx in range(config.num_ref[lst]) for amvr in range(4)]
+        rng.shuffle(options)
+        for lst, ref_idx, amvr in options:
+            _, sources = builder.decoder.amvp_list(x, y, width, height, lst, ref_idx, AMVR_SHIFT[amvr])
+            if source in sources:
+                break
+        else:
+            builder.misses.append(("AMVP " + source, x, y, width, height))
+            return random_syntax(rng, config, width, height, builder.mix)
+        ref = [0, 0]
+        mvp = [0, 0]
+        mvd = [(0, 0), (0, 0)]
+        ref[lst] = ref_idx
+        mvp[lst] = sources.index(source)
+        mvd[lst] = random_mvd(rng)
+        return {"kind": KIND_AMVP_UNI, "pred_list": lst, "ref": tuple(ref), "mvp": tuple(mvp),
+                "mvd": tuple(mvd), "amvr": amvr}
+    return choose
+
+
+def random_block(builder, x, y, size, config):
+    out = []
+    partition(builder.rng, x, y, size, size, config.pic_width, config.pic_height, True, ECO_WEIGHTS, out)
+    return [(bx, by, w, h, eco_chooser) for bx, by, w, h in out]
+
+
+def plan_levels(builder, row, col, config):
+    x0 = col * CTU_SIZE
+    y0 = row * CTU_SIZE
+    level = config.merge_level
+    directed = (row, col) == (1, 1) and level == 3 or (row, col) == (1, 3) and level == 4
+    if not directed:
+        return random_block(builder, x0, y0, CTU_SIZE, config)
+    cus = []
+    if level == 3:
+        # 32x32 regions: the first three CUs of the region neither see each other as merge
+        # candidates nor enter the history table; the fourth ends the region and does
+        layout = [(0, 0, 16, 16, amvp_to(((40, -24), None), ref=(0, 0))),
+                  (16, 0, 16, 16, amvp_to(((-12, 56), None), ref=(1, 0))),
+                  (0, 16, 16, 16, merge_from("H1")),
+                  (16, 16, 16, 16, amvp_to(((100, 8), (8, -4)), ref=(0, 1), bcw=1)),
+                  (32, 0, 16, 16, merge_from("H1")),
+                  (48, 0, 16, 16, eco_chooser),
+                  (32, 16, 16, 16, merge_from("A1")),
+                  (48, 16, 16, 16, merge_from("H2"))]
+    else:
+        # 64x64 regions: AMVP CUs keep A1 and B1 of their own region
+        layout = [(0, 0, 8, 8, amvp_to(((64, -32), None), ref=(0, 0))),
+                  (8, 0, 8, 8, eco_chooser),
+                  (0, 8, 8, 8, amvp_to(((-20, 44), None), ref=(0, 0))),
+                  (8, 8, 8, 8, amvp_from("A")),
+                  (16, 0, 16, 16, amvp_to(((36, 12), None), ref=(0, 0))),
+                  (0, 16, 16, 16, merge_from("H1")),
+                  (16, 16, 16, 16, amvp_from("B"))]
+    cus += [(x0 + dx, y0 + dy, w, h, chooser) for dx, dy, w, h, chooser in layout]
+    for dx, dy in ((0, 32), (32, 32)):
+        cus += random_block(builder, x0 + dx, y0 + dy, 32, config)
+    for dx, dy in ((64, 0), (0, 64), (64, 64)):
+        cus += random_block(builder, x0 + dx, y0 + dy, 64, config)
+    return cus
+
+
+def case_eco_levels(contexts, seed):
+    case = Case("eco_levels", contexts, seed, merge_regions=True)
+    rng = case.rng
+    lists = ([(4, 0), (0, 0)], [(16, 0), (12, 0)])
+    col_lists = ([(8, 0), (0, 0)], [(24, 0), (32, 0)])
+    mix = {"merge": 6, "intra": 1, "uni": 3, "bi": 2}
+
+    # every level from 4x4 to the CTU, and the reserved 7, in slices of 4 x 2 CTU pictures
+    pictures = []
+    for poc, levels in ((8, ((0, 0), (1, 1), (2, 2), (4, 3), (6, 4))), (12, ((0, 5), (3, 7), (5, 2)))):
+        slices = [make_slice(poc, 512, 256, lists, first, col=(1, 0), merge_level=level,
+                             max_merge=4 if level == 2 and poc == 12 else 6)
+                  for first, level in levels]
+        col_base = case.fields.take(slices[0])
+        cur_base = case.fields.take(slices[0])
+        synthetic_field(case.init, [make_slice(16, 512, 256, col_lists)], col_base, rng)
+        for config in slices:
+            config.col_base = col_base
+            config.cur_base = cur_base
+        pictures.append(slices)
+
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix, merge_regions=True)
+    builder.broadcast(pictures[0][0])
+    for slices in pictures:
+        builder.picture(slices, plan_levels)
+    case.run_phase(builder)
+    return case
+
+
 def copy_memory(memory):
     duplicate = Memory()
     duplicate.words = dict(memory.words)
@@ -948,7 +1060,7 @@ def finish(case, folder):
     if case.continuous_split is not None:
         # one stream, so phase 2 continues the decoding state of phase 1
         builder, all_beats = case.phases[0]
-        records, items = decode_stream(all_beats, expected, contexts)
+        records, items = decode_stream(all_beats, expected, contexts, case.merge_regions)
         check_records(builder, records)
         phase_split = case.continuous_split
         phase_items = [0] * contexts
@@ -959,7 +1071,7 @@ def finish(case, folder):
     else:
         for number, (builder, beats) in enumerate(case.phases):
             memory = expected if number == len(case.phases) - 1 else copy_memory(init)
-            records, decoded = decode_stream(beats, memory, contexts)
+            records, decoded = decode_stream(beats, memory, contexts, case.merge_regions)
             check_records(builder, records)
             if number == 0:
                 phase_items = [len(context_items) for context_items in decoded]
@@ -1021,6 +1133,7 @@ CASES = {
     "resets": (lambda contexts, seed: reset_case("resets", contexts, seed, False), 16),
     "latency": (case_latency, 17),
     "scaling": (case_scaling, 18),
+    "eco_levels": (case_eco_levels, 19),
 }
 
 

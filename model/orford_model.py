@@ -8,6 +8,7 @@ CTU_LOG2 = 7
 CTU_SIZE = 1 << CTU_LOG2
 UNITS_PER_CTU = CTU_SIZE // 4
 HISTORY_SIZE = 5
+MAX_MERGE_LEVEL = CTU_LOG2 - 2
 LIST_ENTRIES = 15
 MV_MIN = -(1 << 17)
 MV_MAX = (1 << 17) - 1
@@ -516,14 +517,18 @@ class MotionDecoder:
 
     # the ECO revision honours the parallel merge level: a merge neighbour in the CU's own merge
     # estimation region is unavailable; AMVP neighbours are not affected
+    def region_log2(self):
+        # the reserved values 6 and 7 act as 5, a region of one CTU
+        return min(self.config.merge_level, MAX_MERGE_LEVEL) + 2
+
     def merge_neighbour(self, x, y, nx, ny):
-        level = self.config.merge_level + 2
+        level = self.region_log2()
         if self.merge_regions and nx >> level == x >> level and ny >> level == y >> level:
             return None
         return self.neighbour(nx, ny)
 
     def ends_merge_region(self, x, y, width, height):
-        level = self.config.merge_level + 2
+        level = self.region_log2()
         return not self.merge_regions or ((x + width) >> level > x >> level
                                           and (y + height) >> level > y >> level)
 

@@ -273,6 +273,39 @@ class MergeRegions(unittest.TestCase):
         decoder.decode(CodingUnit(0, 0, 2, 0, 3, 4, KIND_AMVP_UNI, mvd=((8, 0), (0, 0))), 0, 0)
         self.assertEqual(len(decoder.history), 1)
 
+    def test_a_cu_across_an_edge_ends_its_region(self):
+        config = slice_config()
+        config.merge_level = 2
+        decoder, _ = decoder_with(config)
+        decoder.merge_regions = True
+        # the middle part of a ternary split, 8 to 24 in both directions
+        self.assertTrue(decoder.ends_merge_region(8, 8, 16, 16))
+        self.assertFalse(decoder.ends_merge_region(8, 0, 16, 8))
+
+    def test_level_0_is_the_base_revision(self):
+        config = slice_config()
+        decoder, picture = decoder_with(config)
+        decoder.merge_regions = True
+        picture.write(0, 0, 4, 8, make_record(1, (4, 0), 0))
+        _, sources = decoder.merge_list(4, 0, 4, 8)
+        self.assertIn("A1", sources)
+        self.assertTrue(decoder.ends_merge_region(4, 0, 4, 8))
+
+    def test_reserved_levels_act_as_the_ctu(self):
+        config = slice_config()
+        decoder, picture = decoder_with(config)
+        decoder.merge_regions = True
+        picture.write(124, 0, 4, 8, make_record(1, (4, 0), 0))
+        for level in (5, 6, 7):
+            config.merge_level = level
+            # a neighbour in the CTU to the left stays available
+            _, sources = decoder.merge_list(128, 0, 8, 8)
+            self.assertIn("A1", sources)
+            _, sources = decoder.merge_list(120, 8, 8, 8)
+            self.assertNotIn("B1", sources)
+            self.assertTrue(decoder.ends_merge_region(64, 64, 64, 64))
+            self.assertFalse(decoder.ends_merge_region(0, 64, 64, 64))
+
 
 class Formats(unittest.TestCase):
     def test_cu_round_trip(self):
