@@ -976,10 +976,13 @@ def plan_levels(builder, row, col, config):
                   (0, 16, 16, 16, merge_from("H1")),
                   (16, 16, 16, 16, amvp_from("B"))]
     cus += [(x0 + dx, y0 + dy, w, h, chooser) for dx, dy, w, h, chooser in layout]
-    for dx, dy in ((0, 32), (32, 32)):
+    quarters = ((0, 32), (32, 32)) if level == 3 else ((32, 0), (0, 32), (32, 32))
+    for dx, dy in quarters:
         cus += random_block(builder, x0 + dx, y0 + dy, 32, config)
     for dx, dy in ((64, 0), (0, 64), (64, 64)):
         cus += random_block(builder, x0 + dx, y0 + dy, 64, config)
+    if sum(w * h for _, _, w, h, _ in cus) != CTU_SIZE * CTU_SIZE:
+        raise RuntimeError("the directed CTU at row %d, column %d is not tiled" % (row, col))
     return cus
 
 
