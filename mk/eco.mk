@@ -20,3 +20,65 @@ eco-dry-run:
 	  ECO_SLOW_LIBS="$(call ECO_CELL_LIBS,SS) $(ECO_MEMORY_LIBS)" \
 	  ECO_FAST_LIBS="$(call ECO_CELL_LIBS,FF) $(ECO_MEMORY_LIBS)" \
 	  $(call layout_script,flow/eco_dry_run.tcl) 2>&1 | tee $(ECO_DIR)/eco_dry_run.log
+
+# the ECO revision: the frozen sources copied and patched from eco/, so the base revision's
+# files stay as they are
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_BENCH_BIN := $(ECO_BENCH_DIR)/obj/orford_tb
+ECO_INPUTS := $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) design.json
+
+eco_design_field = python3 -c 'import json, sys; d = json.load(open("$(ECO_DESIGN)")); print("\n".join($(1)))'
+
+.PHONY: eco-rtl eco-bench eco-loop-equiv eco-loop-trace eco-mutants
+
+eco-rtl: $(ECO_DESIGN)
+
+# design.json of the copy, with its sources named from the project's root
+$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_INPUTS)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + name for name in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + name for name in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+$(ECO_BENCH_BIN): $(ECO_DESIGN) $(BENCH_MODELS) $(BENCH_CELLS)
+	mkdir -p $(ECO_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -j $(BENCH_JOBS) --top-module orford_tb --Mdir $(ECO_BENCH_DIR)/obj \
+	  -o orford_tb $(BENCH_MODELS) $(BENCH_CELLS) $$($(call eco_design_field,d["files"] + d["bench"]["files"])) \
+	  > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(ECO_BENCH_DIR)/build.log; exit 1; }
+
+# every run of the ECO revision's design.json, from the project's root, then the workload's rates
+eco-bench: $(ECO_BENCH_BIN)
+	@$(call eco_design_field,d["bench"]["plusargs"]) > $(ECO_BENCH_DIR)/runs.txt
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(ECO_BENCH_DIR)/run.$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(ECO_BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf '%-44s %6d ms  %s\n' "$$name" "$$milliseconds" "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done < $(ECO_BENCH_DIR)/runs.txt; \
+	grep -h '^FIGURE cu_per_kcycle' $(ECO_BENCH_DIR)/run.test=workload.log || status=1; \
+	exit $$status
+
+# the loop's proof and traces on the patched pair, with the recipes of mk/loop.mk
+eco-loop-equiv: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory loop-equiv LOOP_DIR=$(ECO_DIR)/loop \
+	  LOOP_RECORD_DIR=$(ECO_SRC)/rtl/record LOOP_PROVED_DIR=$(ECO_SRC)/rtl/proved \
+	  LOOP_RTL_FILES='$$(wildcard $(ECO_SRC)/rtl/*_pkg.sv) $$(filter-out %_pkg.sv,$$(wildcard $(ECO_SRC)/rtl/*.sv))'
+
+eco-loop-trace: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory loop-trace LOOP_DIR=$(ECO_DIR)/loop \
+	  LOOP_RECORD_DIR=$(ECO_SRC)/rtl/record LOOP_DESIGN=$(ECO_DESIGN)
