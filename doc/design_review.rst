@@ -155,7 +155,7 @@ Second review
 
 A second reading of the plan against the requirements gave six more cases.
 The first five are rules of the design from its first RTL. DR-19 is a rule for
-the ECO revision, which is not built yet.
+the ECO revision, whose RTL stands as patches in ``eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +222,11 @@ the ECO revision, which is not built yet.
      - The neighbour term applies to merge CUs only. Each context keeps three
        level bits, loaded in order with its CUs. The cell count was redone
        (about 268 cells, about 124 added).
-     - ECO revision bench with an AMVP CU inside a region and a level change
-       between contexts, ECO dry run on the first routed database
+     - ``eco_levels`` on the ECO revision (AMVP CUs at (8,8) and (16,16)
+       inside 64x64 regions, a level change at every slice start), ECO dry
+       run on the first routed database. A level change between contexts
+       needs two contexts, so the case shows it only when written for two or
+       more.
 
 Third review
 ------------

@@ -1118,46 +1118,80 @@ Cell count
 ~~~~~~~~~~
 
 The ECO may add at most 150 cells and move 600, with the clock tree frozen and
-new flops joining existing clock leaves and scan chains. The estimate is:
+new flops joining existing clock leaves and scan chains. The plan carried three
+flops per context. The RTL change carries the region-end term with the CU from
+stage 2 to L2, as the stage-2 rule asks, so it needs seven flops more per
+context. The estimate for the RTL change is:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Item
+   * - Item, per context
      - Cells, about
-   * - region compare and history-update term, per context
+   * - region test of the five neighbours and the region-end term
      - 45
-   * - merge-only gating of the neighbour term, per context
+   * - merge-only gating into the registered availability
      - 5
-   * - level mask decode, per context
-     - 6
-   * - level bits, per context
+   * - level mask decode
+     - 5
+   * - level bits ``merge_level``
      - 3 flops
-   * - load enables of the level bits, per context
+   * - reset of the level bits on the slice registers' gated clock leaf
      - 3
+   * - ``ends_region`` in ``s_ends_region``, ``f_cu``, ``g_cu``, ``t1_cu``,
+       ``t2_cu``, ``t3_info`` and ``l2_info``
+     - 7 flops
+   * - AND on the history fold and a buffer for its fan-out
+     - 2
+   * - hold buffers on the ten new scan links
+     - 10
    * - per context
-     - 62
-   * - four contexts
-     - 248
-   * - shared repeaters for the level field
-     - 20
-   * - total
-     - 268
+     - 80, 10 of them flops
 
-So the base layout keeps a spare cluster beside each context's
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Contexts
+     - Cells of the change
+     - Spares in use, minimum
+     - Cells added
+   * - 1, as built
+     - 84 (with 4 repeaters)
+     - 36
+     - about 48
+   * - 2
+     - 180 (with 20 repeaters)
+     - 72
+     - about 108
+   * - 4, the plan
+     - 340 (with 20 repeaters)
+     - 144
+     - about 196
+
+The base layout keeps a spare cluster beside each context's
 position-availability logic (at least 20 XOR2, 8 AO222 or AO22 and 8 AOI31 or
 NOR2, 36 cells) and one beside the configuration registers. The placed
 clusters hold 44 cells per context (24 XOR2, 6 AO222, 4 AO22, 6 AOI31 and
-4 NOR2) and 36 shared cells, 4 of them BUFx4 for the repeaters. With only the
-minimum of 36 spares per context in use, about 124 cells are added, 12 of them
-flops, which leaves about 26 under the limit. Each further spare that matches
-a needed gate lowers the count, and the enables cost nothing where the level
-bits can join the gated clock leaf of the slice registers. Each context's
-configuration clock leaf keeps fan-out room for three more flops. At two
-contexts, as built, the change needs about 144 cells (2 x 62 + 20), and with
-the minimum 72 spares in use about 72 are added. The ECO
-script is first run on the first routed database, which confirms these counts.
+4 NOR2) and 36 shared cells, 4 of them BUFx4 for the repeaters. Each spare
+beyond the minimum that matches a needed gate lowers the count by one. The
+level bits join the gated clock leaf of the slice registers, and the
+``ends_region`` flops join the leaves of the registers that they extend, so
+each of those leaves needs room for one more flop.
+
+As built, with one context, the change stays well under the limit. At four
+contexts it would not fit. There the region-end term would have to be formed
+again from the CU's position at the loop's input register, which saves five
+flops and five hold buffers per context, and more of the logic would have to
+come from spares.
+
+Synthesis of the changed modules alone, base against ECO, gave 33 more cells
+for ``orford_ctx_config`` (three of them flops) and 60 more for
+``orford_neighbor_fetch`` (one flop), figures that include the remapping of
+unchanged logic. The whole design synthesized with ten more registers (18,384
+against 18,374 in the base). The ECO script is first run on the first routed
+database, which confirms these counts.
 
 Status of the figures
 ---------------------
