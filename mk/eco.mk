@@ -32,7 +32,7 @@ ECO_INPUTS := $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) design.json
 
 eco_design_field = python3 -c 'import json, sys; d = json.load(open("$(ECO_DESIGN)")); print("\n".join($(1)))'
 
-.PHONY: eco-rtl eco-bench eco-loop-equiv eco-loop-trace eco-mutants
+.PHONY: eco-rtl eco-bench eco-loop-equiv eco-loop-trace eco-synth eco-mutants
 
 eco-rtl: $(ECO_DESIGN)
 
@@ -82,3 +82,16 @@ eco-loop-equiv: $(ECO_DESIGN)
 eco-loop-trace: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory loop-trace LOOP_DIR=$(ECO_DIR)/loop \
 	  LOOP_RECORD_DIR=$(ECO_SRC)/rtl/record LOOP_DESIGN=$(ECO_DESIGN)
+
+# the changed RTL's netlist, the reference of the ECO on the routed database
+eco-synth: $(ECO_DIR)/synth/orford.v
+
+$(ECO_DIR)/synth/orford.v: $(ECO_DESIGN) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(call eco_design_field,d["files"]) > $(@D)/files.f
+	set -o pipefail; $(call synthesize,$(@D)/files.f,constraints/func.sdc,$@.new,$(@D)/reports) 2>&1 | tee $(@D)/synth.log
+	mv $@.new $@
+
+# mutants of the ECO revision's RTL against its bench, at the sign-off command's bars
+eco-mutants: $(ECO_DESIGN)
+	signoff run signoff/orford_eco.toml -j 2 --only mutants --out $(ECO_DIR)/signoff-mutants
