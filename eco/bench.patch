@@ -1,14 +1,13 @@
 diff --git a/design.json b/design.json
-index ff64828..16b7749 100644
+index be7e004..1063fb8 100644
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,8 @@
+@@ -65,7 +65,7 @@
+       "+test=mixed",
+       "+test=directed",
+       "+test=backpressure",
+-      "+test=backpressure +case=directed +seed=2",
++      "+test=backpressure +case=eco_levels +seed=3",
+       "+test=latency",
+       "+test=reset_core",
        "+test=reset_axi",
-       "+test=resets +seed=1",
-       "+test=resets +seed=2",
--      "+test=scaling"
-+      "+test=scaling",
-+      "+test=eco_levels +mo_ready_pct=70 +seed=3"
-     ]
-   },
-   "spec": "doc/specification.rst",
