@@ -60,10 +60,16 @@ proc abc_run {engine} {
 }
 
 # an engine that gives up, runs out of time or crashes leaves the next one to try,
-# and no proof from any of them is a failure
+# and no proof from any of them is a failure. LOOP_ENGINES can give another list,
+# engines separated by semicolons.
 set limit $::env(LOOP_ABC_LIMIT_S)
+set engines [list dprove "pdr -T $limit" "int -T $limit"]
+if {[info exists ::env(LOOP_ENGINES)]} {
+  set engines [split $::env(LOOP_ENGINES) ";"]
+}
+
 file delete $work/abc.log
-foreach engine [list dprove "pdr -T $limit" "int -T $limit"] {
+foreach engine $engines {
   set output [abc_run $engine]
   if {[regexp -line -nocase {^[^\n]*(not equivalent|was asserted|\mSATISFIABLE)[^\n]*} $output line]} {
     error "$top: record and rtl differ: [string trim $line]"
