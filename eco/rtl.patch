@@ -1,5 +1,5 @@
 diff --git a/rtl/orford_context.sv b/rtl/orford_context.sv
-index 5d787d6..810b126 100644
+index e91fba5..abb2d3e 100644
 --- a/rtl/orford_context.sv
 +++ b/rtl/orford_context.sv
 @@ -64,6 +64,7 @@ module orford_context
@@ -10,7 +10,7 @@ index 5d787d6..810b126 100644
    logic [27:0]            cur_base;
    logic [27:0]            col_base;
    logic [1:0][14:0][15:0] poc16;
-@@ -195,6 +196,7 @@ module orford_context
+@@ -196,6 +197,7 @@ module orford_context
      .col_from_l0(col_from_l0),
      .tmvp_enable(tmvp_enable),
      .max_merge(max_merge),
@@ -18,7 +18,7 @@ index 5d787d6..810b126 100644
      .cur_base(cur_base),
      .col_base(col_base),
      .poc16(poc16),
-@@ -239,6 +241,7 @@ module orford_context
+@@ -240,6 +242,7 @@ module orford_context
      .height_ctus(height_ctus),
      .tmvp_enable(tmvp_enable),
      .col_base(col_base),
@@ -55,10 +55,10 @@ index 85f3164..a046d61 100644
          width_ctus <= 7'((item[CFG_WIDTH8_HI:CFG_WIDTH8_LO] + 10'd15) >> 4);
          height_ctus <= 7'((item[CFG_HEIGHT8_HI:CFG_HEIGHT8_LO] + 10'd15) >> 4);
 diff --git a/rtl/orford_final_motion.sv b/rtl/orford_final_motion.sv
-index 832fbea..83fc0d5 100644
+index ebe134f..2ff4924 100644
 --- a/rtl/orford_final_motion.sv
 +++ b/rtl/orford_final_motion.sv
-@@ -154,20 +154,23 @@ module orford_final_motion
+@@ -155,20 +155,23 @@ module orford_final_motion
      same = a[81:0] == b[81:0];
    endfunction
  
