@@ -1189,8 +1189,8 @@ come from spares.
 Synthesis of the changed modules alone, base against ECO, gave 33 more cells
 for ``orford_ctx_config`` (three of them flops) and 60 more for
 ``orford_neighbor_fetch`` (one flop), figures that include the remapping of
-unchanged logic. The whole design synthesized with ten more registers (18,384
-against 18,374 in the base). The ECO script is first run on the first routed
+unchanged logic. The whole design synthesized with ten more registers (18,491
+against 18,481 in the base). The ECO script is first run on the first routed
 database, which confirms these counts.
 
 Status of the figures

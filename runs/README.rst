@@ -32,6 +32,7 @@ r11b   4ea82d4    routed       -73.4      -0.530       +7.4      235 trk    0   
 r12a   4ea82d4    hand-off     -64.1      -0.823       +10.1     n/a        0     77,341       r12_handoff_and_eco_script.rst
 r12b   4ea82d4    ECO stand-in -64.1      -0.823       +10.1     n/a        0     +5 cells     r12_handoff_and_eco_script.rst
 r12c   4ea82d4    ECO test     -64.1      -0.823       +10.1     n/a        0     +7 cells     r12_handoff_and_eco_script.rst
+r14    b7d07be    synthesis    -167.7     -71.6        n/a       n/a        n/a   77,673       r14_eco_revision_rtl.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -41,3 +42,6 @@ from global route after its repair; its hold buffers fell from 19,302 to
 kept, and their cells column counts clock-gate copies where there were any.
 The r12 rows are the routed r09 layout timed by the hand-off and ECO scripts'
 own extraction.
+
+Run r14 is the ECO revision: main's sources at b7d07be with the patches of
+``eco/`` applied, synthesized as a whole.
