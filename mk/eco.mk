@@ -77,9 +77,11 @@ eco-bench: $(ECO_BENCH_BIN)
 # against the proved version left dprove undecided at its default conflict limit after 25
 # minutes and pdr and int after 10 each; with a limit of 100,000 a node dprove proves it.
 ECO_LOOP_ENGINES ?= dprove -C 100000;pdr -T 600;int -T 600
+ECO_LOOP_WALL_S ?= 3600
 
 eco-loop-equiv: $(ECO_DESIGN)
 	LOOP_ENGINES='$(ECO_LOOP_ENGINES)' $(MAKE) --no-print-directory loop-equiv LOOP_DIR=$(ECO_DIR)/loop \
+	  LOOP_OPEN_WALL_S=$(ECO_LOOP_WALL_S) \
 	  LOOP_RECORD_DIR=$(ECO_SRC)/rtl/record LOOP_PROVED_DIR=$(ECO_SRC)/rtl/proved \
 	  LOOP_RTL_FILES='$$(wildcard $(ECO_SRC)/rtl/*_pkg.sv) $$(filter-out %_pkg.sv,$$(wildcard $(ECO_SRC)/rtl/*.sv))'
 
