@@ -18,8 +18,10 @@ frozen sources in ``build/eco/src``:
 The checks ran on main's sources with the patches applied, at one context:
 first at commit 40a66ac, then again at b7d07be, which holds the stall-timing
 restructure of the final motion, the motion store and motion out. The
-patches were refreshed on b7d07be and apply without offsets. The figures
-below are from b7d07be unless a row says otherwise.
+patches were refreshed on b7d07be and apply without offsets. Main's RTL and
+testbench are the same at 9701df7, where the bench and the traces were run
+once more with the same results. The figures below are from b7d07be unless
+a row says otherwise.
 
 Bench
 -----
@@ -60,26 +62,48 @@ Loop proof and traces
 ---------------------
 
 ``make eco-loop-trace`` gave identical traces of the patched record and the
-patched RTL in 12 of 12 runs. ``make eco-loop-equiv`` first failed: the
-record against the proved version left dprove undecided after 1,527 s, with
-4,808 of the miter's 8,654 registers unmatched, and pdr and int undecided
-after 600 s each. The base pair takes dprove 396 s on the same machine. A
-bounded check needed 297 s and 2.6 million conflicts for frame 5 of the
-miter alone, which suggests that dprove's limit of 1,000 conflicts a node
-left the correspondence unproved rather than a difference. With a limit of 100,000 (``ECO_LOOP_ENGINES``, handed
-to ``scripts/loop_equiv.tcl`` as ``LOOP_ENGINES``) dprove proves both links:
+patched RTL in 12 of 12 runs at 40a66ac, at b7d07be and at 9701df7, with the
+final motion, motion out and motion store of the record.
 
-======================================= =============== ===============
-Link                                    Default limit   100,000
-======================================= =============== ===============
-record against proved version           undecided       proved, 135 s
-proved version against ``rtl/``         not reached     proved, 161 s
-whole ``make eco-loop-equiv``           48 min, failed  5 min 42 s
-======================================= =============== ===============
+At 40a66ac ``make eco-loop-equiv`` first failed: the record against the
+proved version left dprove undecided after 1,527 s, with 4,808 of the
+miter's 8,654 registers unmatched, and pdr and int undecided after 600 s
+each. The base pair takes dprove 396 s on the same machine. A bounded check
+needed 297 s and 2.6 million conflicts for frame 5 of the miter alone, which
+suggests that dprove's limit of 1,000 conflicts a node left the
+correspondence unproved rather than a difference. With a limit of 100,000
+(``ECO_LOOP_ENGINES``, handed to ``scripts/loop_equiv.tcl`` as
+``LOOP_ENGINES``) dprove proved both links. The equivalence checker of
+``tools/`` gave no answer on the first link (both of its jobs inconclusive,
+21 minutes in all).
 
-The equivalence checker of ``tools/`` gave no answer on the first link
-either (both of its jobs inconclusive, 21 minutes in all). The base targets
-keep their engines.
+At b7d07be, main's restructured final motion, motion store and motion out
+stand in ``rtl/``, and the record and the proved version are unchanged. The
+first link is proved as before, but the second link, the proved version
+against the restructured final motion, is not:
+
+=========================================== ============== ================ ================
+Proof                                       Default limit  100,000, 40a66ac 100,000, b7d07be
+=========================================== ============== ================ ================
+final motion, record against proved version undecided      proved, 135 s    proved, 163 s
+final motion, proved version against rtl/   not reached    proved, 161 s    undecided
+motion out                                  n/a            n/a              proved
+motion store                                n/a            n/a              differ, frame 5
+whole ``make eco-loop-equiv``               48 min, failed 5 min 42 s       53 min, failed
+=========================================== ============== ================ ================
+
+At b7d07be the second link left dprove undecided after 1,744 s and pdr and
+int after 600 s each, and a run of ``scorr`` with two frames and 5,000
+conflicts a node left 7,898 registers of its miter unmatched. The motion
+store, which the change does not touch, was reported different in frame 5.
+The base's own run of ``make loop-equiv`` on the unpatched pair, in main's
+build folder, gave the same picture: the second link undecided (dprove
+1,552 s, pdr 600 s) and the motion store's record and RTL different. So
+``make eco-loop-equiv`` fails on main's present RTL as the base's proof
+does, and it passed on the RTL before the stall-timing restructure. The base
+targets keep their engines. Main's open item that the open route once
+reported a proof for a copy of the final motion whose ``busy`` output was
+changed bears on these proofs too.
 
 Synthesis
 ---------
@@ -129,6 +153,8 @@ Not checked
 -----------
 
 The ECO on the routed database, its equivalence to the changed RTL and its
-sign-off were not run. The gate-level bench, coverage and the four-state runs
+sign-off were not run. A check that the patched proof sees a fault (the
+record's fold without the region-end AND) ran for 19 minutes at 40a66ac
+without an answer and was stopped. The gate-level bench, coverage and the four-state runs
 were not run on the ECO revision. A level change between contexts needs two
 or more contexts, so the built case does not show it.
