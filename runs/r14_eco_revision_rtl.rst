@@ -18,10 +18,11 @@ frozen sources in ``build/eco/src``:
 The checks ran on main's sources with the patches applied, at one context:
 first at commit 40a66ac, then again at b7d07be, which holds the stall-timing
 restructure of the final motion, the motion store and motion out. The
-patches were refreshed on b7d07be and apply without offsets. Main's RTL and
-testbench are the same at 9701df7, where the bench and the traces were run
-once more with the same results. The figures below are from b7d07be unless
-a row says otherwise.
+patches were refreshed on b7d07be and apply without offsets. At 4f31c71,
+whose motion store and motion out differ from b7d07be's in a few lines, the
+patches still apply without offsets, and the bench, the traces and the
+proofs of the motion store and motion out were run once more. The figures
+below are from b7d07be unless a row says otherwise.
 
 Bench
 -----
@@ -62,7 +63,7 @@ Loop proof and traces
 ---------------------
 
 ``make eco-loop-trace`` gave identical traces of the patched record and the
-patched RTL in 12 of 12 runs at 40a66ac, at b7d07be and at 9701df7, with the
+patched RTL in 12 of 12 runs at 40a66ac, at b7d07be and at 4f31c71, with the
 final motion, motion out and motion store of the record.
 
 At 40a66ac ``make eco-loop-equiv`` first failed: the record against the
@@ -83,7 +84,7 @@ first link is proved as before, but the second link, the proved version
 against the restructured final motion, is not:
 
 =========================================== ============== ================ ================
-Proof                                       Default limit  100,000, 40a66ac 100,000, b7d07be
+Proof                                       Default limit  100,000, 40a66ac 100,000, later
 =========================================== ============== ================ ================
 final motion, record against proved version undecided      proved, 135 s    proved, 163 s
 final motion, proved version against rtl/   not reached    proved, 161 s    undecided
@@ -92,18 +93,19 @@ motion store                                n/a            n/a              diff
 whole ``make eco-loop-equiv``               48 min, failed 5 min 42 s       53 min, failed
 =========================================== ============== ================ ================
 
-At b7d07be the second link left dprove undecided after 1,744 s and pdr and
-int after 600 s each, and a run of ``scorr`` with two frames and 5,000
-conflicts a node left 7,898 registers of its miter unmatched. The motion
-store, which the change does not touch, was reported different in frame 5.
-The base's own run of ``make loop-equiv`` on the unpatched pair, in main's
-build folder, gave the same picture: the second link undecided (dprove
-1,552 s, pdr 600 s) and the motion store's record and RTL different. So
-``make eco-loop-equiv`` fails on main's present RTL as the base's proof
-does, and it passed on the RTL before the stall-timing restructure. The base
-targets keep their engines. Main's open item that the open route once
-reported a proof for a copy of the final motion whose ``busy`` output was
-changed bears on these proofs too.
+In the last column the final motion was proved at b7d07be and the motion out
+and motion store at 4f31c71. At b7d07be the second link left dprove
+undecided after 1,744 s and pdr and int after 600 s each, and a run of
+``scorr`` with two frames and 5,000 conflicts a node left 7,898 registers of
+its miter unmatched. The motion store, which the change does not touch, was
+reported different in frame 5. The base's own run of ``make loop-equiv`` on
+the unpatched pair, in main's build folder, gave the same picture: the
+second link undecided (dprove 1,552 s, pdr 600 s) and the motion store's
+record and RTL different. So ``make eco-loop-equiv`` fails on main's present
+RTL as the base's proof does, and it passed on the RTL before the
+stall-timing restructure. The base targets keep their engines. Main's open
+item that the open route once reported a proof for a copy of the final
+motion whose ``busy`` output was changed bears on these proofs too.
 
 Synthesis
 ---------
