@@ -75,7 +75,8 @@ eco-bench: $(ECO_BENCH_BIN)
 
 # the loop's proof and traces on the patched pair, with the recipes of mk/loop.mk. The record
 # against the proved version left dprove undecided at its default conflict limit after 25
-# minutes and pdr and int after 10 each; with a limit of 100,000 a node dprove proves it.
+# minutes and pdr and int after 10 each; with a limit of 100,000 a node dprove proved both
+# links of the RTL before the stall-timing restructure (run r14).
 ECO_LOOP_ENGINES ?= dprove -C 100000;pdr -T 600;int -T 600
 ECO_LOOP_WALL_S ?= 3600
 
