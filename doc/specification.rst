@@ -86,6 +86,53 @@ registered in stage 2. The loop only ANDs them with the record's
 position that the current CTU has not written yet still holds a record of an
 earlier CTU.
 
+Merge estimation regions, ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision divides each CTU into square merge estimation regions whose
+side is the parallel merge level, 2^(``merge_level`` + 2) luma samples, and
+drops every spatial merge neighbour that lies in the CU's own region (ITU-T
+H.266, clause 8.5.2.3). A neighbour at (xN, yN) of the CU at (xCb, yCb) is in
+the region when xN >> L equals xCb >> L and yN >> L equals yCb >> L, where L
+is log2 of the level. The CU's position is that of its top-left sample, so a
+CU larger than a region, or one that reaches across a region edge, tests its
+neighbours against the region of that sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``merge_level``
+     - Region
+     - Effect
+   * - 0
+     - 4x4
+     - none, since no neighbour shares the unit of a CU's top-left sample
+       (the base revision's behaviour)
+   * - 1, 2, 3, 4
+     - 8x8 to 64x64
+     - neighbours of the same region are dropped
+   * - 5
+     - 128x128
+     - every neighbour inside the CTU is dropped
+   * - 6, 7
+     - reserved
+     - taken as 5
+
+The standard allows the level up to the CTU size, so 6 and 7 never occur in a
+conforming stream. A region never crosses a CTU edge, so neighbours in the CTU
+to the left and in the row above are never dropped. The line buffer, the corner
+register and the column register therefore serve the ECO revision unchanged.
+
+The rule applies to merge CUs only. AMVP and intra CUs keep the base
+availability, because clause 8.5.2.3 is the derivation of spatial merging
+candidates and the AMVP derivation has no such rule. The term depends only on
+the CU's position, size and kind and on the context's level, so stage 2 forms
+it and ANDs it into the position availability before that is registered. A
+dropped neighbour is therefore neither read nor waited for. Pruning and the
+B2 condition see the dropped neighbours as unavailable, as the clause
+requires.
+
 The bottom-right collocated position is used only when it lies in the same CTU
 row and inside the picture, again in 8-sample units. Otherwise the centre
 position is used. CUs of 32 samples (8x4 and 4x8) have no temporal candidate.
@@ -108,6 +155,28 @@ Each context keeps five history entries. The table is emptied at the
 first CTU of every CTU row and of every slice, so no history passes between
 contexts. In the base revision every inter CU updates the table after its
 final motion, with the compare above.
+
+In the ECO revision only an inter CU that ends a merge estimation region
+updates the table. That holds when (xCb + cbWidth) >> L is greater than
+xCb >> L and (yCb + cbHeight) >> L is greater than yCb >> L (ITU-T H.266,
+clause 8.5.2.1, which invokes the update of clause 8.5.2.16 only then). The
+rule applies to merge and AMVP CUs alike. A CU that reaches across a region
+edge without ending on it, such as the middle part of a ternary split, counts
+as ending its region. Where the picture's right or bottom edge cuts a region,
+no CU of that region reaches its far edge, so none of them updates the table.
+At level 0 every CU ends its region.
+
+Stage 2 registers this term with the CU (``ends_region`` in the CU's
+information). The history update of CU n is made when CU n+1 enters the loop,
+and CU n's information is then still in L2, so the loop only ANDs the term
+with the record's ``inter_dir`` test. The pending-neighbour test, which uses
+the same ``inter_dir`` test of CU n's record, is left as it is.
+
+The level is loaded from the slice packet when the context applies it. Every
+older CU has left the context by then, and the table is emptied at the first
+CTU of the new slice, so a level change between slices needs no further rule.
+Each context keeps its own level, so contexts in different slices, pictures or
+sequences decode with their own levels at the same time.
 
 Units
 -----
@@ -1010,59 +1079,119 @@ Change
 The ECO revision honours the parallel merge level (``merge_level``, which is
 ``log2_parallel_merge_level`` minus 2). Spatial merge neighbours inside the
 current merge estimation region become unavailable (ITU-T H.266, clause
-8.5.2.3), and only a CU that ends a region updates the history table. The
-neighbour term applies to merge CUs only, so AMVP candidates are unchanged.
-Each context keeps three level bits and loads them when it applies a
-slice packet, in order with its CUs, because contexts can be in different
+8.5.2.3), and only a CU that ends a region updates the history table (clause
+8.5.2.1). The neighbour term applies to merge CUs only, so AMVP candidates are
+unchanged. Each context keeps three level bits and loads them when it applies
+a slice packet, in order with its CUs, because contexts can be in different
 pictures or sequences. Both terms depend only on the CU's position, size and
 kind, so they are formed and registered in stage 2. The neighbour term joins
 the registered position availability, and the loop gains only an AND on the
-history update. The base revision ignores the field.
+history update. The base revision ignores the field. The function is given
+in the sections Merge estimation regions and History table above.
+
+The RTL change is kept as patches in ``eco/`` against the frozen RTL, so the
+base revision's sources stay as they are. ``make eco-rtl`` applies them to a
+copy in ``build/eco/src``, and the ECO targets build and check that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Change
+   * - ``orford_ctx_config``
+     - three level bits ``merge_level``, loaded with the slice packet, reset to 0
+   * - ``orford_neighbor_fetch``
+     - the region test of each neighbour against the CU, ANDed into the
+       availability of merge CUs ahead of the ``s_posavail`` register, and
+       the region-end term, registered beside it as ``s_ends_region``
+   * - ``orford_pkg``
+     - the field ``ends_region`` of ``cu_info_t``, at its most significant
+       end, so that no existing register bit changes its index
+   * - ``orford_context``
+     - the level from the configuration to stage 2
+   * - ``orford_final_motion``
+     - the history fold ANDed with ``ends_region`` of the CU in L2, in the
+       RTL of record too
 
 Cell count
 ~~~~~~~~~~
 
 The ECO may add at most 150 cells and move 600, with the clock tree frozen and
-new flops joining existing clock leaves and scan chains. The estimate is:
+new flops joining existing clock leaves and scan chains. The plan carried three
+flops per context. The RTL change carries the region-end term with the CU from
+stage 2 to L2, as the stage-2 rule asks, so it needs seven flops more per
+context. The estimate for the RTL change is:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Item
+   * - Item, per context
      - Cells, about
-   * - region compare and history-update term, per context
+   * - region test of the five neighbours and the region-end term
      - 45
-   * - merge-only gating of the neighbour term, per context
+   * - merge-only gating into the registered availability
      - 5
-   * - level mask decode, per context
-     - 6
-   * - level bits, per context
+   * - level mask decode
+     - 5
+   * - level bits ``merge_level``
      - 3 flops
-   * - load enables of the level bits, per context
+   * - reset of the level bits on the slice registers' gated clock leaf
      - 3
+   * - ``ends_region`` in ``s_ends_region``, ``f_cu``, ``g_cu``, ``t1_cu``,
+       ``t2_cu``, ``t3_info`` and ``l2_info``
+     - 7 flops
+   * - AND on the history fold and a buffer for its fan-out
+     - 2
+   * - hold buffers on the ten new scan links
+     - 10
    * - per context
-     - 62
-   * - four contexts
-     - 248
-   * - shared repeaters for the level field
-     - 20
-   * - total
-     - 268
+     - 80, 10 of them flops
 
-So the base layout keeps a spare cluster beside each context's
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Contexts
+     - Cells of the change
+     - Spares in use, minimum
+     - Cells added
+   * - 1, as built
+     - 84 (with 4 repeaters)
+     - 36
+     - about 48
+   * - 2
+     - 180 (with 20 repeaters)
+     - 72
+     - about 108
+   * - 4, the plan
+     - 340 (with 20 repeaters)
+     - 144
+     - about 196
+
+The base layout keeps a spare cluster beside each context's
 position-availability logic (at least 20 XOR2, 8 AO222 or AO22 and 8 AOI31 or
 NOR2, 36 cells) and one beside the configuration registers. The placed
 clusters hold 44 cells per context (24 XOR2, 6 AO222, 4 AO22, 6 AOI31 and
-4 NOR2) and 36 shared cells, 4 of them BUFx4 for the repeaters. With only the
-minimum of 36 spares per context in use, about 124 cells are added, 12 of them
-flops, which leaves about 26 under the limit. Each further spare that matches
-a needed gate lowers the count, and the enables cost nothing where the level
-bits can join the gated clock leaf of the slice registers. Each context's
-configuration clock leaf keeps fan-out room for three more flops. At two
-contexts, as built, the change needs about 144 cells (2 x 62 + 20), and with
-the minimum 72 spares in use about 72 are added. The ECO
-script is first run on the first routed database, which confirms these counts.
+4 NOR2) and 36 shared cells, 4 of them BUFx4 for the repeaters. Each spare
+beyond the minimum that matches a needed gate lowers the count by one. The
+level bits join the gated clock leaf of the slice registers, and the
+``ends_region`` flops join the leaves of the registers that they extend, so
+each of those leaves needs room for one more flop.
+
+As built, with one context, the change stays well under the limit. At four
+contexts it would not fit. There the region-end term would have to be formed
+again from the CU's position at the loop's input register, which saves five
+flops and five hold buffers per context, and more of the logic would have to
+come from spares.
+
+Synthesis of the changed modules alone, base against ECO, gave 33 more cells
+for ``orford_ctx_config`` (three of them flops) and 60 more for
+``orford_neighbor_fetch`` (one flop), figures that include the remapping of
+unchanged logic. The whole design synthesized with ten more registers (18,491
+against 18,481 in the base). The ECO script is first run on the first routed
+database, which confirms these counts.
 
 Status of the figures
 ---------------------
