@@ -244,14 +244,16 @@ module orford_motion_store
       alloc_pointer <= '0;
       head <= '0;
     end else begin
+      // the write that came a cycle before goes first, so an allocation in the
+      // cycle between clears it, as it would have cleared the write's own flag
+      if (fm_written) begin
+        done_stored[written_tag] <= 1'b1;
+      end
       if (alloc) begin
         entry_valid[alloc_pointer] <= 1'b1;
         done_stored[alloc_pointer] <= 1'b0;
         entry_edges_done[alloc_pointer] <= 1'b0;
         alloc_pointer <= alloc_pointer + 3'd1;
-      end
-      if (fm_written) begin
-        done_stored[written_tag] <= 1'b1;
       end
       if (head_active && phase == PHASE_EDGE && group_complete && 7'(edge_index) + 7'd4 >= 7'(edge_length)) begin
         entry_edges_done[head] <= 1'b1;
