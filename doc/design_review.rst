@@ -146,9 +146,11 @@ First review
        Scaling takes three cycles, off the loop. The latency is 11 cycles,
        and at most 13 with three read rounds in stage 2.
      - placed timing of the ``mo_ready`` paths, ``latency``; routed
-       timing (r09, r10) misses by 64 ps, because the tree below each gate
+       timing (r09, r10) missed by 64 ps, because the tree below each gate
        clocks it about 125 ps ahead of its registers, which the budget
-       left out
+       left out. The stall timing of the third review keeps ``mo_ready``
+       off every clock-gate enable, and setup at SS is met in sign-off
+       (r16)
 
 Second review
 -------------

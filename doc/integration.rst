@@ -149,7 +149,7 @@ Clocks
 The two clocks are asynchronous to each other, and every crossing lies
 inside the block's AXI FIFOs, so the top needs no exception between them.
 In scan shift both clocks run at 10 ns. The insertion delays are the models'
-clock tree paths at the smallest input slew (run r11). Port budgets count
+clock tree paths at the smallest input slew (run r12). Port budgets count
 from the mean clock arrival at the port registers, so a top that balances
 its clocks to the block must take these delays into account.
 
@@ -221,12 +221,11 @@ to M9 over the whole outline, so the top connects to the block only on the
 M9 pin shapes. The block's grid stacks from the M1 and M2 rails straight up
 to M9 (``flow/pdn.tcl``).
 
-The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r09
-measured 1.11% on ``VDD``, with ideal sources on the 26 VDD and 28 VSS M9
-pin shapes, so the block takes 37% of the limit and leaves 1.89% (11.9 mV)
-for the top's grid down to these pins. The ``VSS`` figure passed in the same
-run and is not recorded in its excerpt. The power of the workload run was
-143.1 mW (r09).
+The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r16
+measured 1.04% on ``VDD`` and 1.11% on ``VSS``, with ideal sources on the 26
+VDD and 28 VSS M9 pin shapes, so the block takes 37% of the limit and leaves
+1.89% (11.9 mV) for the top's grid down to these pins. The power of the
+workload run was 144.3 mW (r16).
 
 The SRAM power in that analysis is an estimate, not characterized data:
 
@@ -309,12 +308,11 @@ logic.
 Sign-off status
 ---------------
 
-Neither revision is signed off. The last whole sign-off run of the base
-revision was r09, on commit ea0a8a2, and ended SIGNOFF FAIL with 26 checks
-passed. A new run will follow, and this table is updated with its results.
-The ECO revision has not been built, because no RTL patch for it has landed
-yet. Its layout script has run on a stand-in edit list and on a hand-made
-test netlist only (r12).
+The base revision is signed off: the whole sign-off run r16, on commit
+7ba71f3, ended SIGNOFF PASS with 28 checks passed. The ECO revision is not
+signed off. Its routed ECO (r17) is built within its cell budget but is not
+yet proved equal to the patched RTL, and no whole sign-off run of it has
+been made.
 
 .. list-table::
    :header-rows: 1
@@ -325,52 +323,51 @@ test netlist only (r12).
      - Run
      - ECO revision
    * - setup, functional mode, SS
-     - open, -70.6 ps on 31 endpoints (``mo_ready`` into the record gates'
-       enables)
-     - r09
-     - not run
-   * - hold, both modes, SS and FF
-     - met
-     - r09
-     - not run
+     - met, +22.6 ps (+92.5 ps at TT, +127.8 ps at FF)
+     - r16
+     - not run; -45.5 ps in the ECO script's own timing (r17)
+   * - hold, both modes
+     - met, +3.3 ps at FF, +13.5 ps at TT, +21.3 ps at SS
+     - r16
+     - not run; +4.8 ps at FF in the ECO script's own timing (r17)
    * - other timing checks (clocks, electrical, sdc, constrained,
        exceptions, corners, parasitics)
      - passed
-     - r09
+     - r16
      - not run
    * - equivalence and RTL
      - passed
-     - r09
-     - not run
+     - r16
+     - not equivalent to the patched RTL (r17)
    * - DRC
      - passed on 105 of 522 windows
-     - r09
+     - r16
      - not run
    * - LVS
      - passed
-     - r09
+     - r16
      - not run
    * - static IR drop
-     - passed, 1.11% on ``VDD``
-     - r09
+     - passed, 1.04% on ``VDD``, 1.11% on ``VSS``
+     - r16
      - not run
    * - bench, coverage, mutants
-     - passed
-     - r09
-     - not run
+     - passed, 6 mutant survivors
+     - r16
+     - bench and mutants passed on the RTL (r14)
    * - gate-level bench
-     - failed on a stale pending row only, every run passed
-     - r09
+     - passed, 12 runs on both netlists
+     - r16
      - not run
    * - frozen (clock tree, pins, pin order, outline)
      - not applicable
-     - r09
+     - r16
      - not run (``signoff/orford_eco.toml``)
    * - cells added and moved (at most 150 and 600)
      - not applicable
      -
-     - not run; 5 added and 0 moved for the stand-in
+     - 129 added, 0 moved (r17)
    * - hand-off views and their check
-     - built and passed
-     - r11
+     - built and passed on the layout of r16 (``make handoff-base``)
+     - r16
      - passed for the stand-in only

@@ -33,6 +33,13 @@ r12a   4ea82d4    hand-off     -64.1      -0.823       +10.1     n/a        0   
 r12b   4ea82d4    ECO stand-in -64.1      -0.823       +10.1     n/a        0     +5 cells     r12_handoff_and_eco_script.rst
 r12c   4ea82d4    ECO test     -64.1      -0.823       +10.1     n/a        0     +7 cells     r12_handoff_and_eco_script.rst
 r14    b7d07be    synthesis    -167.7     -71.6        n/a       n/a        n/a   77,673       r14_eco_revision_rtl.rst
+r13a   b169287    routed       +19.6      0            +6.6      289 trk    0     77,526       r13_stall_timing.rst
+r13b   b169287    routed       +16.4      0            +9.7      151 trk    0     77,526       r13_stall_timing.rst
+r13c   b169287    routed       -31.1      -1.03        +8.9      395 trk    0     77,526       r13_stall_timing.rst
+r13d   9701df7    routed       +22.0      0            +9.6      186 trk    0     77,526       r13_stall_timing.rst
+r13e   4f31c71    routed       +13.0      0            +8.9      118 trk    0     78,741       r13_stall_timing.rst
+r15    4f31c71    sign-off     stopped    n/a          n/a       n/a        n/a   77,888       r16_whole_signoff.rst
+r16    7774f58    sign-off     +22.6      0            +3.3      367 trk    0     78,392       r16_whole_signoff.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -42,6 +49,16 @@ from global route after its repair; its hold buffers fell from 19,302 to
 kept, and their cells column counts clock-gate copies where there were any.
 The r12 rows are the routed r09 layout timed by the hand-off and ECO scripts'
 own extraction.
+
+The r13 rows are routed layouts of the stall restructure; r13a's setup and
+hold come from sign-off's slack check, the others from the flow's routed
+report, and r13c (a setup margin in the repair after the tree) was not
+kept. Their overflow is at global route, and their cells column gives the
+synthesized cells.
+
+r16 is the whole sign-off run, SIGNOFF PASS with 28 checks passed; its
+setup is at SS and its hold at FF, both from sign-off, and its overflow is
+from global route. r15 was stopped before its end, with 23 checks passed.
 
 Run r14 is the ECO revision: main's sources at b7d07be with the patches of
 ``eco/`` applied, synthesized as a whole.
