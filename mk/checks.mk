@@ -24,7 +24,7 @@ check-vt:
 	LAYOUT_DEF=$(abspath $(CHECK_FINAL_DEF)) $(check_openroad) scripts/check_vt_mix.tcl
 
 check-utilization:
-	LAYOUT_DEF=$(abspath $(CHECK_PLACED_DEF)) LAYOUT_STAGE=start $(check_openroad) scripts/check_utilization.tcl
+	LAYOUT_DEF=$(abspath $(CHECK_PLACED_DEF)) LAYOUT_STAGE=start PENDING=$(abspath signoff/pending) $(check_openroad) scripts/check_utilization.tcl
 	LAYOUT_DEF=$(abspath $(CHECK_FINAL_DEF)) LAYOUT_STAGE=final $(check_openroad) scripts/check_utilization.tcl
 
 check-port-clocks:

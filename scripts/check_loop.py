@@ -12,7 +12,7 @@ INSTANCE = re.compile(r'^\s*(\\\$\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\
 CONNECTION = re.compile(r'\.(\w+)\s*\(([^()]*)\)')
 ASSIGN = re.compile(r'^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;', re.MULTILINE)
 KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'reg', 'assign', 'endmodule', 'supply0', 'supply1'}
-FINAL_MOTION = re.compile(r'^g_context\[(\d+)\]\.u_context\.u_final_motion\.g_recent\[0\]\.entry_record\[\d+\]')
+FINAL_MOTION = re.compile(r'^g_context\[(\d+)\]\.u_context\.u_final_motion\.last_record\[\d+\]')
 LOOP_STAGE = re.compile(r'^g_context\[\d+\]\.u_context\.u_final_motion\.l2_')
 SCAN_PINS = {'SI', 'SE'}
 
@@ -290,7 +290,7 @@ def main():
             if match and netlist.cell_of[name].kind == 'register':
                 final_motion[int(match.group(1))].add(name)
         if not final_motion:
-            raise Failure(f'{args.netlist}: no final motion registers (g_context[*].u_context.u_final_motion.g_recent[0].entry_record)')
+            raise Failure(f'{args.netlist}: no final motion registers (g_context[*].u_context.u_final_motion.last_record)')
         if sorted(final_motion) != list(range(args.contexts)):
             raise Failure(f'{args.netlist}: final motion registers in contexts {sorted(final_motion)}, '
                           f'{args.contexts} contexts expected')

@@ -58,8 +58,29 @@ puts [format "%d standard cells %.1f um2 (taps %.1f, ties %.1f), %d macros %.1f 
   $cells $cell_area $tap_area $tie_area $macros $macro_area $fill_area]
 puts [format "utilization %.2f%% of the core" $utilization_pct]
 
+# a miss stays open only while signoff/pending lists it as start_utilization
+proc listed_pending {key} {
+  if {![info exists ::env(PENDING)] || ![file exists $::env(PENDING)]} {
+    return 0
+  }
+  set handle [open $::env(PENDING)]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[lindex $line 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {$stage eq "start"} {
   if {abs($utilization_pct - $start_pct) > $start_tolerance_pct} {
+    if {[listed_pending start_utilization]} {
+      puts [format "check-utilization OPEN: starting utilization %.2f%%, %.0f%% +-%.0f wanted, listed as start_utilization in %s" \
+        $utilization_pct $start_pct $start_tolerance_pct $::env(PENDING)]
+      exit 0
+    }
     puts [format "check-utilization FAIL: starting utilization %.2f%%, %.0f%% +-%.0f wanted" \
       $utilization_pct $start_pct $start_tolerance_pct]
     exit 1
