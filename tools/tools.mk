@@ -24,3 +24,11 @@ gate_sim = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --b
 
 # $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIR), scan_en held low
 prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# $(call synthesize_patch,TOP,SOURCE,SDC,NETLIST), a small combinational patch in the slow LVT cells,
+# with the weak xp cells left out because the patch drives wires across the block
+PATCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PATCH_LIBS = $(foreach group,SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz \
+  OA_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz,--lib $(PATCH_LIB_DIR)/asap7sc7p5t_$(group))
+synthesize_patch = $(SYNTH_EXE) --top $(1) $(PATCH_LIBS) --threads $(SYNTH_THREADS) --sdc $(3) \
+  --dont-use '*xp*' -o $(4) $(2)
