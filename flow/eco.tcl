@@ -323,7 +323,11 @@ proc new_register {name cell pins {clock_like ""}} {
   }
   set inst [odb::dbInst_create $::block $master [escaped $name]]
   connect_pins $inst $pins
+  # clock nets are dont_touch after the tree is built, so the flag is lifted for the one new sink
+  set kept [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
   attach [$inst findITerm CLK] $leaf
+  $leaf setDoNotTouch $kept
   place_near_pins $inst $pins
   lappend ::new_cells $inst
   lappend ::new_registers $inst
