@@ -102,3 +102,25 @@ $(ECO_DIR)/synth/orford.v: $(ECO_DESIGN) constraints/func.sdc tools/synth.tcl
 # mutants of the ECO revision's RTL against its bench, at the sign-off command's bars
 eco-mutants: $(ECO_DESIGN)
 	signoff run signoff/orford_eco.toml -j 2 --only mutants --out $(ECO_DIR)/signoff-mutants
+
+# the routed ECO netlist against the changed RTL, with the hints of its resynthesis
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv
+
+eco-equiv:
+	@test -f $(ECO_DIR)/eco_final.v || { echo "equiv: FAIL, no ECO netlist at $(ECO_DIR)/eco_final.v"; exit 1; }
+	@test -f $(ECO_DIR)/synth/files.f || { echo "equiv: FAIL, no file list of the changed RTL; run make eco-synth"; exit 1; }
+	$(call prove_equal,$(ECO_DIR)/eco_final.v,$(ECO_EQUIV_DIR),$(ECO_DIR)/synth/files.f,$(ECO_DIR)/synth/reports/stages)
+
+# the merge estimation region ECO as an edit list on the routed base: the region test is
+# synthesized alone and mapped onto the base's nets, the rest is fixed in the generator
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+
+.PHONY: eco-edits
+
+eco-edits: eco/region_patch.sv eco/region_patch.sdc scripts/eco_patch_edits.py
+	mkdir -p $(ECO_PATCH_DIR)
+	$(call synthesize_patch,region_patch,eco/region_patch.sv,eco/region_patch.sdc,$(ECO_PATCH_DIR)/region_patch.v) \
+	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
+	python3 scripts/eco_patch_edits.py --patch $(ECO_PATCH_DIR)/region_patch.v --output eco/edits.tcl
