@@ -103,15 +103,18 @@ $(ECO_DIR)/synth/orford.v: $(ECO_DESIGN) constraints/func.sdc tools/synth.tcl
 eco-mutants: $(ECO_DESIGN)
 	signoff run signoff/orford_eco.toml -j 2 --only mutants --out $(ECO_DIR)/signoff-mutants
 
-# the routed ECO netlist against the changed RTL, with the hints of its resynthesis
+# the routed ECO netlist against the changed RTL. The hints are the base synthesis's stages,
+# because the ECO netlist is the base's with a few edits: with the resynthesis's stages the proof
+# gave no answer in 1,500 s.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+ECO_EQUIV_HINTS ?= $(SYNTH_DIR)/reports/stages
 
 .PHONY: eco-equiv
 
 eco-equiv:
 	@test -f $(ECO_DIR)/eco_final.v || { echo "equiv: FAIL, no ECO netlist at $(ECO_DIR)/eco_final.v"; exit 1; }
 	@test -f $(ECO_DIR)/synth/files.f || { echo "equiv: FAIL, no file list of the changed RTL; run make eco-synth"; exit 1; }
-	$(call prove_equal,$(ECO_DIR)/eco_final.v,$(ECO_EQUIV_DIR),$(ECO_DIR)/synth/files.f,$(ECO_DIR)/synth/reports/stages)
+	$(call prove_equal,$(ECO_DIR)/eco_final.v,$(ECO_EQUIV_DIR),$(ECO_DIR)/synth/files.f,$(ECO_EQUIV_HINTS))
 
 # the merge estimation region ECO as an edit list on the routed base: the region test is
 # synthesized alone and mapped onto the base's nets, the rest is fixed in the generator
