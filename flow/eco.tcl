@@ -261,6 +261,15 @@ proc place_near_pins {inst pins} {
   $inst setPlacementStatus PLACED
 }
 
+# a new gate moved onto a named cell, for a late input that should not travel
+proc place_beside {inst_name other_name} {
+  set inst [find_inst $inst_name]
+  if {[lsearch -exact $::new_cells $inst] < 0} {
+    utl::error FLW 74 "eco: $inst_name is not a new cell"
+  }
+  $inst setLocation {*}[[find_inst $other_name] getLocation]
+}
+
 # a gate of the resynthesized cone: a free spare of its family if the
 # cluster has one, else a new cell by its connections
 proc new_gate {name cell pins} {
