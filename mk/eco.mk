@@ -127,3 +127,15 @@ eco-edits: eco/region_patch.sv eco/region_patch.sdc scripts/eco_patch_edits.py
 	$(call synthesize_patch,region_patch,eco/region_patch.sv,eco/region_patch.sdc,$(ECO_PATCH_DIR)/region_patch.v) \
 	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
 	python3 scripts/eco_patch_edits.py --patch $(ECO_PATCH_DIR)/region_patch.v --output eco/edits.tcl
+
+# the mapped region test against the neighbour fetch's own expressions, over every input
+.PHONY: eco-patch-proof
+
+eco-patch-proof: eco/region_ref.sv scripts/region_patch_proof.ys
+	@test -f $(ECO_PATCH_DIR)/region_patch.v || { echo "region patch: no netlist; run make eco-edits"; exit 1; }
+	mkdir -p $(ECO_PATCH_DIR)/lib
+	for group in SIMPLE AO OA INVBUF; do \
+	  zcat $(PATCH_LIB_DIR)/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib.gz > $(ECO_PATCH_DIR)/lib/$$group.lib || exit 1; \
+	done
+	yosys -q -l $(ECO_PATCH_DIR)/proof.log scripts/region_patch_proof.ys
+	@grep -q 'no model found: SUCCESS' $(ECO_PATCH_DIR)/proof.log && echo "region patch: proved equal to the RTL's region test"
