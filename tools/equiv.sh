@@ -5,7 +5,11 @@ set -euo pipefail
 netlist=$(realpath "$1")
 work=$2
 file_list=$(realpath "$3")
-hints=$(realpath "$4")
+hint_dirs=()
+IFS=: read -ra hint_paths <<< "$4"
+for path in "${hint_paths[@]}"; do
+  hint_dirs+=("$(realpath "$path")")
+done
 root=$(pwd -P)
 
 threads=${EQUIV_THREADS:-8}
@@ -45,7 +49,11 @@ rm -rf in/* job.yaml report.json ./*.log
   || { tail -5 ref.log; echo "equivalence: FAIL, the reference could not be written (ref.log)"; exit 1; }
 python3 "$root/scripts/drop_port.py" "$netlist" scan_out "$here/in/net.v" \
   || { echo "equivalence: FAIL, scan_out could not be taken off $netlist"; exit 1; }
-cp -r "$hints" in/hints
+hint_list=""
+for index in "${!hint_dirs[@]}"; do
+  cp -r "${hint_dirs[$index]}" "in/hints$index"
+  hint_list+="'in/hints$index', "
+done
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 lib_list="[${lib_list%, }]"
@@ -66,7 +74,7 @@ clock: ['clk', 'axi_clk']
 control_rule: off
 constants: {scan_en: 0}
 clock_gates: as_enables
-hints: ['in/hints']
+hints: [${hint_list%, }]
 threads: $threads
 budget_wall_s: $wall
 report_json: 'report.json'

@@ -22,7 +22,7 @@ four_state_sim = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-
 # $(call gate_sim,TOP,FILES AND PLUSARGS), a netlist with the kit's cell models, timing checks off
 gate_sim = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
-# $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIR), scan_en held low
+# $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIRS), scan_en held low, hint folders joined by colons
 prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # $(call synthesize_patch,TOP,SOURCE,SDC,NETLIST), a small combinational patch in the slow LVT cells,
