@@ -33,7 +33,7 @@ r12a   4ea82d4    hand-off     -64.1      -0.823       +10.1     n/a        0   
 r12b   4ea82d4    ECO stand-in -64.1      -0.823       +10.1     n/a        0     +5 cells     r12_handoff_and_eco_script.rst
 r12c   4ea82d4    ECO test     -64.1      -0.823       +10.1     n/a        0     +7 cells     r12_handoff_and_eco_script.rst
 r14    b7d07be    synthesis    -167.7     -71.6        n/a       n/a        n/a   77,673       r14_eco_revision_rtl.rst
-r17    7774f58    ECO routed   -45.5      -0.138       +4.8      n/a        0     +129 cells   r17_eco_layout.rst
+r17    7774f58    ECO routed   +14.5      0.0          +4.8      n/a        0     +137 cells   r17_eco_layout.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -49,5 +49,5 @@ Run r14 is the ECO revision: main's sources at b7d07be with the patches of
 
 The r17 row is the ECO revision (RTL 7774f58 with the patches of ``eco/``)
 applied to the routed base of 7ba71f3 by ``flow/eco.tcl``, timed by the
-script's own extraction. Its netlist is not equivalent to the patched RTL, so
-it is not a candidate for sign-off.
+script's own extraction. Its netlist has not been proved equivalent to the
+patched RTL, so it is not a candidate for sign-off.
