@@ -102,3 +102,40 @@ $(ECO_DIR)/synth/orford.v: $(ECO_DESIGN) constraints/func.sdc tools/synth.tcl
 # mutants of the ECO revision's RTL against its bench, at the sign-off command's bars
 eco-mutants: $(ECO_DESIGN)
 	signoff run signoff/orford_eco.toml -j 2 --only mutants --out $(ECO_DIR)/signoff-mutants
+
+# the routed ECO netlist against the changed RTL. The hints are the base synthesis's stages,
+# because the ECO netlist is the base's with a few edits: with the resynthesis's stages the proof
+# gave no answer in 1,500 s.
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+ECO_EQUIV_HINTS ?= $(SYNTH_DIR)/reports/stages
+
+.PHONY: eco-equiv
+
+eco-equiv:
+	@test -f $(ECO_DIR)/eco_final.v || { echo "equiv: FAIL, no ECO netlist at $(ECO_DIR)/eco_final.v"; exit 1; }
+	@test -f $(ECO_DIR)/synth/files.f || { echo "equiv: FAIL, no file list of the changed RTL; run make eco-synth"; exit 1; }
+	$(call prove_equal,$(ECO_DIR)/eco_final.v,$(ECO_EQUIV_DIR),$(ECO_DIR)/synth/files.f,$(ECO_EQUIV_HINTS))
+
+# the merge estimation region ECO as an edit list on the routed base: the region test is
+# synthesized alone and mapped onto the base's nets, the rest is fixed in the generator
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+
+.PHONY: eco-edits
+
+eco-edits: eco/region_patch.sv eco/region_patch.sdc scripts/eco_patch_edits.py
+	mkdir -p $(ECO_PATCH_DIR)
+	$(call synthesize_patch,region_patch,eco/region_patch.sv,eco/region_patch.sdc,$(ECO_PATCH_DIR)/region_patch.v) \
+	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
+	python3 scripts/eco_patch_edits.py --patch $(ECO_PATCH_DIR)/region_patch.v --output eco/edits.tcl
+
+# the mapped region test against the neighbour fetch's own expressions, over every input
+.PHONY: eco-patch-proof
+
+eco-patch-proof: eco/region_ref.sv scripts/region_patch_proof.ys
+	@test -f $(ECO_PATCH_DIR)/region_patch.v || { echo "region patch: no netlist; run make eco-edits"; exit 1; }
+	mkdir -p $(ECO_PATCH_DIR)/lib
+	for group in SIMPLE AO OA INVBUF; do \
+	  zcat $(PATCH_LIB_DIR)/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib.gz > $(ECO_PATCH_DIR)/lib/$$group.lib || exit 1; \
+	done
+	yosys -q -l $(ECO_PATCH_DIR)/proof.log scripts/region_patch_proof.ys
+	@grep -q 'no model found: SUCCESS' $(ECO_PATCH_DIR)/proof.log && echo "region patch: proved equal to the RTL's region test"

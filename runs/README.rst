@@ -40,6 +40,7 @@ r13d   9701df7    routed       +22.0      0            +9.6      186 trk    0   
 r13e   4f31c71    routed       +13.0      0            +8.9      118 trk    0     78,741       r13_stall_timing.rst
 r15    4f31c71    sign-off     stopped    n/a          n/a       n/a        n/a   77,888       r16_whole_signoff.rst
 r16    7774f58    sign-off     +22.6      0            +3.3      367 trk    0     78,392       r16_whole_signoff.rst
+r17    7774f58    ECO routed   +14.5      0.0          +4.8      n/a        0     +137 cells   r17_eco_layout.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -62,3 +63,8 @@ from global route. r15 was stopped before its end, with 23 checks passed.
 
 Run r14 is the ECO revision: main's sources at b7d07be with the patches of
 ``eco/`` applied, synthesized as a whole.
+
+The r17 row is the ECO revision (RTL 7774f58 with the patches of ``eco/``)
+applied to the routed base of 7ba71f3 by ``flow/eco.tcl``, timed by the
+script's own extraction. Its netlist has not been proved equivalent to the
+patched RTL, so it is not a candidate for sign-off.

@@ -22,5 +22,13 @@ four_state_sim = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-
 # $(call gate_sim,TOP,FILES AND PLUSARGS), a netlist with the kit's cell models, timing checks off
 gate_sim = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
-# $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIR), scan_en held low
+# $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIRS), scan_en held low, hint folders joined by colons
 prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# $(call synthesize_patch,TOP,SOURCE,SDC,NETLIST), a small combinational patch in the slow LVT cells,
+# with the weak xp cells left out because the patch drives wires across the block
+PATCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PATCH_LIBS = $(foreach group,SIMPLE_LVT_SS_nldm_211120.lib.gz AO_LVT_SS_nldm_211120.lib.gz \
+  OA_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz,--lib $(PATCH_LIB_DIR)/asap7sc7p5t_$(group))
+synthesize_patch = $(SYNTH_EXE) --top $(1) $(PATCH_LIBS) --threads $(SYNTH_THREADS) --sdc $(3) \
+  --dont-use '*xp*' -o $(4) $(2)
