@@ -310,9 +310,9 @@ Sign-off status
 
 The base revision is signed off: the whole sign-off run r16, on commit
 7ba71f3, ended SIGNOFF PASS with 28 checks passed. The ECO revision is not
-signed off. Its routed ECO (r17) is built within its cell budget but is not
-yet proved equal to the patched RTL, and no whole sign-off run of it has
-been made.
+signed off. Its routed ECO (r17) is built within its cell budget and meets
+timing in its own script's timing, but the equivalence checker gave no
+answer on it, and no whole sign-off run of it has been made.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +325,7 @@ been made.
    * - setup, functional mode, SS
      - met, +22.6 ps (+92.5 ps at TT, +127.8 ps at FF)
      - r16
-     - not run; -45.5 ps in the ECO script's own timing (r17)
+     - not run; +14.5 ps in the ECO script's own timing (r17)
    * - hold, both modes
      - met, +3.3 ps at FF, +13.5 ps at TT, +21.3 ps at SS
      - r16
@@ -338,7 +338,7 @@ been made.
    * - equivalence and RTL
      - passed
      - r16
-     - not equivalent to the patched RTL (r17)
+     - no answer from the equivalence checker (r17)
    * - DRC
      - passed on 105 of 522 windows
      - r16
@@ -366,7 +366,7 @@ been made.
    * - cells added and moved (at most 150 and 600)
      - not applicable
      -
-     - 129 added, 0 moved (r17)
+     - 137 added, 0 moved (r17)
    * - hand-off views and their check
      - built and passed on the layout of r16 (``make handoff-base``)
      - r16
