@@ -315,10 +315,14 @@ module orford_motion_store
 
   // the count plus one is kept beside it for the view. The loop's start reads a register of
   // its own, which fm_write only selects, as the count's update waits for fm_written.
+  // Its compare after a write is made on the count plus one, four bits wide like the count
+  // itself, so that it wraps as the record's compare of the count does.
   logic [3:0] unretired_next;
+  logic [3:0] unretired_next_more;
   logic       room;
 
   assign unretired_next = fm_written ? unretired_added : unretired_kept;
+  assign unretired_next_more = unretired_next + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,8 +331,8 @@ module orford_motion_store
       room <= 1'b1;
     end else begin
       unretired_stored <= unretired_next;
-      unretired_stored_more <= unretired_next + 4'd1;
-      room <= fm_write ? unretired_next < 4'(RECENT_RECORDS - 1) : unretired_next < 4'(RECENT_RECORDS);
+      unretired_stored_more <= unretired_next_more;
+      room <= fm_write ? unretired_next_more < 4'(RECENT_RECORDS) : unretired_next < 4'(RECENT_RECORDS);
     end
   end
 
