@@ -3,10 +3,22 @@ LOOP_RECORD_DIR ?= rtl/record
 LOOP_RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 LOOP_RECORD_FILES = $(foreach file,$(LOOP_RTL_FILES),$(or $(wildcard $(LOOP_RECORD_DIR)/$(notdir $(file))),$(file))) \
   $(filter-out $(addprefix $(LOOP_RECORD_DIR)/,$(notdir $(LOOP_RTL_FILES))),$(wildcard $(LOOP_RECORD_DIR)/*.sv))
-# a restructured version already proved against the record, and proved in turn
-# against rtl/, so the proof of a later change need not start from the record
+# restructured versions between the record and rtl/: rtl/proved/ holds the first, and its
+# numbered subfolders (rtl/proved/2/ and on) the later ones. A module's chain runs from the
+# record through each version of it to rtl/, and every link of the chain is proved, so the
+# proof of a later change need not start from the record.
 LOOP_PROVED_DIR ?= rtl/proved
-LOOP_PROVED_FILES = $(foreach file,$(LOOP_RTL_FILES),$(or $(wildcard $(LOOP_PROVED_DIR)/$(notdir $(file))),$(file)))
+LOOP_PROVED_DIRS ?= $(LOOP_PROVED_DIR) $(sort $(patsubst %/,%,$(dir $(wildcard $(LOOP_PROVED_DIR)/[0-9]*/*.sv))))
+# the files of one side: $(call loop_side_files,DIR), the record's folder, a version's or none for rtl/
+loop_side_files = $(if $(filter $(LOOP_RECORD_DIR),$(1)),$(LOOP_RECORD_FILES),$(foreach file,$(LOOP_RTL_FILES),$(or $(if $(1),$(wildcard $(1)/$(notdir $(file)))),$(file))))
+# the golden side of each link of MODULE's chain
+loop_chain = $(LOOP_RECORD_DIR) $(foreach dir,$(LOOP_PROVED_DIRS),$(if $(wildcard $(dir)/$(1).sv),$(dir)))
+# the clock model of a link, named by the golden side's folder and the module:
+# LOOP_MODEL.rtl/record.orford_final_motion = edges; 'enables' where none is named
+loop_model = $(or $(LOOP_MODEL.$(1).$(2)),enables)
+# The record against the first version of the final motion unit: dprove proved it in 299 s with
+# edges and left it undecided after 831 s with enables (run r19).
+LOOP_MODEL.$(LOOP_RECORD_DIR).orford_final_motion ?= edges
 LOOP_MODULES ?= $(sort $(foreach file,$(wildcard $(LOOP_RECORD_DIR)/*.sv),$(if $(filter %/$(notdir $(file)),$(LOOP_RTL_FILES)),$(basename $(notdir $(file))))))
 LOOP_CLOCK ?= clk
 LOOP_RESET ?= rst_n
@@ -19,19 +31,27 @@ LOOP_MODELS := $(wildcard scripts/models/*.sv)
 loop_with_models = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(LOOP_MODELS)),$(file))) \
   $(filter-out $(addprefix %/,$(notdir $(1))),$(LOOP_MODELS))
 
+# macros cut at their pins in every proof: the modules of the macro models
+LOOP_CUT ?= $(filter fakeram%,$(basename $(notdir $(LOOP_MODELS))))
+
+# invariants of a link: MODULE.inv in the folder of the link's golden side (the record or
+# the proved version), read by scripts/loop_wrap.py; a link without one is proved plainly
+loop_invariants = $(wildcard $(1)/$(2).inv)
+
 # open route: yosys miter, then abc
 # Only a proof passes. A difference, no answer from every engine, a run past
 # LOOP_OPEN_WALL_S and a crash all fail, each with a line that says which.
 LOOP_OPEN_WALL_S ?= 1800
 LOOP_ABC_LIMIT_S ?= 600
 
-# $(call loop_equiv_open,MODULE,WORK), with the lists in $(LOOP_DIR)/equiv/WORK
+# $(call loop_equiv_open,MODULE,WORK,INVARIANTS,CLOCK MODEL), with the lists in $(LOOP_DIR)/equiv/WORK
 loop_equiv_open = log=$(LOOP_DIR)/equiv/$(2)/yosys.log; status=0; \
   env LOOP_TOP=$(1) LOOP_WORK=$(LOOP_DIR)/equiv/$(2) LOOP_CLOCK=$(LOOP_CLOCK) \
+  LOOP_CUT="$(LOOP_CUT)" LOOP_INVARIANTS=$(3) LOOP_CLOCK_MODEL=$(4) \
   LOOP_RESET=$(LOOP_RESET) LOOP_RESET_CYCLES=$(LOOP_RESET_CYCLES) LOOP_ABC_LIMIT_S=$(LOOP_ABC_LIMIT_S) \
   LOOP_RECORD_LIST=$(LOOP_DIR)/equiv/$(2)/record_open.f LOOP_RTL_LIST=$(LOOP_DIR)/equiv/$(2)/rtl_open.f \
   timeout --kill-after=30 $(LOOP_OPEN_WALL_S) yosys -q -c scripts/loop_equiv.tcl > $$log 2>&1 || status=$$?; \
-  if [ $$status -eq 0 ] && grep 'proved by' $$log; then exit 0; fi; \
+  if [ $$status -eq 0 ] && grep 'proved by' $$log; then grep 'cut at their pins' $$log; exit 0; fi; \
   case $$status in \
     0) echo "$(1): FAIL, the open route ended without a proof ($$log)" ;; \
     1) grep ERROR $$log || echo "$(1): FAIL, yosys exit 1 without a message ($$log)" ;; \
@@ -64,13 +84,23 @@ loop-equiv: $(addprefix loop-equiv-,$(LOOP_MODULES))
 	@test -n "$(LOOP_MODULES)" || { echo "loop-equiv: no file of $(LOOP_RECORD_DIR) has a namesake in rtl/"; exit 1; }
 	@echo "loop-equiv: $(words $(LOOP_MODULES)) modules proved"
 
-# the record against rtl/, or against the proved version and that against rtl/
+# each link of the chain: the record against the first version (or rtl/), each version
+# against the next, the last against rtl/. A link that fails stops the module's proof.
 $(addprefix loop-equiv-,$(LOOP_MODULES)): loop-equiv-%:
 	$(if $(value loop_equiv_$(LOOP_EQUIV_ROUTE)),,@echo "loop-equiv: FAIL, no route named $(LOOP_EQUIV_ROUTE)"; exit 1)
-	@$(call loop_lists,$*,$(LOOP_RECORD_FILES),$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),$(LOOP_PROVED_FILES),$(LOOP_RTL_FILES)))
-	@$(call loop_equiv_$(LOOP_EQUIV_ROUTE),$*,$*)
-	$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),@$(call loop_lists,$*.proved,$(LOOP_PROVED_FILES),$(LOOP_RTL_FILES)))
-	$(if $(wildcard $(LOOP_PROVED_DIR)/$*.sv),@echo "$*: proved version against rtl/" && $(call loop_equiv_$(LOOP_EQUIV_ROUTE),$*,$*.proved))
+	@$(subst ;;, && ,$(foreach pair,$(call loop_links,$*),( $(call loop_link,$*,$(firstword $(subst @, ,$(pair))),$(filter-out rtl/,$(word 2,$(subst @, ,$(pair))))) );;))true
+
+# the links of a module's chain, each as GOLDEN@CANDIDATE, rtl/ for the RTL itself
+loop_links = $(join $(addsuffix @,$(call loop_chain,$(1))),$(wordlist 2,999,$(call loop_chain,$(1))) rtl/)
+
+# one link: $(call loop_link,MODULE,GOLDEN DIR,CANDIDATE DIR or none for rtl/)
+loop_link = echo "$(1): $(2) against $(or $(3),rtl/)"; \
+	$(call loop_lists,$(1)$(call loop_work_suffix,$(2)),$(call loop_side_files,$(2)),$(call loop_side_files,$(3))) && \
+	$(call loop_equiv_$(LOOP_EQUIV_ROUTE),$(1),$(1)$(call loop_work_suffix,$(2)),$(call loop_invariants,$(2),$(1)),$(call loop_model,$(2),$(1)))
+
+# the work folder of a link: MODULE for the record's link, MODULE.proved for the first
+# version's, MODULE.proved.N for version N
+loop_work_suffix = $(if $(filter $(LOOP_RECORD_DIR),$(1)),,$(if $(filter $(LOOP_PROVED_DIR),$(1)),.proved,.proved.$(notdir $(1))))
 
 loop-trace:
 	python3 scripts/loop_trace.py --design $(LOOP_DESIGN) --record-dir $(LOOP_RECORD_DIR) \

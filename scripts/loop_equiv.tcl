@@ -4,15 +4,116 @@ set clock $::env(LOOP_CLOCK)
 set reset $::env(LOOP_RESET)
 set reset_cycles $::env(LOOP_RESET_CYCLES)
 
+# Macros are cut at their pins: each instance of a module named in LOOP_CUT is read as a black
+# box, its outputs become inputs that both sides share and its inputs become outputs that the
+# miter compares. A proof then holds for any macro behind those pins, and the proof carries no
+# memory array as state.
+set cut_modules {}
+if {[info exists ::env(LOOP_CUT)]} {
+  set cut_modules $::env(LOOP_CUT)
+}
+
+# A link with invariants: each side is read under a wrapper, loop_check, that adds an output for
+# each invariant of that side (scripts/loop_wrap.py), and the miter compares those outputs too.
+# The invariants only strengthen the induction; a proof proves them with the ports.
+set invariants ""
+if {[info exists ::env(LOOP_INVARIANTS)]} {
+  set invariants $::env(LOOP_INVARIANTS)
+}
+set module $top
+
+# the clock gate of the RTL, read as a register enable (scripts/loop_ungate.py)
+set gate_module orford_clock_gate
+if {[info exists ::env(LOOP_GATE)]} {
+  set gate_module $::env(LOOP_GATE)
+}
+
+# How clocks are modelled: 'enables' reads each clock gate as the enable of the registers
+# behind it, so that every register is one latch stepped once a cycle; 'edges' keeps the
+# gates' latch model and turns every clock edge into logic (clk2fflogic), which doubles the
+# state. The engines do better with one or the other on different links, so a link may name
+# its model (LOOP_CLOCK_MODEL).
+set clock_model enables
+if {[info exists ::env(LOOP_CLOCK_MODEL)] && $::env(LOOP_CLOCK_MODEL) ne ""} {
+  set clock_model $::env(LOOP_CLOCK_MODEL)
+}
+if {$clock_model ni {enables edges}} {
+  error "$module: FAIL, no clock model named $clock_model"
+}
+set gate_args {}
+if {$clock_model eq "enables"} {
+  set gate_args [list --blackboxed-module $gate_module]
+}
+if {$invariants ne ""} {
+  set top loop_check
+}
+
+# the list of one side, with the wrapper of that side added where the link has invariants
+proc side_list {side list_file} {
+  if {$::invariants eq ""} {
+    return $list_file
+  }
+  set handle [open $list_file]
+  set files [split [string trim [read $handle]] "\n"]
+  close $handle
+  set source [lsearch -inline -all $files */$::module.sv]
+  if {[llength $source] != 1} {
+    error "$::module: FAIL, the $side list holds [llength $source] files named $::module.sv"
+  }
+  set wrapper $::work/$side.wrap.sv
+  exec python3 scripts/loop_wrap.py --module $::module --source [lindex $source 0] \
+    --invariants $::invariants --side $side --out $wrapper
+  set wrapped $::work/$side.wrap.f
+  set handle [open $wrapped w]
+  puts $handle [join [concat $files [list $wrapper]] "\n"]
+  close $handle
+  return $wrapped
+}
+
 proc read_variant {name list_file} {
   set handle [open $list_file]
   set files [split [string trim [read $handle]] "\n"]
   close $handle
-  yosys read_slang --top $::top {*}$files
+  set cut_args {}
+  foreach cut $::cut_modules {
+    lappend cut_args --blackboxed-module $cut
+  }
+  yosys read_slang --top $::top {*}$::gate_args {*}$cut_args {*}$files
   yosys hierarchy -top $::top
   yosys proc
   yosys chformal -remove
   yosys flatten
+  foreach cut $::cut_modules {
+    yosys tee -q -o $::work/cut_count.txt select -count $::top/t:$cut
+    set handle [open $::work/cut_count.txt]
+    set count [regexp -inline {[0-9]+} [read $handle]]
+    close $handle
+    if {$count > 0} {
+      yosys expose -evert $::top/t:$cut
+      puts "$::module: $count instance(s) of $cut cut at their pins in the $name"
+    }
+  }
+  # the clock gates become register enables, so that every register runs on the one clock
+  if {$::clock_model eq "edges"} {
+    yosys memory -nomap
+    yosys memory_map
+    yosys opt_clean
+    yosys rename $::top $name
+    yosys design -stash $name
+    return
+  }
+  yosys write_rtlil $::work/$name.flat.il
+  yosys design -reset
+  set ::env(LOOP_UNGATE_IN) $::work/$name.flat.il
+  set ::env(LOOP_UNGATE_OUT) $::work/$name.ungated.il
+  set ::env(LOOP_UNGATE_CLOCK) $::clock
+  set ::env(LOOP_UNGATE_GATE) $::gate_module
+  if {[catch {exec yosys -q -y scripts/loop_ungate.py 2>@1} output]} {
+    error "$::module: FAIL, the $name's clock gates could not be read as enables: $output"
+  }
+  puts $output
+  yosys read_rtlil $::work/$name.ungated.il
+  yosys hierarchy -top $::top
   yosys memory -nomap
   yosys memory_map
   yosys opt_clean
@@ -20,11 +121,35 @@ proc read_variant {name list_file} {
   yosys design -stash $name
 }
 
-read_variant golden $::env(LOOP_RECORD_LIST)
-read_variant candidate $::env(LOOP_RTL_LIST)
+read_variant golden [side_list golden $::env(LOOP_RECORD_LIST)]
+read_variant candidate [side_list candidate $::env(LOOP_RTL_LIST)]
 
 yosys design -copy-from golden -as golden golden
 yosys design -copy-from candidate -as candidate candidate
+
+# A link whose invariant file names registers 'apart' compares every other register that both
+# sides name alike, as an output of the miter: the proof then carries the whole register
+# correspondence of the two sides, which makes it inductive where the engines do not find it
+# alone. The registers named apart are renamed on the candidate side, so they are left out.
+set apart {}
+if {$invariants ne ""} {
+  set handle [open $invariants]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*apart\s+(\S+)\s*(#.*)?$} $line -> name]} {
+      lappend apart $name
+    }
+  }
+  close $handle
+}
+if {[llength $apart] > 0} {
+  yosys cd candidate
+  foreach name $apart {
+    yosys rename $name loop_apart.$name
+  }
+  yosys cd ..
+  yosys expose -dff -shared golden candidate
+  puts "$module: the registers that both sides name alike are compared too, but for [llength $apart] named apart"
+}
 yosys miter -equiv -flatten -ignore_gold_x golden candidate miter
 yosys hierarchy -top miter
 yosys opt -fast
@@ -38,10 +163,14 @@ close $handle
 # start both sides from the state that the reset leaves
 # Registers that the reset does not set start at zero in both designs, as in a two-state
 # simulation. A difference that only their power-up value could show is not seen here.
+# With clock model 'enables' every register runs on the clock port (scripts/loop_ungate.py
+# checks that), so each register is one latch of the AIGER model, stepped once a cycle.
 if {$clock_count > 0} {
   yosys sim -clock in_$clock -resetn in_$reset -rstlen $reset_cycles -n $reset_cycles -zinit -w miter
   yosys setundef -init -zero
-  yosys clk2fflogic
+  if {$clock_model eq "edges"} {
+    yosys clk2fflogic
+  }
 }
 yosys techmap
 yosys opt -fast
@@ -51,8 +180,12 @@ yosys setundef -zero
 yosys write_aiger -zinit $work/miter.aig
 
 # prove with abc: the sequential engines first, then interpolation
+# abc runs in the work folder, where dprove leaves the part that it could not solve
 proc abc_run {engine} {
-  catch {exec yosys-abc -c "read_aiger $::work/miter.aig; strash; $engine"} output
+  set here [pwd]
+  cd $::work
+  catch {exec yosys-abc -c "read_aiger miter.aig; strash; $engine"} output
+  cd $here
   set handle [open $::work/abc.log a]
   puts $handle "== $engine\n$output"
   close $handle
@@ -72,11 +205,11 @@ file delete $work/abc.log
 foreach engine $engines {
   set output [abc_run $engine]
   if {[regexp -line -nocase {^[^\n]*(not equivalent|was asserted|\mSATISFIABLE)[^\n]*} $output line]} {
-    error "$top: record and rtl differ: [string trim $line]"
+    error "$module: record and rtl differ: [string trim $line]"
   }
   if {[regexp -line {^(Networks are equivalent|Property proved|UNSATISFIABLE)} $output]} {
-    puts "$top: record = rtl: proved by [lindex $engine 0]"
+    puts "$module: record = rtl: proved by [lindex $engine 0]"
     return
   }
 }
-error "$top: FAIL, no answer from dprove, nor from pdr or int in $limit s each"
+error "$module: FAIL, no answer from dprove, nor from pdr or int in $limit s each"
