@@ -221,11 +221,11 @@ to M9 over the whole outline, so the top connects to the block only on the
 M9 pin shapes. The block's grid stacks from the M1 and M2 rails straight up
 to M9 (``flow/pdn.tcl``).
 
-The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r16
-measured 1.04% on ``VDD`` and 1.11% on ``VSS``, with ideal sources on the 26
+The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r18
+measured 0.94% on ``VDD`` and 1.11% on ``VSS``, with ideal sources on the 26
 VDD and 28 VSS M9 pin shapes, so the block takes 37% of the limit and leaves
 1.89% (11.9 mV) for the top's grid down to these pins. The power of the
-workload run was 144.3 mW (r16).
+workload run was 144.3 mW (r18; r16 read the same).
 
 The SRAM power in that analysis is an estimate, not characterized data:
 
@@ -308,8 +308,11 @@ logic.
 Sign-off status
 ---------------
 
-The base revision is signed off: the whole sign-off run r16, on commit
-7ba71f3, ended SIGNOFF PASS with 28 checks passed. The ECO revision is not
+The base revision is signed off: the whole sign-off run r18, on commit
+11552f3, ended SIGNOFF PASS with 28 checks passed (r16, on commit 7ba71f3,
+did so before the motion store's room fix). The hand-off views and the
+routed ECO of r17 were built on r16's layout; the fix gave a new netlist
+and layout, so both are to be built again on r18's. The ECO revision is not
 signed off. Its routed ECO (r17) is built within its cell budget and meets
 timing in its own script's timing, but the equivalence checker gave no
 answer on it, and no whole sign-off run of it has been made.
@@ -323,45 +326,45 @@ answer on it, and no whole sign-off run of it has been made.
      - Run
      - ECO revision
    * - setup, functional mode, SS
-     - met, +22.6 ps (+92.5 ps at TT, +127.8 ps at FF)
-     - r16
+     - met, +10.1 ps (+80.9 ps at TT, +120.1 ps at FF)
+     - r18
      - not run; +14.5 ps in the ECO script's own timing (r17)
    * - hold, both modes
-     - met, +3.3 ps at FF, +13.5 ps at TT, +21.3 ps at SS
-     - r16
+     - met, +5.3 ps at FF, +15.1 ps at TT, +24.8 ps at SS
+     - r18
      - not run; +4.8 ps at FF in the ECO script's own timing (r17)
    * - other timing checks (clocks, electrical, sdc, constrained,
        exceptions, corners, parasitics)
      - passed
-     - r16
+     - r18
      - not run
    * - equivalence and RTL
      - passed
-     - r16
+     - r18
      - no answer from the equivalence checker (r17)
    * - DRC
      - passed on 105 of 522 windows
-     - r16
+     - r18
      - not run
    * - LVS
      - passed
-     - r16
+     - r18
      - not run
    * - static IR drop
-     - passed, 1.04% on ``VDD``, 1.11% on ``VSS``
-     - r16
+     - passed, 0.94% on ``VDD``, 1.11% on ``VSS``
+     - r18
      - not run
    * - bench, coverage, mutants
-     - passed, 6 mutant survivors
-     - r16
+     - passed, 5 mutant survivors
+     - r18
      - bench and mutants passed on the RTL (r14)
    * - gate-level bench
      - passed, 12 runs on both netlists
-     - r16
+     - r18
      - not run
    * - frozen (clock tree, pins, pin order, outline)
      - not applicable
-     - r16
+     - r18
      - not run (``signoff/orford_eco.toml``)
    * - cells added and moved (at most 150 and 600)
      - not applicable

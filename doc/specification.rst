@@ -882,7 +882,8 @@ this state was written at the write itself.
   count plus ``fm_written``, which is a register kept beside the count. The
   loop's start reads a room register that holds the count's compare with
   six, for which ``fm_write`` selects between the compares of the next count
-  and of the next count plus one.
+  and of the next count plus one, a four-bit sum that wraps as the count
+  does.
 * **History table.** It is updated when the next CU enters the loop, and
   that entry depends only on registers (t3 valid, L2 valid and the count
   above). ``mo_ready`` does not reach it.

@@ -41,6 +41,9 @@ r13e   4f31c71    routed       +13.0      0            +8.9      118 trk    0   
 r15    4f31c71    sign-off     stopped    n/a          n/a       n/a        n/a   77,888       r16_whole_signoff.rst
 r16    7774f58    sign-off     +22.6      0            +3.3      367 trk    0     78,392       r16_whole_signoff.rst
 r17    7774f58    ECO routed   +14.5      0.0          +4.8      n/a        0     +137 cells   r17_eco_layout.rst
+r18a   11552f3    placement    -190.9     -16.5        +7.4      n/a        n/a   76,895       r18_whole_signoff.rst
+r18b   11552f3    sign-off     +10.1      0            +5.3      324 trk    0     76,895       r18_whole_signoff.rst
+r19    11552f3    loop proof   n/a        n/a          n/a       n/a        n/a   n/a          r19_loop_proof.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -68,3 +71,8 @@ The r17 row is the ECO revision (RTL 7774f58 with the patches of ``eco/``)
 applied to the routed base of 7ba71f3 by ``flow/eco.tcl``, timed by the
 script's own extraction. Its netlist has not been proved equivalent to the
 patched RTL, so it is not a candidate for sign-off.
+
+r18b is the whole sign-off run of the motion store's room fix, SIGNOFF PASS
+with 28 checks passed; r18a is its placement before setup repair. r19 is
+the loop proof in links; it decided the motion store's room fix and leaves
+one link of the final motion undecided.

@@ -3,16 +3,16 @@ orford,bench_cu_per_kcycle,499.9
 orford,bench_cu_per_kcycle_per_context,499.9
 orford,bench_cycles,82662
 orford,bench_latency_cycles,13
-orford,cell_area_um2,14935.8
+orford,cell_area_um2,14777.2
 orford,core_area_um2,48666.3
 orford,die_area_um2,50643.8
 orford,excepted_endpoints,2552
 orford,exceptions,30
-orford,hold_slack_ns,0.003328
+orford,hold_slack_ns,0.005323
 orford,max_delays_ns,0.847
 orford,period_ns,0.847
-orford,power_mw,144.269
-orford,setup_slack_ns,0.022589
-orford,synth_cells,78392
+orford,power_mw,144.31
+orford,setup_slack_ns,0.010116
+orford,synth_cells,76895
 orford,timed_endpoints,80878
-orford,wire_length_um,944786
+orford,wire_length_um,970489
