@@ -88,7 +88,7 @@ loop-equiv: $(addprefix loop-equiv-,$(LOOP_MODULES))
 # against the next, the last against rtl/. A link that fails stops the module's proof.
 $(addprefix loop-equiv-,$(LOOP_MODULES)): loop-equiv-%:
 	$(if $(value loop_equiv_$(LOOP_EQUIV_ROUTE)),,@echo "loop-equiv: FAIL, no route named $(LOOP_EQUIV_ROUTE)"; exit 1)
-	@$(subst ;;, && ,$(foreach pair,$(call loop_links,$*),( $(call loop_link,$*,$(firstword $(subst @, ,$(pair))),$(filter-out rtl/,$(word 2,$(subst @, ,$(pair))))) );;))true
+	@$(subst _LOOP_NEXT_, && ,$(foreach pair,$(call loop_links,$*),( $(call loop_link,$*,$(firstword $(subst @, ,$(pair))),$(filter-out rtl/,$(word 2,$(subst @, ,$(pair))))) )_LOOP_NEXT_))true
 
 # the links of a module's chain, each as GOLDEN@CANDIDATE, rtl/ for the RTL itself
 loop_links = $(join $(addsuffix @,$(call loop_chain,$(1))),$(wordlist 2,999,$(call loop_chain,$(1))) rtl/)
