@@ -45,6 +45,7 @@ final motion, 2 -> 3                enables      dprove -C 100000 proved, 68 s
 final motion, 3 -> rtl/             enables      dprove -C 100000 undecided, 1,700 s
 final motion, 3 -> rtl/             enables      pdr              undecided, 600 s
 final motion, 3 -> rtl/, all regs   enables      ind -F 1, -F 2   not inductive
+final motion, 3 -> rtl/, all regs   enables      dprove, pdr      undecided when stopped
 final motion, 3 -> rtl/             reference    eqcheck (tools/) no answer, 811 s
 =================================== ============ ================ =========================
 
@@ -60,6 +61,15 @@ own count assertion as an invariant) stayed undecided, and is not used.
 
 This is also the proof's check of itself on a bad input: on the motion
 store before 11552f3 it reported ``record and rtl differ`` and failed.
+
+"All regs" is the link with ``apart u.last_record`` added to its invariant
+file: every register that both sides name alike (26 of them, listed by
+``scripts/loop_ungate.py``) is compared as well. A first form of it, with
+Yosys's ``expose -dff -shared``, left most registers out, because that pass
+does not take registers that drive only part of a wire. Yosys's ``sat
+-tempinduct`` on the same miter printed an induction counterexample whose
+first step shows compared registers apart while the miter's output is 0;
+that was not understood by the end of the run.
 
 The last link of the final motion differs from version 3 only in the enable
 of the last record's clock gate (``l2_valid`` against ``fm_write``). Its

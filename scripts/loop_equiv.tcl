@@ -108,6 +108,7 @@ proc read_variant {name list_file} {
   set ::env(LOOP_UNGATE_OUT) $::work/$name.ungated.il
   set ::env(LOOP_UNGATE_CLOCK) $::clock
   set ::env(LOOP_UNGATE_GATE) $::gate_module
+  set ::env(LOOP_UNGATE_REGS) $::work/$name.regs
   if {[catch {exec yosys -q -y scripts/loop_ungate.py 2>@1} output]} {
     error "$::module: FAIL, the $name's clock gates could not be read as enables: $output"
   }
@@ -130,7 +131,7 @@ yosys design -copy-from candidate -as candidate candidate
 # A link whose invariant file names registers 'apart' compares every other register that both
 # sides name alike, as an output of the miter: the proof then carries the whole register
 # correspondence of the two sides, which makes it inductive where the engines do not find it
-# alone. The registers named apart are renamed on the candidate side, so they are left out.
+# alone. The registers named apart are left out.
 set apart {}
 if {$invariants ne ""} {
   set handle [open $invariants]
@@ -142,13 +143,36 @@ if {$invariants ne ""} {
   close $handle
 }
 if {[llength $apart] > 0} {
-  yosys cd candidate
-  foreach name $apart {
-    yosys rename $name loop_apart.$name
+  if {$clock_model ne "enables"} {
+    error "$module: FAIL, registers named apart need the clock model 'enables'"
   }
-  yosys cd ..
-  yosys expose -dff -shared golden candidate
-  puts "$module: the registers that both sides name alike are compared too, but for [llength $apart] named apart"
+  # the wires that registers drive on each side, as scripts/loop_ungate.py listed them
+  foreach side {golden candidate} {
+    set handle [open $work/$side.regs]
+    set wires($side) {}
+    foreach line [split [string trim [read $handle]] "\n"] {
+      foreach wire [lrange [split $line "\t"] 1 end] {
+        lappend wires($side) {*}$wire
+      }
+    }
+    close $handle
+    set wires($side) [lsort -unique $wires($side)]
+  }
+  set compared 0
+  foreach wire $wires(golden) {
+    if {$wire in $apart || [lsearch -exact $wires(candidate) $wire] < 0} {
+      continue
+    }
+    set pattern [string map {[ ? ] ?} $wire]
+    yosys expose golden/w:$pattern candidate/w:$pattern
+    incr compared
+  }
+  foreach name $apart {
+    if {[lsearch -exact $wires(golden) $name] < 0 || [lsearch -exact $wires(candidate) $name] < 0} {
+      error "$module: FAIL, $name is named apart but is no register of both sides"
+    }
+  }
+  puts "$module: $compared registers that both sides name alike are compared too, [llength $apart] named apart"
 }
 yosys miter -equiv -flatten -ignore_gold_x golden candidate miter
 yosys hierarchy -top miter

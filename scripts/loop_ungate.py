@@ -148,6 +148,21 @@ def main():
 
     ys.run_pass("opt_clean", design)
     ys.run_pass(f"write_rtlil {target}", design)
+
+    # each register and the public wires that its output drives, for a link that compares
+    # the registers of both sides (scripts/loop_equiv.tcl)
+    registers = os.environ.get("LOOP_UNGATE_REGS")
+    if registers:
+        lines = []
+        for cell in module.cells_.values():
+            if cell.type.str() not in ("$dff", "$dffe"):
+                continue
+            wires = sorted({bit.wire.name.str()[1:] for bit in cell.getPort(ys.IdString("\\Q")).to_sigbit_vector()
+                            if bit.wire is not None and bit.wire.name.str().startswith("\\")})
+            lines.append(f"{cell.name.str()}\t{' '.join(wires)}\n")
+        with open(registers, "w") as handle:
+            handle.write("".join(sorted(lines)))
+
     print(f"{module.name.str()[1:]}: {len(gates)} clock gate(s) read as enables of {converted} register(s)")
 
 
