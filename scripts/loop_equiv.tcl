@@ -174,7 +174,7 @@ if {[llength $apart] > 0} {
   }
   puts "$module: $compared registers that both sides name alike are compared too, [llength $apart] named apart"
 }
-yosys miter -equiv -flatten -ignore_gold_x golden candidate miter
+yosys miter -equiv -flatten golden candidate miter
 yosys hierarchy -top miter
 yosys opt -fast
 
