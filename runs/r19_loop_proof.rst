@@ -85,3 +85,18 @@ tried for diagnosis and reported every compared signal proved but the last
 record and its readers. That result is not a proof: an unproven equivalence
 cell drives the candidate's readers with the golden's value, so everything
 behind the last record was compared against itself. It is not used.
+
+The one-sided miter
+-------------------
+
+Reading the induction counterexample above led to a fault of the proof
+script itself: the miter was built with ``-ignore_gold_x``, whose mask of x
+bits on the golden side is an ``$eqx`` against a constant x, and
+``setundef -zero`` turned that constant into 0 before the AIGER was
+written. The mask then read "golden bit is 0", so a difference counted only
+where the golden bit was 1 and the candidate's 0. A copy of the motion store
+with ``loop_room`` tied to 1 was reported "proved by dprove" by the old
+script and is found different in 2.2 s by the fixed one (commit e9460ff,
+which drops the option; after ``setundef`` no golden bit is x). The results
+in the table above before that commit are one-sided, and every link is
+proved again with the fixed script below.
