@@ -100,3 +100,10 @@ script and is found different in 2.2 s by the fixed one (commit e9460ff,
 which drops the option; after ``setundef`` no golden bit is x). The results
 in the table above before that commit are one-sided, and every link is
 proved again with the fixed script below.
+
+Proved again with the fixed script (``make -j3 -k loop-equiv`` into a
+scratch folder): the motion store (dprove, 2.8 s) and the motion out unit
+(dprove, 0.01 s). The final motion's chain was still in its first link when
+this record was written; its later links are not yet proved both ways. The
+last link with every register compared is still not inductive at depth 1
+both ways.
