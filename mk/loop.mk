@@ -17,7 +17,8 @@ loop_chain = $(LOOP_RECORD_DIR) $(foreach dir,$(LOOP_PROVED_DIRS),$(if $(wildcar
 # LOOP_MODEL.rtl/record.orford_final_motion = edges; 'enables' where none is named
 loop_model = $(or $(LOOP_MODEL.$(1).$(2)),enables)
 # The record against the first version of the final motion unit: dprove proved it in 299 s with
-# edges and left it undecided after 831 s with enables (run r19).
+# edges and left it undecided after 831 s with enables (run r19, both with the one-sided miter
+# that commit e9460ff fixed).
 LOOP_MODEL.$(LOOP_RECORD_DIR).orford_final_motion ?= edges
 LOOP_MODULES ?= $(sort $(foreach file,$(wildcard $(LOOP_RECORD_DIR)/*.sv),$(if $(filter %/$(notdir $(file)),$(LOOP_RTL_FILES)),$(basename $(notdir $(file))))))
 LOOP_CLOCK ?= clk
