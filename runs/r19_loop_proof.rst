@@ -103,7 +103,9 @@ proved again with the fixed script below.
 
 Proved again with the fixed script (``make -j3 -k loop-equiv`` into a
 scratch folder): the motion store (dprove, 2.8 s) and the motion out unit
-(dprove, 0.01 s). The final motion's chain was still in its first link when
-this record was written; its later links are not yet proved both ways. The
+(dprove, 0.01 s). In the final motion's first link (record against
+version 1, edge model) dprove gave no answer after 1,304 s both ways, and
+pdr was still running when the session ended; the later links were not
+reached, so none of the final motion's links is proved both ways. The
 last link with every register compared is still not inductive at depth 1
 both ways.
