@@ -16,10 +16,6 @@ loop_chain = $(LOOP_RECORD_DIR) $(foreach dir,$(LOOP_PROVED_DIRS),$(if $(wildcar
 # the clock model of a link, named by the golden side's folder and the module:
 # LOOP_MODEL.rtl/record.orford_final_motion = edges; 'enables' where none is named
 loop_model = $(or $(LOOP_MODEL.$(1).$(2)),enables)
-# The record against the first version of the final motion unit: dprove proved it in 299 s with
-# edges and left it undecided after 831 s with enables (run r19, both with the one-sided miter
-# that commit e9460ff fixed).
-LOOP_MODEL.$(LOOP_RECORD_DIR).orford_final_motion ?= edges
 LOOP_MODULES ?= $(sort $(foreach file,$(wildcard $(LOOP_RECORD_DIR)/*.sv),$(if $(filter %/$(notdir $(file)),$(LOOP_RTL_FILES)),$(basename $(notdir $(file))))))
 LOOP_CLOCK ?= clk
 LOOP_RESET ?= rst_n
@@ -38,18 +34,23 @@ LOOP_CUT ?= $(filter fakeram%,$(basename $(notdir $(LOOP_MODELS))))
 # invariants of a link: MODULE.inv in the folder of the link's golden side (the record or
 # the proved version), read by scripts/loop_wrap.py; a link without one is proved plainly
 loop_invariants = $(wildcard $(1)/$(2).inv)
+# refinement map of a link: MODULE.map in the same folder; a link with one is proved in one
+# step by scripts/loop_step.py rather than by the sequential engines
+loop_map = $(wildcard $(1)/$(2).map)
 
 # open route: yosys miter, then abc
 # Only a proof passes. A difference, no answer from every engine, a run past
 # LOOP_OPEN_WALL_S and a crash all fail, each with a line that says which.
 LOOP_OPEN_WALL_S ?= 1800
 LOOP_ABC_LIMIT_S ?= 600
+# the one-step check of a link with a map: the final motion's last link takes about 300 s
+LOOP_STEP_LIMIT_S ?= 1500
 
-# $(call loop_equiv_open,MODULE,WORK,INVARIANTS,CLOCK MODEL), with the lists in $(LOOP_DIR)/equiv/WORK
+# $(call loop_equiv_open,MODULE,WORK,INVARIANTS,CLOCK MODEL,MAP), with the lists in $(LOOP_DIR)/equiv/WORK
 loop_equiv_open = log=$(LOOP_DIR)/equiv/$(2)/yosys.log; status=0; \
   env LOOP_TOP=$(1) LOOP_WORK=$(LOOP_DIR)/equiv/$(2) LOOP_CLOCK=$(LOOP_CLOCK) \
-  LOOP_CUT="$(LOOP_CUT)" LOOP_INVARIANTS=$(3) LOOP_CLOCK_MODEL=$(4) \
-  LOOP_RESET=$(LOOP_RESET) LOOP_RESET_CYCLES=$(LOOP_RESET_CYCLES) LOOP_ABC_LIMIT_S=$(LOOP_ABC_LIMIT_S) \
+  LOOP_CUT="$(LOOP_CUT)" LOOP_INVARIANTS=$(3) LOOP_CLOCK_MODEL=$(4) LOOP_MAP=$(5) \
+  LOOP_RESET=$(LOOP_RESET) LOOP_RESET_CYCLES=$(LOOP_RESET_CYCLES) LOOP_ABC_LIMIT_S=$(LOOP_ABC_LIMIT_S) LOOP_STEP_LIMIT_S=$(LOOP_STEP_LIMIT_S) \
   LOOP_RECORD_LIST=$(LOOP_DIR)/equiv/$(2)/record_open.f LOOP_RTL_LIST=$(LOOP_DIR)/equiv/$(2)/rtl_open.f \
   timeout --kill-after=30 $(LOOP_OPEN_WALL_S) yosys -q -c scripts/loop_equiv.tcl > $$log 2>&1 || status=$$?; \
   if [ $$status -eq 0 ] && grep 'proved by' $$log; then grep 'cut at their pins' $$log; exit 0; fi; \
@@ -97,7 +98,7 @@ loop_links = $(join $(addsuffix @,$(call loop_chain,$(1))),$(wordlist 2,999,$(ca
 # one link: $(call loop_link,MODULE,GOLDEN DIR,CANDIDATE DIR or none for rtl/)
 loop_link = echo "$(1): $(2) against $(or $(3),rtl/)"; \
 	$(call loop_lists,$(1)$(call loop_work_suffix,$(2)),$(call loop_side_files,$(2)),$(call loop_side_files,$(3))) && \
-	$(call loop_equiv_$(LOOP_EQUIV_ROUTE),$(1),$(1)$(call loop_work_suffix,$(2)),$(call loop_invariants,$(2),$(1)),$(call loop_model,$(2),$(1)))
+	$(call loop_equiv_$(LOOP_EQUIV_ROUTE),$(1),$(1)$(call loop_work_suffix,$(2)),$(call loop_invariants,$(2),$(1)),$(call loop_model,$(2),$(1)),$(call loop_map,$(2),$(1)))
 
 # the work folder of a link: MODULE for the record's link, MODULE.proved for the first
 # version's, MODULE.proved.N for version N

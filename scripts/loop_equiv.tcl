@@ -128,6 +128,59 @@ read_variant candidate [side_list candidate $::env(LOOP_RTL_LIST)]
 yosys design -copy-from golden -as golden golden
 yosys design -copy-from candidate -as candidate candidate
 
+# A link with a refinement map (MODULE.map in the golden side's folder) is proved in one
+# step (scripts/loop_step.py): both sides' registers are cut, the golden registers are given
+# by the map from the candidate's, and one combinational check covers the outputs, the next
+# state and the state after the reset sequence. No sequential engine runs.
+if {[info exists ::env(LOOP_MAP)] && $::env(LOOP_MAP) ne ""} {
+  if {$clock_model ne "enables" || $invariants ne ""} {
+    error "$module: FAIL, a link with a map needs the clock model 'enables' and no invariant file"
+  }
+  foreach name {golden candidate} {
+    yosys design -reset
+    yosys design -copy-from $name -as $name $name
+    yosys sim -clock $clock -resetn $reset -rstlen $reset_cycles -n $reset_cycles -zinit -w $name
+    yosys write_rtlil $work/$name.step.il
+  }
+  set ::env(LOOP_STEP_WORK) $work
+  set ::env(LOOP_STEP_MAP) $::env(LOOP_MAP)
+  if {[catch {exec yosys -q -y scripts/loop_step.py 2>@1} output]} {
+    error "$module: FAIL, the one-step check could not be written: $output"
+  }
+  puts $output
+  set handle [open $::env(LOOP_RTL_LIST)]
+  set package [lsearch -inline -all [split [string trim [read $handle]] "\n"] *_pkg.sv]
+  close $handle
+  yosys design -reset
+  yosys read_slang --top loop_step {*}$package $work/golden.step.v $work/candidate.step.v $work/step.sv
+  yosys hierarchy -top loop_step
+  yosys proc
+  yosys flatten
+  yosys opt -fast
+  yosys write_rtlil $work/step.il
+  yosys delete -port loop_step/w:why loop_step/w:why_next loop_step/w:why_out
+  yosys techmap
+  yosys opt -fast
+  yosys aigmap
+  yosys setundef -zero
+  yosys write_aiger $work/step.aig
+  set here [pwd]
+  cd $work
+  catch {exec timeout $::env(LOOP_STEP_LIMIT_S) yosys-abc -c "read_aiger step.aig; strash; iprove -v"} output
+  cd $here
+  set handle [open $work/abc.log w]
+  puts $handle $output
+  close $handle
+  if {[regexp -line {^(Networks are (NOT EQUIVALENT|not equivalent)|SATISFIABLE)[^\n]*} $output line]} {
+    error "$module: the link's two sides differ, or the map or an invariant does not hold: [string trim $line] (see $work/step.il, outputs why, why_next, why_out and $work/step.json)"
+  }
+  if {[regexp -line {^(Networks are equivalent|UNSATISFIABLE)} $output]} {
+    puts "$module: the link's two sides are equal: proved by iprove in one step with the map $::env(LOOP_MAP)"
+    return
+  }
+  error "$module: FAIL, no answer from iprove on the one-step check in $::env(LOOP_STEP_LIMIT_S) s"
+}
+
 # A link whose invariant file names registers 'apart' compares every other register that both
 # sides name alike, as an output of the miter: the proof then carries the whole register
 # correspondence of the two sides, which makes it inductive where the engines do not find it
