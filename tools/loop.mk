@@ -8,7 +8,7 @@ loop_equiv_team = env LOOP_CLOCK=$(LOOP_CLOCK) LOOP_RESET=$(LOOP_RESET) LOOP_RES
   if [ $$status -eq 0 ]; then exit 0; fi; \
   if [ $$status -ne 2 ]; then echo "$(1): FAIL, team route exit $$status"; exit $$status; fi; \
   echo "$(1): no answer from eqcheck, the open route decides"; \
-  $(call loop_equiv_open,$(1),$(2),$(3),$(4))
+  $(call loop_equiv_open,$(1),$(2),$(3),$(4),$(5))
 
 LOOP_WALL_S ?= 900
 
