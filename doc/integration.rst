@@ -140,16 +140,17 @@ Clocks
    * - ``clk``
      - 0.847 ns
      - the decoder core clock
-     - 220 to 287 ps at SS, 135 to 171 ps at FF
+     - 259 to 327 ps at SS, 154 to 194 ps at FF
    * - ``axi_clk``
      - 1.25 ns
      - the clock of the AXI fabric on the north edge
-     - 187 to 202 ps at SS, 121 to 131 ps at FF
+     - 186 to 202 ps at SS, 118 to 129 ps at FF
 
 The two clocks are asynchronous to each other, and every crossing lies
 inside the block's AXI FIFOs, so the top needs no exception between them.
 In scan shift both clocks run at 10 ns. The insertion delays are the models'
-clock tree paths at the smallest input slew (run r12). Port budgets count
+clock tree paths at the smallest input slew, from the views of r18's layout
+(``make handoff-base`` at commit 7d39501; r12's layout read 220 to 287 ps at SS). Port budgets count
 from the mean clock arrival at the port registers, so a top that balances
 its clocks to the block must take these delays into account.
 
@@ -310,9 +311,10 @@ Sign-off status
 
 The base revision is signed off: the whole sign-off run r18, on commit
 11552f3, ended SIGNOFF PASS with 28 checks passed (r16, on commit 7ba71f3,
-did so before the motion store's room fix). The hand-off views and the
-routed ECO of r17 were built on r16's layout; the fix gave a new netlist
-and layout, so both are to be built again on r18's. The ECO revision is not
+did so before the motion store's room fix). The hand-off views of the
+base are built on r18's layout and pass their check (``make handoff-base``
+at commit 7d39501). The routed ECO of r17 was built on r16's layout; the
+fix gave a new netlist and layout, so it is to be built again on r18's. The ECO revision is not
 signed off. Its routed ECO (r17) is built within its cell budget and meets
 timing in its own script's timing, but the equivalence checker gave no
 answer on it, and no whole sign-off run of it has been made.
@@ -371,6 +373,6 @@ answer on it, and no whole sign-off run of it has been made.
      -
      - 137 added, 0 moved (r17)
    * - hand-off views and their check
-     - built and passed on the layout of r16 (``make handoff-base``)
-     - r16
+     - built and passed on the layout of r18 (``make handoff-base``)
+     - r18
      - passed for the stand-in only
