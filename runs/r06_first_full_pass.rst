@@ -16,7 +16,7 @@ Flow
 ============================ ========== ========== ========== ==============
 Stage                        WNS (ps)   TNS (ns)   Hold (ps)  Instances
 ============================ ========== ========== ========== ==============
-synthesis (gatesyn estimate) -178.2     n/a        n/a        77,161
+synthesis (own estimate)     -178.2     n/a        n/a        77,161
 detailed placement           -97.2      -11.1      -14.7      92,709
 clock trees and repair       -301.3     -44.2      -307.2     94,689
 global route and repair      -84.8      -10.9      +7.7       114,747
@@ -112,7 +112,7 @@ Own checks
 Check                          Result on r06                                Seen to fail on
 ============================== ============================================ ========
 make check-routed              pass, setup -77.0 ps listed as pending       a router report with one violation; an SDC with a set_load on a missing port; an SDC without the mo_ output delays (129 unconstrained endpoints); an empty pending list
-make equiv (eqcheck)           equivalent, about 2 minutes                  (the loop's route refused a changed copy, r04)
+make equiv (equivalence)       equivalent, about 2 minutes                  (the loop's route refused a changed copy, r04)
 make scan-sim                  pass, 18,276 flops on 16 chains              a cut scan input; two flops swapped in the chain list; a chain-15 flop on clk
 make checks                    4 of 4 pass: SLVT 14.8%, start 63.84%,       every cell in SLVT; a placement at 64.37%; an unbuilt tree; an extra loop register; a multicycle path onto the loop
                                port clocks built, loop two cycles

@@ -46,7 +46,7 @@ final motion, 3 -> rtl/             enables      dprove -C 100000 undecided, 1,7
 final motion, 3 -> rtl/             enables      pdr              undecided, 600 s
 final motion, 3 -> rtl/, all regs   enables      ind -F 1, -F 2   not inductive
 final motion, 3 -> rtl/, all regs   enables      dprove, pdr      undecided when stopped
-final motion, 3 -> rtl/             reference    eqcheck (tools/) no answer, 811 s
+final motion, 3 -> rtl/             reference    equivalence      no answer, 811 s
 =================================== ============ ================ =========================
 
 The motion store's difference is real: with the count of finished records
