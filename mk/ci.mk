@@ -1,5 +1,5 @@
 CI_DIR := $(BUILD)/ci
-CI_STEPS ?= lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack early \
+CI_STEPS ?= lint lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack early \
   check-floorplan final check-routed equiv scan-sim checks
 
 .PHONY: ci ci-lock-design-bench ci-mutants ci-coverage check-placed-slack
@@ -20,7 +20,7 @@ ci-coverage:
 # lanes
 # The steps run in five lanes, one step of a lane at a time. The thread counts
 # below keep the lanes within 15 cores together: layout 8 (4 once routed),
-# placed checks 2, routed checks 4, sign-off runs 4 and loop proofs 1.
+# lint and placed checks 2, routed checks 4, sign-off runs 4 and loop proofs 1.
 CI_LANES := 5
 CI_THREADS ?= SYNTH_THREADS=8 PNR_THREADS=8 CHECK_THREADS=4 EQUIV_THREADS=4 SIM_THREADS=4 \
   SIGNOFF_JOBS=4 EARLY_JOBS=2 LOOP_THREADS=1 BENCH_JOBS=4
@@ -38,6 +38,8 @@ CI_NEEDS_checks := final
 
 # the step before in the same lane
 # scan-sim and checks both make the bench's macro models, so they share a lane.
+# lint runs in the placed lane while that lane waits for place.
+CI_AFTER_check-placed-slack := lint
 CI_AFTER_early := check-placed-slack
 CI_AFTER_check-floorplan := early
 CI_AFTER_scan-sim := equiv
