@@ -1070,3 +1070,19 @@ them.
        line-buffer writes have left the queue and the writer has taken the
        previous CTU. Its slot is then written completely (header and four
        quarters). The cycle in which the last CU leaves the table is free.
+
+The hold on slot requests never changes a transfer, only the cycle of AR
+bursts. Each CU carries the parity of its CTU through stages f and g, and a
+request is held while a CU whose parity differs from that of the CTU in stage
+2 is in either of them. Nothing else reads that bit. A CU takes its window
+bank's header table into t1 at the end of stage g, and its collocated records
+have already been read from the bank by then. A new header enters the bank
+only with the third R beat of the slot's first burst, after the request has
+crossed to ``axi_clk`` in the AR FIFO and the beats have crossed back in the R
+FIFO, each through a two-flop synchronizer (Orford specification, section
+Clocks and crossings). It therefore arrives after every CU of the earlier CTU
+has left stage g, with or without the hold. A fault in the hold (an inverted
+parity bit in stage f, for example) only moves slot requests, and with them the
+cycles in which the windows fill. Both are free, so no check at the ports can
+detect such a fault. This holds for every value of ``NUM_CONTEXTS``, because
+other contexts can only delay a request further.
