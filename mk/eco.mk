@@ -103,30 +103,48 @@ $(ECO_DIR)/synth/orford.v: $(ECO_DESIGN) constraints/func.sdc tools/synth.tcl
 eco-mutants: $(ECO_DESIGN)
 	signoff run signoff/orford_eco.toml -j 2 --only mutants --out $(ECO_DIR)/signoff-mutants
 
-# the routed ECO netlist against the changed RTL. The hints are the base synthesis's stages,
-# because the ECO netlist is the base's with a few edits: with the resynthesis's stages the proof
-# gave no answer in 1,500 s.
+# the routed ECO netlist is proved against the changed RTL in two links. The ECO netlist against
+# the changed RTL's resynthesis, whose registers carry the same names, and that netlist against the
+# changed RTL with the stages of its own synthesis, as make equiv does for the base.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
-ECO_EQUIV_HINTS ?= $(SYNTH_DIR)/reports/stages
+ECO_EQUIV_NETLIST_HINTS ?= $(ECO_DIR)/synth/reports/stages
 
-.PHONY: eco-equiv
+.PHONY: eco-equiv eco-equiv-netlists eco-equiv-synth eco-equiv-direct
 
-eco-equiv:
-	@test -f $(ECO_DIR)/eco_final.v || { echo "equiv: FAIL, no ECO netlist at $(ECO_DIR)/eco_final.v"; exit 1; }
-	@test -f $(ECO_DIR)/synth/files.f || { echo "equiv: FAIL, no file list of the changed RTL; run make eco-synth"; exit 1; }
-	$(call prove_equal,$(ECO_DIR)/eco_final.v,$(ECO_EQUIV_DIR),$(ECO_DIR)/synth/files.f,$(ECO_EQUIV_HINTS))
+eco-equiv: eco-equiv-netlists eco-equiv-synth
+
+eco-equiv-netlists: $(ECO_DIR)/eco_final.v $(ECO_DIR)/synth/orford.v
+	mkdir -p $(ECO_EQUIV_DIR)/netlists
+	realpath $(ECO_DIR)/synth/orford.v > $(ECO_EQUIV_DIR)/netlists/files.f
+	$(call prove_equal,$(ECO_DIR)/eco_final.v,$(ECO_EQUIV_DIR)/netlists/work,$(ECO_EQUIV_DIR)/netlists/files.f,$(ECO_EQUIV_NETLIST_HINTS))
+
+eco-equiv-synth: $(ECO_DIR)/synth/orford.v
+	$(call prove_equal,$(ECO_DIR)/synth/orford.v,$(ECO_EQUIV_DIR)/synth,$(ECO_DIR)/synth/files.f,$(ECO_DIR)/synth/reports/stages)
+
+# the ECO netlist straight against the changed RTL, guided by the stages of both syntheses
+eco-equiv-direct: $(ECO_DIR)/eco_final.v $(ECO_DIR)/synth/orford.v
+	$(call prove_equal,$(ECO_DIR)/eco_final.v,$(ECO_EQUIV_DIR)/direct,$(ECO_DIR)/synth/files.f,$(SYNTH_DIR)/reports/stages:$(ECO_DIR)/synth/reports/stages)
 
 # the merge estimation region ECO as an edit list on the routed base: the region test is
-# synthesized alone and mapped onto the base's nets, the rest is fixed in the generator
+# synthesized alone and mapped onto registers of the base, and every other object of the base that
+# an edit touches is found by query in the routed netlist that make final built
 ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_REGION_EDITS := $(ECO_DIR)/edits.tcl
 
 .PHONY: eco-edits
 
-eco-edits: eco/region_patch.sv eco/region_patch.sdc scripts/eco_patch_edits.py
+eco-edits: $(ECO_REGION_EDITS)
+
+$(ECO_PATCH_DIR)/region_patch.v: eco/region_patch.sv eco/region_patch.sdc
 	mkdir -p $(ECO_PATCH_DIR)
-	$(call synthesize_patch,region_patch,eco/region_patch.sv,eco/region_patch.sdc,$(ECO_PATCH_DIR)/region_patch.v) \
+	$(call synthesize_patch,region_patch,eco/region_patch.sv,eco/region_patch.sdc,$@.new) \
 	  > $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
-	python3 scripts/eco_patch_edits.py --patch $(ECO_PATCH_DIR)/region_patch.v --output eco/edits.tcl
+	mv $@.new $@
+
+$(ECO_REGION_EDITS): $(ECO_PATCH_DIR)/region_patch.v scripts/eco_patch_edits.py scripts/eco_edits.py $(BUILD)/flow/stamps/7.done
+	python3 scripts/eco_patch_edits.py --patch $(ECO_PATCH_DIR)/region_patch.v --base $(LAYOUT_DIR)/final.v \
+	  --output $@.new --log $(ECO_DIR)/edits_query.log
+	mv $@.new $@
 
 # the mapped region test against the neighbour fetch's own expressions, over every input
 .PHONY: eco-patch-proof

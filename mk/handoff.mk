@@ -12,7 +12,7 @@ ECO_ROUTED_SDC ?= $(ECO_ROUTED_ODB:.odb=.sdc)
 ECO_ROUTED_DEF ?= $(ECO_ROUTED_ODB:.odb=.def)
 ECO_ROUTED_GDS ?= $(ECO_ROUTED_ODB:.odb=.gds)
 
-.PHONY: handoff handoff-base handoff-eco handoff-eco-input
+.PHONY: handoff handoff-base handoff-eco
 
 handoff: handoff-base handoff-eco
 
@@ -56,16 +56,7 @@ $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.de
 
 handoff-base: $(HANDOFF_DIR)/base/done
 
-# eco: the patched routed database, which has no rule here
+# eco: the patched routed database, which make eco-layout builds on the base
 $(eval $(call handoff_revision,eco,$(ECO_ROUTED_ODB),$(ECO_ROUTED_SDC),$(ECO_ROUTED_DEF),$(ECO_ROUTED_GDS)))
 
-handoff-eco-input:
-	@for file in $(ECO_ROUTED_ODB) $(ECO_ROUTED_SDC) $(ECO_ROUTED_DEF) $(ECO_ROUTED_GDS); do \
-	  if [ ! -f $$file ]; then \
-	    echo "handoff: the ECO revision has no $$file; build it with make eco-layout, or set ECO_ROUTED_ODB"; \
-	    exit 1; \
-	  fi; \
-	done
-
-handoff-eco: handoff-eco-input
-	$(MAKE) --no-print-directory $(HANDOFF_DIR)/eco/done
+handoff-eco: $(HANDOFF_DIR)/eco/done

@@ -1,26 +1,341 @@
 #!/usr/bin/env python3
-"""Writes eco/edits.tcl, the edit list of the merge estimation region ECO on the routed base.
+"""Writes the edit list of the merge estimation region ECO on the routed base.
 
 The region test is taken from the synthesized netlist of eco/region_patch.sv, whose ports are
-mapped onto registers and nets of the routed base. The rest of the edits are fixed below.
+mapped onto registers of the routed base. Every other object of the base that an edit touches is
+found by query in the routed netlist, from registers named by the RTL, their pins and the cells
+that drive or load them; no name that one synthesis or repair generated is written here. A query
+that finds nothing, or finds a cell, driver or load count other than the one it expects, stops the
+script with the object's name, and nothing is written.
 """
 import argparse
+import itertools
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_edits import Netlist, family, is_register  # noqa: E402
 
 CONTEXT = 'g_context[0].u_context'
 NF = CONTEXT + '.u_neighbor_fetch'
 FM = CONTEXT + '.u_final_motion'
+CONFIG = CONTEXT + '.u_config'
 QUEUE = 'u_intake.g_queue[0].head_item'
 REGISTER = 'DFFHQNx1_ASAP7_75t_L'
 OUTPUTS = ('Y', 'CON', 'SN')
+
+# bit fields of a configuration item, as the package of the patched RTL gives them
+MAX_MERGE_LO = 36
+MERGE_LEVEL_LO = 33
+
+# the queue head bits that the region test reads, each through its own buffer
+ITEM_BITS = [*range(42, 58), *range(61, 64)]
+
+# registers whose other inputs make a gate part of a neighbour's availability
+AVAILABILITY_SOURCES = ('t3_pending', 't3_posavail', 't3_record')
+
+
+class QueryError(Exception):
+    pass
+
+
+def fail(message):
+    raise QueryError(message)
+
+
+class Base:
+    """The routed base netlist, with the queries of the edit list."""
+
+    def __init__(self, path):
+        self.net = Netlist(path)
+        self.log = []
+
+    def note(self, text):
+        self.log.append(text)
+
+    def cell(self, inst):
+        return self.net.cells[inst]
+
+    def register(self, rtl_name):
+        """the one register instance of an RTL name, whatever suffix synthesis gave it"""
+        found = [inst for inst in self.net.cells if inst.startswith(rtl_name + '$') and is_register(self.cell(inst))]
+        if len(found) != 1:
+            fail(f'register {rtl_name}: {len(found)} instances found, 1 expected')
+        return found[0]
+
+    def pin(self, inst, pin):
+        net = self.net.pins[inst].get(pin)
+        if net is None:
+            fail(f'{inst} ({self.cell(inst)}) has no connected pin {pin}')
+        return net
+
+    def driver(self, net, families=None):
+        if net not in self.net.driver:
+            fail(f'net {net} has no driver')
+        inst, pin = self.net.driver[net]
+        if families and family(self.cell(inst)) not in families:
+            fail(f'driver {inst} of {net} is {self.cell(inst)}, expected {" or ".join(families)}')
+        return inst
+
+    def loads(self, net):
+        return self.net.loads.get(net, [])
+
+    def inputs(self, inst):
+        return {pin: net for pin, net in self.net.pins[inst].items() if pin not in OUTPUTS and pin != 'QN'}
+
+    def output(self, inst):
+        outs = [net for pin, net in self.net.pins[inst].items() if pin in OUTPUTS or pin == 'QN']
+        if len(outs) != 1:
+            fail(f'{inst} ({self.cell(inst)}) has {len(outs)} outputs, 1 expected')
+        return outs[0]
+
+    # ------------------------------------------------------------------ value through buffers
+    def value_of(self, net):
+        """(register, true) where the net is a register's QN through buffers and inverters only,
+        with true set when the net holds the register's value and clear when it holds QN"""
+        true = False
+        for _ in range(16):
+            if net not in self.net.driver:
+                return None
+            inst = self.net.driver[net][0]
+            cell = self.cell(inst)
+            if is_register(cell):
+                return inst, true
+            kind = family(cell)
+            if kind == 'INV':
+                true = not true
+            elif not (kind == 'BUF' or kind.startswith('HB')):
+                return None
+            net = self.net.pins[inst]['A']
+        return None
+
+    # ------------------------------------------------------------------ merge level
+    def max_merge_terms(self):
+        """load, hold and reset nets of max_merge[0], which resets to 0 as merge_level does.
+        Its D is expected as AO32: load & item & not-reset | value & hold."""
+        reg = self.register(f'{CONFIG}.max_merge[0]')
+        gate = self.driver(self.pin(reg, 'D'), ['AO32'])
+        pins = self.inputs(gate)
+        if pins.get('A2') != pins.get('A3'):
+            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: A2 and A3 differ, the item term expected on both')
+        if self.value_of(pins['B1']) == (reg, True):
+            hold = pins['B2']
+        elif self.value_of(pins['B2']) == (reg, True):
+            hold = pins['B1']
+        else:
+            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: no B input holds the value of the register')
+        load = pins['A1']
+        term = self.driver(pins['A2'], ['AND2'])
+        item = self.register(f'{QUEUE}[{MAX_MERGE_LO}]')
+        term_pins = self.inputs(term)
+        others = [net for net in term_pins.values() if self.value_of(net) != (item, True)]
+        if len(others) != 1:
+            fail(f'{term} ({self.cell(term)}): expected the value of {item} and one reset term, found {term_pins}')
+        not_reset = others[0]
+        # the reset itself: the input of the first inverter behind the not-reset term
+        net = not_reset
+        for _ in range(8):
+            inst = self.driver(net)
+            kind = family(self.cell(inst))
+            if kind == 'INV':
+                reset = self.net.pins[inst]['A']
+                break
+            if not (kind == 'BUF' or kind.startswith('HB')):
+                fail(f'not-reset term {not_reset} of {term}: reached {inst} ({self.cell(inst)}) before an inverter')
+            net = self.net.pins[inst]['A']
+        else:
+            fail(f'not-reset term {not_reset} of {term}: no inverter within 8 buffers')
+        self.note(f'max_merge[0]: D gate {gate} ({self.cell(gate)}), load {load} ({len(self.loads(load))} loads), '
+                  f'hold {hold} ({len(self.loads(hold))} loads), reset {reset} behind {not_reset}')
+        return load, hold, reset
+
+    # ------------------------------------------------------------------ stage select of t3_info
+    def t3_select(self):
+        """the gate at the D of t3_info[108] and, for each input, the stage register whose bit 176
+        it carries (with its polarity) or None for a select"""
+        reg = self.register(f'{FM}.t3_info[108]')
+        gate = self.driver(self.pin(reg, 'D'))
+        if not re.match(r"^(AO|OA)\d+$", family(self.cell(gate))):
+            fail(f'driver {gate} of the D of {reg} is {self.cell(gate)}, an AO or OA gate expected')
+        stages = {self.register(f'{CONTEXT}.{stage}_cu[176]'): stage for stage in ('g', 't1', 't2')}
+        mapping = {}
+        for pin, net in self.inputs(gate).items():
+            value = self.value_of(net)
+            if value and value[0] in stages:
+                mapping[pin] = (stages[value[0]], value[1])
+            else:
+                for source in self.cone_registers(net, 4):
+                    if source in stages:
+                        fail(f'{gate} pin {pin}: {net} reads {source} through logic; a select or a plain copy expected')
+                mapping[pin] = (None, net)
+        found = {stage for stage, _ in mapping.values() if stage}
+        if found != {'g', 't1', 't2'}:
+            fail(f'{gate} ({self.cell(gate)}) at the D of {reg} reads bit 176 of {sorted(found)}, of g, t1 and t2 expected')
+        self.note(f't3_info[108]: D gate {gate} ({self.cell(gate)}), pins {mapping}')
+        l2 = self.register(f'{FM}.l2_info[108]')
+        if self.value_of(self.pin(l2, 'D')) != (reg, True):
+            fail(f'D of {l2} is not the value of {reg} through buffers and inverters')
+        return self.cell(gate), mapping
+
+    def cone_registers(self, net, depth):
+        found = set()
+        stack = [(net, depth)]
+        while stack:
+            net, left = stack.pop()
+            if net not in self.net.driver:
+                continue
+            inst = self.net.driver[net][0]
+            if is_register(self.cell(inst)):
+                found.add(inst)
+            elif left:
+                stack.extend((n, left - 1) for n in self.inputs(inst).values())
+            else:
+                found.add('...')
+        return found
+
+    # ------------------------------------------------------------------ history fold
+    def fold_split(self):
+        """where the fold (last_record[81:80] not DIR_NONE) goes. Every net that carries the fold or
+        its inverse, found by its function of the two registers, and each gate pin that it reaches,
+        which is an availability pin when the gate's other inputs read only the neighbour slots.
+        Returns the nets to split, each with its polarity and the pins that move."""
+        bits = [self.register(f'{FM}.last_record[{bit}]') for bit in (80, 81)]
+        table = {}
+
+        def truth(net):
+            if net in table:
+                return table[net]
+            table[net] = None
+            if net not in self.net.driver:
+                return None
+            inst = self.net.driver[net][0]
+            if inst in bits:
+                index = bits.index(inst)
+                # QN: the inverse of the register
+                table[net] = tuple(not combo[index] for combo in itertools.product((0, 1), repeat=2))
+                return table[net]
+            if is_register(self.cell(inst)):
+                return None
+            values = {}
+            for pin, source in self.inputs(inst).items():
+                result = truth(source)
+                if result is None:
+                    return None
+                values[pin] = result
+            rows = []
+            for row in range(4):
+                result = evaluate(family(self.cell(inst)), {pin: value[row] for pin, value in values.items()})
+                if result is None:
+                    return None
+                rows.append(result)
+            table[net] = tuple(rows)
+            return table[net]
+
+        fold = (False, True, True, True)
+        no_fold = tuple(not value for value in fold)
+        copies = {}
+        for bit in bits:
+            stack = [self.pin(bit, 'QN')]
+            while stack:
+                net = stack.pop()
+                for inst, _ in self.loads(net):
+                    if is_register(self.cell(inst)):
+                        continue
+                    out = self.output(inst)
+                    if out in copies:
+                        continue
+                    result = truth(out)
+                    if result in (fold, no_fold):
+                        copies[out] = 'fold' if result == fold else 'no_fold'
+                        stack.append(out)
+                    elif result is not None:
+                        stack.append(out)
+        if not copies:
+            fail(f'no net carries the fold of {bits[0]} and {bits[1]}')
+
+        def kind_of(inst, pin):
+            others = set()
+            for other_pin, net in self.inputs(inst).items():
+                if net not in copies:
+                    others |= self.cone_registers(net, 8) or {'...'}
+            names = {re.sub(r'\[\d+\]\$.*$', '', name.rsplit('.', 1)[-1]) for name in others}
+            return 'availability' if names <= set(AVAILABILITY_SOURCES) else 'history'
+
+        leaves = {}
+
+        def classes(net):
+            found = set()
+            for inst, pin in self.loads(net):
+                out = self.output(inst) if not is_register(self.cell(inst)) else None
+                if out in copies and family(self.cell(inst)) in ('BUF', 'INV'):
+                    found |= classes(out)
+                else:
+                    leaves[(inst, pin)] = kind_of(inst, pin)
+                    found.add(leaves[(inst, pin)])
+            return found
+
+        roots = [net for net in copies
+                 if not all(source in copies for source in self.inputs(self.net.driver[net][0]).values())]
+        splits = []
+
+        def visit(net):
+            moved = []
+            for inst, pin in self.loads(net):
+                out = self.output(inst) if not is_register(self.cell(inst)) else None
+                if out in copies and family(self.cell(inst)) in ('BUF', 'INV'):
+                    below = classes(out)
+                    if below == {'history'}:
+                        moved.append((inst, pin))
+                    elif 'history' in below:
+                        visit(out)
+                elif leaves[(inst, pin)] == 'history':
+                    moved.append((inst, pin))
+            if moved:
+                splits.append((net, copies[net], moved))
+
+        for root in roots:
+            classes(root)
+            visit(root)
+        counts = {kind: sum(1 for value in leaves.values() if value == kind) for kind in ('availability', 'history')}
+        self.note(f'fold: {len(copies)} nets carry it, roots {roots}; gate pins {counts}')
+        for (inst, pin), kind in sorted(leaves.items()):
+            if kind == 'availability':
+                self.note(f'fold: availability pin {inst}/{pin} ({self.cell(inst)}) stays')
+        for net, polarity, moved in splits:
+            self.note(f'fold: split {net} ({polarity}, driver {self.net.driver[net][0]}), '
+                      f'{len(moved)} of {len(self.loads(net))} loads move')
+        if not counts['availability']:
+            fail('fold: no availability pin found; the fold would move whole')
+        self.fold_copies = copies
+        self.fold_leaves = leaves
+        return splits
+
+
+def evaluate(kind, values):
+    """a combinational cell of the kit on one row, or None for a cell that is not modelled"""
+    v = values
+    if kind == 'INV':
+        return not v['A']
+    if kind == 'BUF' or kind.startswith('HB'):
+        return v['A']
+    letters = [v[pin] for pin in sorted(v)]
+    simple = re.match(r'^(AND|OR|NAND|NOR|XOR|XNOR)\d$', kind)
+    if simple:
+        op = simple.group(1)
+        if op in ('AND', 'NAND'):
+            result = all(letters)
+        elif op in ('OR', 'NOR'):
+            result = any(letters)
+        else:
+            result = sum(letters) % 2 == 1
+        return not result if op in ('NAND', 'NOR', 'XNOR') else result
+    return None
 
 
 def head_item(bit):
     return f'{QUEUE}[{bit}]$_DFFE_PP_/QN'
 
-
-# the queue head bits that the region test reads, each through its own buffer
-ITEM_BITS = [*range(42, 58), *range(61, 64)]
 
 
 def port_map():
@@ -75,14 +390,28 @@ def braced(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--patch', required=True, help='synthesized netlist of eco/region_patch.sv')
+    parser.add_argument('--base', required=True, help='netlist of the routed base that the edits apply to')
     parser.add_argument('--output', required=True)
+    parser.add_argument('--log', help='what each query found')
     args = parser.parse_args()
+
+    base = Base(args.base)
+    try:
+        load, hold, reset = base.max_merge_terms()
+        select_cell, select_pins = base.t3_select()
+        splits = base.fold_split()
+    except QueryError as error:
+        print(f'eco edits: FAIL, {error}', file=sys.stderr)
+        sys.exit(1)
 
     ports = port_map()
     gates = topological(patch_gates(args.patch))
     internal = sorted({net for _, _, pins in gates for _, net in pins if net not in ports})
 
-    lines = ['# generated by scripts/eco_patch_edits.py from the synthesized eco/region_patch.sv', '']
+    lines = [f'# generated by scripts/eco_patch_edits.py from the synthesized eco/region_patch.sv and the',
+             f'# routed base {os.path.basename(args.base)} (sha256 {sha256(args.base)})', '']
+    lines += [f'# query: {text}' for text in base.log]
+    lines.append('')
     lines.append('use_cluster spare_context0')
     lines.append('')
 
@@ -93,34 +422,36 @@ def main():
     names += [f'eco_level_n{index}' for index in range(3)]
     names += [f'eco_keep_far{index}' for index in range(5)]
     names += ['eco_ends_region', 'eco_ends_region_n', 'eco_f_end', 'eco_f_end_n', 'eco_g_end', 'eco_g_end_n',
-             'eco_t1_end', 'eco_t1_end_n', 'eco_t2_end', 'eco_t2_end_n', 'eco_fm_end_n', 'eco_fm_end',
-             'eco_t3_end_n', 'eco_l2_end', 'eco_l2_end_n', 'eco_no_fold']
+              'eco_t1_end', 'eco_t1_end_n', 'eco_t2_end', 'eco_t2_end_n', 'eco_t2_value', 'eco_fm_end',
+              'eco_t3_end_n', 'eco_l2_end', 'eco_l2_end_n', 'eco_l2_value']
+    names += [f'eco_fold{index}' for index in range(len(splits))]
     names += [f'eco_region_{net.strip("_")}' for net in internal]
     lines += [f'new_net {braced(name)}' for name in names]
     lines.append('')
 
-    # merge level: the load and reset terms of max_merge[0], which resets to 0 too
+    # merge level: the load, hold and reset terms of max_merge[0], which resets to 0 too
     lines.append('# merge level registers')
     for index in range(3):
+        item = base.register(f'{QUEUE}[{MERGE_LEVEL_LO + index}]')
         lines.append(f'new_gate eco_merge_level_q{index} INVx1_ASAP7_75t_L '
                      f'{{A {braced(f"eco_merge_level_n{index}")} Y {braced(f"eco_merge_level{index}")}}}')
         lines.append(f'new_gate eco_merge_level_item{index} NOR2x1_ASAP7_75t_L '
-                     f'{{A net17561 B {braced(head_item(33 + index))} Y {braced(f"eco_merge_level_item{index}")}}}')
+                     f'{{A {braced(reset)} B {braced(item + "/QN")} Y {braced(f"eco_merge_level_item{index}")}}}')
         lines.append(f'new_gate eco_merge_level_mux{index} AO22x1_ASAP7_75t_L '
-                     f'{{A1 {braced(f"eco_merge_level{index}")} A2 net9128 B1 net9129 '
+                     f'{{A1 {braced(f"eco_merge_level{index}")} A2 {braced(hold)} B1 {braced(load)} '
                      f'B2 {braced(f"eco_merge_level_item{index}")} Y {braced(f"eco_merge_level_d{index}")}}}')
-        lines.append(f'new_register {braced(f"{CONTEXT}.u_config.merge_level[{index}]$_SDFFE_PP0P_")} {REGISTER} '
+        lines.append(f'new_register {braced(f"{CONFIG}.merge_level[{index}]$_SDFFE_PP0P_")} {REGISTER} '
                      f'{{D {braced(f"eco_merge_level_d{index}")} QN {braced(f"eco_merge_level_n{index}")}}} \\')
-        lines.append(f'  {braced(f"{CONTEXT}.u_config.max_merge[0]$_SDFFE_PP0P_")}')
+        lines.append(f'  {braced(base.register(f"{CONFIG}.max_merge[0]"))}')
     lines.append('')
 
     # the queue head drives the neighbour availability, which is late, so the region test
     # adds one buffer input to each of its nets and no more
     lines.append('# queue head taps')
     for bit in ITEM_BITS:
-        register = head_item(bit).rsplit('/', 1)[0]
+        register = base.register(f'{QUEUE}[{bit}]')
         lines.append(f'new_gate eco_item_buffer{bit} BUFx2_ASAP7_75t_SL '
-                     f'{{A {braced(head_item(bit))} Y eco_item{bit}}}')
+                     f'{{A {braced(register + "/QN")} Y eco_item{bit}}}')
         lines.append(f'place_beside eco_item_buffer{bit} {braced(register)}')
     lines.append('')
 
@@ -140,51 +471,79 @@ def main():
     # the old availability is the late input, so it meets the region term at one strong gate
     # beside the register
     lines.append('# merge cus lose the neighbours inside their region')
-    for index in range(5):
-        register = f'{NF}.s_posavail[{index}]$_DFFE_PP_'
+    posavail = [base.register(f'{NF}.s_posavail[{index}]') for index in range(5)]
+    for index, register in enumerate(posavail):
         lines.append(f'new_gate eco_keep_buffer{index} BUFx4_ASAP7_75t_SL {{A eco_keep{index} Y eco_keep_far{index}}}')
         lines.append(f'new_gate eco_posavail_and{index} AND2x2_ASAP7_75t_SL '
                      f'{{A {braced(register + "/D")} B eco_keep_far{index} Y eco_posavail{index}}}')
         lines.append(f'place_beside eco_posavail_and{index} {braced(register)}')
-    for index in range(5):
-        lines.append(f'reconnect {braced(f"{NF}.s_posavail[{index}]$_DFFE_PP_")} D {braced(f"eco_posavail{index}")}')
+    for index, register in enumerate(posavail):
+        lines.append(f'reconnect {braced(register)} D {braced(f"eco_posavail{index}")}')
     lines.append('')
 
     # each stage on the clock leaf of its neighbour bit, so the same clock gate loads it
     lines.append('# region end through the pipeline')
     lines.append(f'new_register {braced(NF + ".s_ends_region$_DFFE_PP_")} {REGISTER} '
-                 f'{{D eco_ends_region QN eco_ends_region_n}} {braced(NF + ".s_posavail[0]$_DFFE_PP_")}')
-    stages = [('f', 'eco_ends_region_n', f'{CONTEXT}.f_cu[177]$_DFF_P_', f'{CONTEXT}.f_cu[176]$_DFF_P_'),
-              ('g', 'eco_f_end_n', f'{CONTEXT}.g_cu[177]$_DFF_P_', f'{CONTEXT}.g_cu[176]$_DFF_P_'),
-              ('t1', 'eco_g_end_n', f'{CONTEXT}.t1_cu[177]$_DFFE_PP_', f'{CONTEXT}.t1_cu[176]$_DFFE_PP_'),
-              ('t2', 'eco_t1_end_n', f'{CONTEXT}.t2_cu[177]$_DFFE_PP_', f'{CONTEXT}.t2_cu[176]$_DFFE_PP_')]
+                 f'{{D eco_ends_region QN eco_ends_region_n}} {braced(posavail[0])}')
+    stages = [('f', 'eco_ends_region_n', f'{CONTEXT}.f_cu[177]$_DFF_P_', f'{CONTEXT}.f_cu[176]'),
+              ('g', 'eco_f_end_n', f'{CONTEXT}.g_cu[177]$_DFF_P_', f'{CONTEXT}.g_cu[176]'),
+              ('t1', 'eco_g_end_n', f'{CONTEXT}.t1_cu[177]$_DFFE_PP_', f'{CONTEXT}.t1_cu[176]'),
+              ('t2', 'eco_t1_end_n', f'{CONTEXT}.t2_cu[177]$_DFFE_PP_', f'{CONTEXT}.t2_cu[176]')]
     for stage, source, register, sibling in stages:
         lines.append(f'new_gate eco_{stage}_end_d INVx1_ASAP7_75t_L {{A {source} Y eco_{stage}_end}}')
         lines.append(f'new_register {braced(register)} {REGISTER} {{D eco_{stage}_end QN eco_{stage}_end_n}} '
-                     f'{braced(sibling)}')
+                     f'{braced(base.register(sibling))}')
 
-    # the stage select of t3_info[108], which takes t2, t1 or g as bit 108 does
-    lines.append('new_gate eco_fm_end_select OA222x2_ASAP7_75t_L '
-                 '{A1 eco_t2_end_n A2 {_107157_/A2} B1 eco_g_end_n B2 {_107157_/B2} '
-                 'C1 eco_t1_end_n C2 {_107157_/C2} Y eco_fm_end_n}')
-    lines.append('new_gate eco_fm_end_d INVx1_ASAP7_75t_L {A eco_fm_end_n Y eco_fm_end}')
+    # bit 109 of t3_info takes t2, t1 or g by the same selects as bit 108: a copy of the gate at
+    # the D of bit 108, with each stage's bit 176 replaced by its bit 177 in the same polarity.
+    # The value of stage x's bit 177 is the D of the stage after it, and t2's is a new inverter.
+    value = {'g': 'eco_t1_end', 't1': 'eco_t2_end', 't2': 'eco_t2_value'}
+    lines.append('new_gate eco_t2_value_d INVx1_ASAP7_75t_L {A eco_t2_end_n Y eco_t2_value}')
+    connections = []
+    for pin, (stage, other) in sorted(select_pins.items()):
+        if stage is None:
+            connections.append(f'{pin} {braced(other)}')
+        else:
+            connections.append(f'{pin} {value[stage] if other else f"eco_{stage}_end_n"}')
+    output_pin = 'Y'
+    lines.append(f'new_gate eco_fm_end_select {select_cell} {{{" ".join(connections)} {output_pin} eco_fm_end}}')
+    t3_sibling = base.register(f'{FM}.t3_info[108]')
     lines.append(f'new_register {braced(FM + ".t3_info[109]$_DFFE_PP_")} {REGISTER} '
-                 f'{{D eco_fm_end QN eco_t3_end_n}} {braced(FM + ".t3_info[108]$_DFFE_PP_")}')
+                 f'{{D eco_fm_end QN eco_t3_end_n}} {braced(t3_sibling)}')
     lines.append('new_gate eco_l2_end_d INVx1_ASAP7_75t_L {A eco_t3_end_n Y eco_l2_end}')
     lines.append(f'new_register {braced(FM + ".l2_info[109]$_DFFE_PP_")} {REGISTER} '
-                 f'{{D eco_l2_end QN eco_l2_end_n}} {braced(FM + ".l2_info[108]$_DFFE_PP_")}')
+                 f'{{D eco_l2_end QN eco_l2_end_n}} {braced(base.register(FM + ".l2_info[108]"))}')
     lines.append('')
 
-    # _024187_ is the routed base's inverted fold, the AND of last_record[81:80] inverted. The
-    # availability gates of pending neighbours stay on it, and the three buffers of the history
-    # side move to the new term.
+    # the history side of the fold takes fold & l2_info.ends_region; the availability of pending
+    # neighbours stays on the old fold. Each net that feeds both gets a gate beside its driver,
+    # and the loads of the history side move onto it.
     lines.append('# history fold')
-    lines.append('new_gate eco_no_fold OR2x2_ASAP7_75t_L {A _024187_ B eco_l2_end_n Y eco_no_fold}')
-    for buffer in ('rebuffer10940', 'rebuffer14439', 'rebuffer21925'):
-        lines.append(f'reconnect {buffer} A eco_no_fold')
+    if any(polarity == 'fold' for _, polarity, _ in splits):
+        lines.append('new_gate eco_l2_value_d INVx1_ASAP7_75t_L {A eco_l2_end_n Y eco_l2_value}')
+    for index, (net, polarity, moved) in enumerate(splits):
+        if polarity == 'no_fold':
+            lines.append(f'new_gate eco_fold_split{index} OR2x2_ASAP7_75t_L '
+                         f'{{A {braced(net)} B eco_l2_end_n Y eco_fold{index}}}')
+        else:
+            lines.append(f'new_gate eco_fold_split{index} AND2x2_ASAP7_75t_L '
+                         f'{{A {braced(net)} B eco_l2_value Y eco_fold{index}}}')
+        lines.append(f'place_beside eco_fold_split{index} {braced(base.net.driver[net][0])}')
+        for inst, pin in moved:
+            lines.append(f'reconnect {braced(inst)} {pin} eco_fold{index}')
 
     with open(args.output, 'w') as out:
         out.write('\n'.join(lines) + '\n')
+    if args.log:
+        with open(args.log, 'w') as out:
+            out.write('\n'.join(base.log) + '\n')
+    for text in base.log:
+        print(f'eco edits: {text}')
+
+
+def sha256(path):
+    import hashlib
+    return hashlib.sha256(open(path, 'rb').read()).hexdigest()
 
 
 if __name__ == '__main__':
