@@ -44,6 +44,7 @@ r17    7774f58    ECO routed   +14.5      0.0          +4.8      n/a        0   
 r18a   11552f3    placement    -190.9     -16.5        +7.4      n/a        n/a   76,895       r18_whole_signoff.rst
 r18b   11552f3    sign-off     +10.1      0            +5.3      324 trk    0     76,895       r18_whole_signoff.rst
 r19    11552f3    loop proof   n/a        n/a          n/a       n/a        n/a   n/a          r19_loop_proof.rst
+r22    0eb5626    ECO routed   +1.1       0.0          +8.3      n/a        0     +139 cells   r22_eco_on_r18.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -76,3 +77,8 @@ r18b is the whole sign-off run of the motion store's room fix, SIGNOFF PASS
 with 28 checks passed; r18a is its placement before setup repair. r19 is
 the loop proof in links; it decided the motion store's room fix and leaves
 one link of the final motion undecided.
+
+The r22 row is the ECO revision applied by ``flow/eco.tcl`` to the routed
+base that commit 0eb5626 rebuilt from 11552f3's inputs, timed by the ECO
+variant's final report. Its netlist differs from the changed RTL in 250
+registers, so it is not signed off.
