@@ -118,3 +118,34 @@ The proof of ``make loop-equiv`` fails the same way when it runs past
 ``LOOP_OPEN_WALL_S`` (1800 s) or gets no proof from any engine.
 ``tools/README.rst`` gives the outcomes of each route.
 
+
+ECO revision
+------------
+
+The ECO revision is the frozen sources with the patches of ``eco/`` applied
+to a copy in ``build/eco/src`` (``make eco-rtl``). Its bench, mutants, loop
+proof and traces run on that copy (``make eco-bench``, ``make eco-mutants``,
+``make eco-loop-equiv``, ``make eco-loop-trace``).
+
+The routed ECO is built by ``make eco-layout`` on a copy of the routed base.
+Its edit list is written by ``make eco-edits`` from the base's routed
+netlist: every object that an edit touches is found from registers that the
+RTL names, and the script stops on a query that finds nothing or an
+unexpected cell. The new registers go on the clock leaf of their sibling
+bit and into existing scan chains, and no clock-tree cell changes.
+
+The ECO netlist is proved against the changed RTL in two links, because the
+resynthesis of the changed RTL keeps the RTL's register names:
+
+=============================== ======================================= ============================
+Target                          Golden and candidate                    Hints
+=============================== ======================================= ============================
+``make eco-equiv-netlists``     changed RTL's resynthesis, ECO netlist  the resynthesis's stages
+``make eco-equiv-synth``        changed RTL, its resynthesis            the resynthesis's stages
+``make eco-equiv-direct``       changed RTL, ECO netlist                both syntheses' stages
+=============================== ======================================= ============================
+
+``make eco-equiv`` runs the first two. ``make eco-check-routed``, ``make
+eco-scan-sim`` and ``make eco-checks`` run the routed-design check, the scan
+shift simulation and the layout checks on the ECO layout, with the ECO's
+sign-off configuration, scan chains and parasitics.
