@@ -104,14 +104,20 @@ Resynthesis against the changed RTL                    63 s     EQUIVALENT
 ====================================================== ======== =====================================
 
 The first link pairs the registers by name, since both netlists keep the
-RTL's register names. The 2,159 unpaired registers of r17 came from the
-direct route, which guided the changed RTL's reference with the base
-synthesis's stages: the reference numbers its registers in order, so every
-register after the first new one took another number than the hints gave
-it, and the ECO netlist's clock gates were the base synthesis's. In the
-first link only 19 clock gates of the resynthesis have no partner, and the
-difference it reports is real. The direct route was not run again, because
-the cause of the difference is the edit list.
+RTL's register names. It counted 20,155 registers, clock gates and macros in
+the resynthesis and 20,136 in the ECO netlist, and only the 19 clock gates
+that the resynthesis has beyond the base synthesis's found no partner. The
+difference it reports is real (see below).
+
+The direct route, the ECO netlist against the changed RTL with the stages of
+both syntheses as hints (``make eco-equiv-direct EQUIV_THREADS=4``), was run
+once more and gave no answer in its 1,800 s budget, which counts as a
+failure. It counted 19,021 stores in the RTL's reference against 20,136 in
+the ECO netlist, and ended before its diagnosis, so which registers r17's run left
+without a partner (2,159 of them) was not confirmed. The likely cause is
+that the RTL's reference numbers its words in order, so that the base
+synthesis's hints name other registers once the changed RTL adds some, but
+that was not shown.
 
 Why the fold split fails
 ------------------------
