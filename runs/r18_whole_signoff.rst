@@ -47,6 +47,18 @@ Placed setup WNS (ps)          -56.6              -190.9
 Starting utilization           64.21%             63.96%
 ============================== ================== ==================
 
+The timed endpoints are counted once in each mode and summed: 40,445
+distinct pins with a setup or hold check in the functional mode and 40,433
+in the shift mode, read from the timer's slack table at SS
+(``timing/func/SS/sta.tsv`` and ``timing/shift/SS/sta.tsv`` of the sign-off
+in release run r23, which rebuilt this layout bit for bit). In the
+functional mode they are the D pins of the registers (19,049), the scan
+inputs of the 18,457 scan flops, 1,645 clock-gate enables, the macros'
+inputs, 384 outputs and the reset pins of the synchronizers.
+r09's figure of 39,811 is the endpoint count of one check (setup, functional
+mode, SS), and its whole run counted 80,438 timed endpoints in the same way
+as r16 and r18.
+
 The placed slack is before any setup repair, with ideal clocks; its worst
 paths (read with the placed database) are ``mo_ready`` into the store's room
 register (-190.9 ps) and into L2's valid bit (-112.6 ps), scaling stage 2
