@@ -29,6 +29,13 @@ ECO revision
   three attempts: r17 on r16's layout (three buffers moved, never proved),
   r22 (every copy split by query) and r22's search over the ten pins of the
   list cone. A correct ECO needs the shared cones rebuilt with both folds.
+* Even with a correct edit list, the sign-off run may not decide the ECO
+  netlist: against the resynthesis of the changed RTL its equiv check left
+  15 registers of arithmetic undecided and its rtl check 206 (``t3_col_mv``,
+  ``t3_same``, the collocated window's quotient and the temporal scaler),
+  where r18's run decided every point of the base (r22). The resynthesis
+  builds that arithmetic differently from the base synthesis that the ECO
+  netlist keeps. This was not looked into further.
 * The routed ECO of r17 was built on r16's layout and is replaced by r22's,
   built on r18's base.
 
