@@ -15,9 +15,9 @@ Views
 and ``make handoff-base`` or ``make handoff-eco`` builds one of them. The
 base views come from the routed database of the layout flow, the ECO views
 from the routed database of the ECO step, whose path is the make variable
-``ECO_ROUTED_ODB`` (default ``build/eco/eco_final.odb``). If that database
-is missing, ``make handoff-eco`` stops with a message. None of the views is
-kept in the repository.
+``ECO_ROUTED_ODB`` (default ``build/eco/eco_final.odb``). When that database
+is missing, ``make handoff-eco`` builds the ECO layout on the base first.
+None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -310,69 +310,79 @@ Sign-off status
 ---------------
 
 The base revision is signed off: the whole sign-off run r18, on commit
-11552f3, ended SIGNOFF PASS with 28 checks passed (r16, on commit 7ba71f3,
-did so before the motion store's room fix). The hand-off views of the
-base are built on r18's layout and pass their check (``make handoff-base``
-at commit 7d39501). The routed ECO of r17 was built on r16's layout; the
-fix gave a new netlist and layout, so it is to be built again on r18's. The ECO revision is not
-signed off. Its routed ECO (r17) is built within its cell budget and meets
-timing in its own script's timing, but the equivalence checker gave no
-answer on it, and no whole sign-off run of it has been made.
+11552f3, ended SIGNOFF PASS with 28 checks passed, and the base part of
+``make signoff`` from a clean checkout of commit 0eb5626 (run r23) rebuilt
+the same layout bit for bit and passed the same 28 checks with equal figures.
+Its hand-off views are built on that layout and pass their check (``make
+handoff-base``, r22's build).
+
+The ECO revision is not signed off. Its routed ECO (r22) is built on r18's
+layout within its budget (139 cells added, none moved, no clock-tree cell
+changed) and meets timing, and its views are built and pass their check
+(``make handoff-eco``), but its netlist differs from the changed RTL in 250
+registers of the final motion unit's list outputs. Those views therefore
+describe a layout whose function is not the ECO revision's, and must not be
+taken for it. The whole sign-off run of the ECO revision (r23) lists the differing registers as open in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 10 30
+   :widths: 28 32 8 32
 
    * - Check
      - Base revision
      - Run
-     - ECO revision
-   * - setup, functional mode, SS
-     - met, +10.1 ps (+80.9 ps at TT, +120.1 ps at FF)
-     - r18
-     - not run; +14.5 ps in the ECO script's own timing (r17)
+     - ECO revision (whole run of r23)
+   * - setup, functional mode
+     - met, +10.1 ps at SS, +80.9 ps at TT, +120.1 ps at FF
+     - r18, r23
+     - slack passed (r23); +1.1 ps at SS in the ECO variant's final report (r22)
    * - hold, both modes
      - met, +5.3 ps at FF, +15.1 ps at TT, +24.8 ps at SS
-     - r18
-     - not run; +4.8 ps at FF in the ECO script's own timing (r17)
+     - r18, r23
+     - slack passed (r23); +8.3 ps at FF (r22)
    * - other timing checks (clocks, electrical, sdc, constrained,
        exceptions, corners, parasitics)
      - passed
-     - r18
-     - not run
+     - r18, r23
+     - passed
    * - equivalence and RTL
      - passed
-     - r18
-     - no answer from the equivalence checker (r17)
+     - r18, r23
+     - open: 250 registers differ from the resynthesis and 245 from the
+       RTL (listed in ``signoff/pending``)
    * - DRC
      - passed on 105 of 522 windows
-     - r18
-     - not run
+     - r18, r23
+     - not finished when this was written
    * - LVS
      - passed
-     - r18
-     - not run
+     - r18, r23
+     - passed (r23)
    * - static IR drop
      - passed, 0.94% on ``VDD``, 1.11% on ``VSS``
-     - r18
-     - not run
+     - r18, r23
+     - passed (r23)
+   * - power (SRAM power an estimate)
+     - 144.3 mW
+     - r18, r23
+     - power check passed (r23)
    * - bench, coverage, mutants
      - passed, 5 mutant survivors
-     - r18
-     - bench and mutants passed on the RTL (r14)
+     - r18, r23
+     - bench and coverage passed (r23); mutants not finished
    * - gate-level bench
      - passed, 12 runs on both netlists
-     - r18
-     - not run
+     - r18, r23
+     - not finished when this was written
    * - frozen (clock tree, pins, pin order, outline)
      - not applicable
-     - r18
-     - not run (``signoff/orford_eco.toml``)
+     - r18, r23
+     - passed, 10 new registers on existing leaves
    * - cells added and moved (at most 150 and 600)
      - not applicable
      -
-     - 137 added, 0 moved (r17)
+     - 139 added, 0 moved (r22)
    * - hand-off views and their check
-     - built and passed on the layout of r18 (``make handoff-base``)
-     - r18
-     - passed for the stand-in only
+     - built and passed (``make handoff``, r23's checkout)
+     - r23
+     - built and passed (``make handoff``, r23's checkout)
