@@ -322,7 +322,7 @@ changed) and meets timing, and its views are built and pass their check
 (``make handoff-eco``), but its netlist differs from the changed RTL in 250
 registers of the final motion unit's list outputs. Those views therefore
 describe a layout whose function is not the ECO revision's, and must not be
-taken for it. The whole sign-off run of the ECO revision (r23) lists the differing registers as open in ``signoff/pending``.
+taken for it. Its whole sign-off run (r23) ended SIGNOFF FAIL: 26 checks passed, the gate-level bench failed and equiv and rtl stand open on the rows of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -335,11 +335,11 @@ taken for it. The whole sign-off run of the ECO revision (r23) lists the differi
    * - setup, functional mode
      - met, +10.1 ps at SS, +80.9 ps at TT, +120.1 ps at FF
      - r18, r23
-     - slack passed (r23); +1.1 ps at SS in the ECO variant's final report (r22)
+     - met, +10.5 ps at SS, +82.3 ps at TT, +118.4 ps at FF (r23)
    * - hold, both modes
      - met, +5.3 ps at FF, +15.1 ps at TT, +24.8 ps at SS
      - r18, r23
-     - slack passed (r23); +8.3 ps at FF (r22)
+     - met, +5.3 ps at FF, +14.4 ps at TT, +23.9 ps at SS (r23)
    * - other timing checks (clocks, electrical, sdc, constrained,
        exceptions, corners, parasitics)
      - passed
@@ -353,7 +353,7 @@ taken for it. The whole sign-off run of the ECO revision (r23) lists the differi
    * - DRC
      - passed on 105 of 522 windows
      - r18, r23
-     - not finished when this was written
+     - passed (r23)
    * - LVS
      - passed
      - r18, r23
@@ -365,15 +365,15 @@ taken for it. The whole sign-off run of the ECO revision (r23) lists the differi
    * - power (SRAM power an estimate)
      - 144.3 mW
      - r18, r23
-     - power check passed (r23)
+     - 144.4 mW (r23)
    * - bench, coverage, mutants
      - passed, 5 mutant survivors
      - r18, r23
-     - bench and coverage passed (r23); mutants not finished
+     - passed (r23)
    * - gate-level bench
      - passed, 12 runs on both netlists
      - r18, r23
-     - not finished when this was written
+     - failed: the ECO case ``eco_levels`` of the backpressure run, 74 errors (r23)
    * - frozen (clock tree, pins, pin order, outline)
      - not applicable
      - r18, r23

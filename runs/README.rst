@@ -45,6 +45,8 @@ r18a   11552f3    placement    -190.9     -16.5        +7.4      n/a        n/a 
 r18b   11552f3    sign-off     +10.1      0            +5.3      324 trk    0     76,895       r18_whole_signoff.rst
 r19    11552f3    loop proof   n/a        n/a          n/a       n/a        n/a   n/a          r19_loop_proof.rst
 r22    0eb5626    ECO routed   +1.1       0.0          +8.3      n/a        0     +139 cells   r22_eco_on_r18.rst
+r23a   0eb5626    sign-off     +10.1      0            +5.3      n/a        0     76,895       r23_release.rst
+r23b   0eb5626    ECO sign-off +10.5      0            +5.3      n/a        0     +139 cells   r23_release.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -82,3 +84,7 @@ The r22 row is the ECO revision applied by ``flow/eco.tcl`` to the routed
 base that commit 0eb5626 rebuilt from 11552f3's inputs, timed by the ECO
 variant's final report. Its netlist differs from the changed RTL in 250
 registers, so it is not signed off.
+
+r23a is the base part of ``make signoff`` from a clean checkout (SIGNOFF PASS, r18's
+layout bit for bit); r23b is the ECO revision's whole run (SIGNOFF FAIL on the
+gate-level bench, equiv and rtl open).

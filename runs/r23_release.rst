@@ -42,5 +42,27 @@ this record was written it had passed lock, frozen, size, placement,
 structure, design, grid, crossings, bench, coverage, lvs, electrical,
 parasitics, slack, corners, power, macros, constrained, exceptions, clocks,
 sdc, ir and routing, and equiv and rtl stood OPEN on the rows of
-``signoff/pending`` (250 and 245 registers differ). drc, gatesim and
-mutants had not ended.
+``signoff/pending`` (250 and 245 registers differ). drc passed, and
+gatesim failed on the ECO's own bench case::
+
+  FAIL  gatesim      23 of 24 items passed, 8498 s
+          fail final/test=backpressure,case=eco_levels,seed=3: fails from seed1, seed2, seed3, ones: BENCH FAIL backpressure: 74 errors, after: BENCH ERROR context 0 item 24 expected 000000000000000041c80a00020000f4 actual 000000000000000041c8080000000000 (at x4 7 y4 4 size 4x8: list 1/0 mv_x 128/0 mv_y 244/0) (cycle 3267)
+
+The routed ECO netlist thus gives wrong merge candidates in the bench too,
+as the proofs said. The run took 8,900 s and ended::
+
+  SIGNOFF FAIL orford_eco (not signed off): 26 passed; failed: gatesim; open: equiv, rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+================================== ====================== ======================
+Figure                             Base (r23)             ECO (r23)
+================================== ====================== ======================
+Setup WNS, func, SS / TT / FF (ps) +10.1 / +80.9 / +120.1 +10.5 / +82.3 / +118.4
+Hold WNS, func, FF / TT / SS (ps)  +5.3 / +15.1 / +24.8   +5.3 / +14.4 / +23.9
+Power (mW)                         144.3                  144.4
+Cells added / moved                n/a                    139 / 0 (r22)
+DRC windows                        105 of 522, passed     passed
+Verdict                            SIGNOFF PASS, 28       SIGNOFF FAIL
+================================== ====================== ======================
+
+The excerpt is ``r23_eco_signoff_excerpt.txt``; the ECO run's figures are in
+``signoff.csv``.

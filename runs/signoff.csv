@@ -16,3 +16,20 @@ orford,setup_slack_ns,0.010116
 orford,synth_cells,76895
 orford,timed_endpoints,80878
 orford,wire_length_um,970489
+orford_eco,bench_cu_per_kcycle,499.9
+orford_eco,bench_cu_per_kcycle_per_context,499.9
+orford_eco,bench_cycles,82662
+orford_eco,bench_latency_cycles,13
+orford_eco,cell_area_um2,14791.9
+orford_eco,core_area_um2,48666.3
+orford_eco,die_area_um2,50643.8
+orford_eco,excepted_endpoints,2552
+orford_eco,exceptions,30
+orford_eco,hold_slack_ns,0.005317
+orford_eco,max_delays_ns,0.847
+orford_eco,period_ns,0.847
+orford_eco,power_mw,144.356
+orford_eco,setup_slack_ns,0.010465
+orford_eco,synth_cells,78001
+orford_eco,timed_endpoints,80918
+orford_eco,wire_length_um,974377
