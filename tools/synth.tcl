@@ -26,6 +26,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# the arithmetic that the ECO revision does not change is built alone, with the ports of the
+# text, so that the ECO's resynthesis gives the same netlist of it as the base (the Orford
+# specification, ECO readiness)
+set_keep_hierarchy -ports {orford_temporal_scale orford_col_reciprocal}
+
 set files {}
 foreach line [split [read [open $file_list]] \n] {
   set line [string trim $line]
