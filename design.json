@@ -7,11 +7,13 @@
     "rtl/orford_axi_master.sv",
     "rtl/orford_clock_gate.sv",
     "rtl/orford_col_loader.sv",
+    "rtl/orford_col_reciprocal.sv",
     "rtl/orford_col_window.sv",
     "rtl/orford_context.sv",
     "rtl/orford_ctx_config.sv",
     "rtl/orford_final_motion.sv",
     "rtl/orford_intake.sv",
+    "rtl/orford_keep_gate.sv",
     "rtl/orford_line_buffer.sv",
     "rtl/orford_motion_out.sv",
     "rtl/orford_motion_store.sv",

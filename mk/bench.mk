@@ -12,7 +12,7 @@ BENCH_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 BENCH_MODELS := $(BENCH_MACROS:%=$(BENCH_DIR)/macros/%.v)
 
 # the sign-off command brings its own cell models, so the clock gate's is not in design.json
-BENCH_CELLS := tb/ICGx1_ASAP7_75t_L.sv
+BENCH_CELLS := tb/ICGx1_ASAP7_75t_L.sv tb/AND2x4_ASAP7_75t_SL.sv
 
 .PHONY: bench bench-4state
 

@@ -17,7 +17,7 @@ lint_files = $(if $(filter $(LINT_RTL_DIR),$(1)),$(LINT_RTL_FILES), \
   $(filter-out $(addprefix $(1)/,$(notdir $(LINT_RTL_FILES))),$(wildcard $(1)/*.sv)))
 
 # cell and macro models, read as libraries
-LINT_LIBRARIES := tb/ICGx1_ASAP7_75t_L.sv $(wildcard scripts/models/fakeram*.sv)
+LINT_LIBRARIES := tb/ICGx1_ASAP7_75t_L.sv tb/AND2x4_ASAP7_75t_SL.sv $(wildcard scripts/models/fakeram*.sv)
 
 # No top is named, because Verilator drops every module outside the top's
 # hierarchy before it looks for implicit nets. Other warnings are counted, not fatal.

@@ -12,7 +12,8 @@ SCAN_CELLS := $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_SL.v
 .PHONY: scan-sim
 
 # The kit's models are named for the regular Vt, so each flavour the netlist uses gets a renamed copy.
-# Every kit file repeats the same primitives, which are kept once, and the clock gate comes from tb/.
+# Every kit file repeats the same primitives, which are kept once, and the clock gate and the kept
+# point's AND gate come from tb/.
 $(SCAN_DIR)/cells/asap7_L.v: $(SCAN_KIT_MODELS)
 	mkdir -p $(@D)
 	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
@@ -22,7 +23,8 @@ $(SCAN_DIR)/cells/asap7_L.v: $(SCAN_KIT_MODELS)
 $(SCAN_DIR)/cells/asap7_SL.v: $(SCAN_KIT_MODELS)
 	mkdir -p $(@D)
 	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' \
-	  | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' > $@
+	  | awk '/^module AND2x4_ASAP7_75t_SL[ (]/ {skip = 1} /^primitive/ {skip = 1} \
+	    !skip {print} /^end(module|primitive)/ {skip = 0}' > $@
 
 # shift through every chain of the stitched netlist, clocks at the shift mode's 10 ns
 scan-sim: $(SCAN_CELLS) $(BENCH_MODELS) $(BENCH_CELLS)

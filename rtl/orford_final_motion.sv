@@ -156,12 +156,22 @@ module orford_final_motion
   endfunction
 
   logic             fold;
+  logic             history_fold;
   logic [4:0]       matches_slot;
   logic [4:0]       matches_entry;
   logic [4:0][87:0] spatial;
   logic [4:0]       avail;
 
   assign fold = fm_record[81:80] != DIR_NONE;
+
+  // The history side reads the fold through a kept point, apart from the availability of pending
+  // neighbours, so that synthesis shares no literal between the two (the Orford specification, ECO
+  // readiness). Its second input is tied high here.
+  orford_keep_gate u_history_fold (
+    .a(fold),
+    .b(1'b1),
+    .y(history_fold)
+  );
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -208,7 +218,7 @@ module orford_final_motion
       new_history[p] = 3'(p - 1) < removed ? history[p-1] : history[p];
     end
     new_count = removed != 3'd5 ? history_count : history_count == 3'd5 ? 3'd5 : history_count + 3'd1;
-    if (!fold) begin
+    if (!history_fold) begin
       new_history = history;
       new_count = history_count;
     end
@@ -218,7 +228,7 @@ module orford_final_motion
   end
 
   // entry 1 of the updated history is the old entry 0 unless that entry was the one removed
-  assign shifted_first = fold && !history_same[0];
+  assign shifted_first = history_fold && !history_same[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +305,7 @@ module orford_final_motion
   always_comb begin
     logic [1:0] new_same_a1;
     logic [1:0] new_same_b1;
-    if (fold) begin
+    if (history_fold) begin
       new_same_a1[0] = t3_pending[SLOT_A1] || matches_slot[SLOT_A1];
       new_same_b1[0] = t3_pending[SLOT_B1] || matches_slot[SLOT_B1];
     end else begin
@@ -551,9 +561,9 @@ module orford_final_motion
     always_comb begin
       logic [2:0] oldest_used;
       for (int k = 0; k < 2; k++) begin
-        new_qualifies[0][k] = fold ? fm_qualifies[k] : entry_qualifies[0][k];
+        new_qualifies[0][k] = history_fold ? fm_qualifies[k] : entry_qualifies[0][k];
         for (int p = 1; p < 5; p++) begin
-          new_qualifies[p][k] = fold && 3'(p - 1) < removed ? entry_qualifies[p-1][k] : entry_qualifies[p][k];
+          new_qualifies[p][k] = history_fold && 3'(p - 1) < removed ? entry_qualifies[p-1][k] : entry_qualifies[p][k];
         end
       end
       history_found = '0;

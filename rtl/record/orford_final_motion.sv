@@ -164,8 +164,15 @@ module orford_final_motion
     end
   end
 
+  // the history update reads the fold through a kept point, as rtl/ does (the Orford
+  // specification, ECO readiness)
+  orford_keep_gate u_history_fold (
+    .a(fm_record[81:80] != DIR_NONE),
+    .b(1'b1),
+    .y(fold)
+  );
+
   always_comb begin
-    fold = fm_record[81:80] != DIR_NONE;
     removed = 3'd5;
     for (int j = 4; j >= 0; j--) begin
       history_same[j] = 3'(j) < history_count && history[j][81:0] == fm_record[81:0];
