@@ -1,12 +1,17 @@
 CI_DIR := $(BUILD)/ci
-CI_STEPS ?= lint lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack early \
+CI_STEPS ?= lint lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack check-kept-points early \
   check-floorplan final check-routed equiv scan-sim checks
 
-.PHONY: ci ci-lock-design-bench ci-mutants ci-coverage check-placed-slack
+.PHONY: ci ci-lock-design-bench ci-mutants ci-coverage check-placed-slack check-kept-points
 
 # slack after detailed placement, held to signoff/pending
 check-placed-slack: place
 	python3 scripts/check_placed_slack.py $(LAYOUT_DIR)/logs/asap7/orford/base/3_5_place_dp.json signoff/pending
+
+# the kept points of the placed design, one for each context, with the fold as input and no
+# availability pin in the fan-out (the Orford specification, ECO readiness)
+check-kept-points: place
+	python3 scripts/check_kept_points.py $(LAYOUT_DIR)/placed.def
 
 ci-lock-design-bench:
 	signoff run signoff/orford.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-function
@@ -28,6 +33,7 @@ CI_THREADS ?= SYNTH_THREADS=8 PNR_THREADS=8 CHECK_THREADS=4 EQUIV_THREADS=4 SIM_
 # steps whose results a step reads
 CI_NEEDS_place := synth
 CI_NEEDS_check-placed-slack := place
+CI_NEEDS_check-kept-points := place
 CI_NEEDS_early := place
 CI_NEEDS_check-floorplan := place
 CI_NEEDS_final := place
@@ -40,7 +46,8 @@ CI_NEEDS_checks := final
 # scan-sim and checks both make the bench's macro models, so they share a lane.
 # lint runs in the placed lane while that lane waits for place.
 CI_AFTER_check-placed-slack := lint
-CI_AFTER_early := check-placed-slack
+CI_AFTER_check-kept-points := check-placed-slack
+CI_AFTER_early := check-kept-points
 CI_AFTER_check-floorplan := early
 CI_AFTER_scan-sim := equiv
 CI_AFTER_checks := scan-sim

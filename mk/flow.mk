@@ -37,7 +37,7 @@ synth: $(SYNTH_DIR)/done
 
 # floorplan: outline, pins and scan flops, then macros, taps and the power grid
 $(LAYOUT_STAMPS)/2_1.inputs: $(SYNTH_DIR)/done FORCE
-	@$(call content_stamp,$@,$(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl)
+	@$(call content_stamp,$@,$(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/kept_points.tcl)
 
 $(LAYOUT_STAMPS)/2_1.done: $(LAYOUT_STAMPS)/2_1.inputs
 	$(ORFS) do-yosys do-1_synth do-2_1_floorplan

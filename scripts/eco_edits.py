@@ -25,12 +25,24 @@ def is_register(cell):
     return re.match(r"^(DFF|SDF|ICG|fakeram)", cell) is not None
 
 
+def def_name(name):
+    """a DEF name with its escapes taken out, as the Verilog netlist writes it"""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 class Netlist:
     def __init__(self, path):
-        text = open(path).read()
-        body = text[text.index(";", text.index("module ")) + 1:]
+        self.cells = {}
+        self.pins = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
         self.inputs = set()
         self.outputs = set()
+        if path.endswith(".def"):
+            self.read_def(path)
+            return
+        text = open(path).read()
+        body = text[text.index(";", text.index("module ")) + 1:]
         for kind, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
             bits = [""]
             if width:
@@ -39,10 +51,6 @@ class Netlist:
             for name in names.split(","):
                 for bit in bits:
                     (self.inputs if kind == "input" else self.outputs).add(plain(name) + bit)
-        self.cells = {}
-        self.pins = {}
-        self.driver = {}
-        self.loads = defaultdict(list)
         for cell, name, connections in INSTANCE.findall(body):
             if cell in ("module", "input", "output", "wire", "assign"):
                 continue
@@ -58,6 +66,48 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+
+
+    def read_def(self, path):
+        """cells and signal nets of a placed or routed DEF; ports count as inputs or outputs by
+        their direction, and wiring is not read"""
+        text = open(path).read()
+
+        def section(name):
+            start = re.search(rf"^{name} \d+ ;", text, re.M)
+            if not start:
+                raise ValueError(f"{path}: no {name} section")
+            end = text.index(f"END {name}", start.end())
+            return text[start.end():end]
+
+        for entry in section("COMPONENTS").split(";"):
+            words = entry.split()
+            if len(words) >= 3 and words[0] == "-":
+                name = def_name(words[1])
+                self.cells[name] = words[2]
+                self.pins[name] = {}
+        for entry in section("PINS").split(";"):
+            found = re.search(r"^\s*-\s+(\S+)\s.*?\+\s+DIRECTION\s+(\w+)", entry, re.S)
+            if found:
+                (self.inputs if found.group(2) == "INPUT" else self.outputs).add(def_name(found.group(1)))
+        for entry in section("NETS").split(";"):
+            head = re.match(r"\s*-\s+(\S+)", entry)
+            if not head:
+                continue
+            net = def_name(head.group(1))
+            # connections come before the first '+' of the entry's wiring and properties
+            connections = entry[head.end():].split("\n+", 1)[0].split(" + ", 1)[0]
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+                if inst == "PIN":
+                    continue
+                inst = def_name(inst)
+                if inst not in self.pins:
+                    continue
+                self.pins[inst][pin] = net
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
 
 
 class Signatures:
