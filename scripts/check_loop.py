@@ -114,9 +114,94 @@ def plain(name):
     return name.replace('\\', '').strip()
 
 
+MODULE = re.compile(r'^module\s+(\S+?)\s*\((.*?)\);(.*?)^endmodule', re.MULTILINE | re.DOTALL)
+PORT = re.compile(r'^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?([^;]+);', re.MULTILINE)
+WIRE = re.compile(r'^\s*wire\s+(\[\d+:\d+\]\s*)?[^;]+;\n', re.MULTILINE)
+NAME = re.compile(r'\\\S+\s|[A-Za-z_][\w$]*(\[\d+\])?')
+
+
+def flatten(text, path):
+    """one module from a netlist whose synthesis kept some modules: each instance of a module
+    of the file is replaced by that module's cells and assigns, its inner nets named after the
+    instance and its ports joined bit by bit to the instance's connections"""
+    modules = {}
+    for name, _, body in MODULE.findall(text):
+        ports = {}
+        for _, width, high, low, names in PORT.findall(body):
+            for port in names.split(','):
+                port = port.strip()
+                if width:
+                    step = -1 if int(high) >= int(low) else 1
+                    ports[port] = [f'{port}[{bit}]' for bit in range(int(high), int(low) + step, step)]
+                else:
+                    ports[port] = [port]
+        modules[plain(name)] = (ports, body)
+    if len(modules) == 1:
+        return text
+    used = {plain(cell) for _, (_, body) in modules.items() for cell, _, _ in INSTANCE.findall(body)}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        raise Failure(f'{path}: {len(tops)} top modules: {", ".join(tops[:5])}')
+    top = tops[0]
+    serial = [0]
+
+    def expand(module, rename):
+        ports, body = modules[module]
+        out = []
+
+        def mapped(expression):
+            def one(match):
+                word = match.group(0)
+                key = plain(word)
+                if key in ports and len(ports[key]) > 1 and not match.group(1):
+                    return '{' + ', '.join(rename(bit) for bit in ports[key]) + '}'
+                return rename(key) + (' ' if word.endswith(' ') else '')
+            return NAME.sub(one, expression)
+
+        for target, source in ASSIGN.findall(body):
+            out.append(f'  assign {mapped(target)} = {mapped(source)};')
+        for cell, raw, connections in INSTANCE.findall(body):
+            if cell in KEYWORDS:
+                continue
+            inst = plain(raw)
+            if plain(cell) in modules:
+                inner_ports = modules[plain(cell)][0]
+                joined = {}
+                for pin, expression in CONNECTION.findall(connections):
+                    outer = bits(mapped(expression))
+                    inner = inner_ports.get(pin)
+                    if inner is None or len(inner) != len(outer):
+                        raise Failure(f'{path}: instance {inst} of {plain(cell)}: port {pin} does not match')
+                    joined.update(zip(inner, outer))
+                serial[0] += 1
+                prefix = f'{rename(inst) if module != top else inst}'
+                tag = f'hier{serial[0]}_'
+
+                def inner_rename(net, joined=joined, tag=tag):
+                    if net in joined:
+                        return joined[net] if joined[net] is not None else "1'b0"
+                    return tag + re.sub(r'\W', '_', net)
+
+                for line in expand(plain(cell), inner_rename):
+                    found = INSTANCE.match(line)
+                    if found and found.group(1) not in KEYWORDS:
+                        line = line.replace(found.group(2), f'\\{prefix}.{plain(found.group(2))} ', 1)
+                    out.append(line)
+            else:
+                pins = ', '.join(f'.{pin}({mapped(expression)})' for pin, expression in CONNECTION.findall(connections))
+                out.append(f'  {cell} {raw} ({pins});')
+        return out
+
+    ports, body = modules[top]
+    header = [f'module {top}({", ".join(ports)});']
+    header += [line.rstrip() for line in re.findall(r'^\s*(?:input|output|inout)\b[^;]*;', body, re.M)]
+    lines = header + expand(top, lambda net: net) + ['endmodule', '']
+    return '\n'.join(lines)
+
+
 class Netlist:
     def __init__(self, path, cells):
-        text = Path(path).read_text()
+        text = flatten(Path(path).read_text(), path)
         if 'endmodule' not in text:
             raise Failure(f'{path}: no complete module')
         self.cell_of = {}
