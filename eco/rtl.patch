@@ -1,5 +1,5 @@
 diff --git a/rtl/orford_context.sv b/rtl/orford_context.sv
-index e91fba5..abb2d3e 100644
+index e91fba5..af418f2 100644
 --- a/rtl/orford_context.sv
 +++ b/rtl/orford_context.sv
 @@ -64,6 +64,7 @@ module orford_context
@@ -10,7 +10,23 @@ index e91fba5..abb2d3e 100644
    logic [27:0]            cur_base;
    logic [27:0]            col_base;
    logic [1:0][14:0][15:0] poc16;
-@@ -196,6 +197,7 @@ module orford_context
+@@ -81,6 +82,7 @@ module orford_context
+   logic            s_busy;
+   logic            s_exit;
+   cu_info_t        s_info;
++  logic            s_ends_region;
+   logic [4:0]      s_posavail;
+   logic [4:0][2:0] s_source;
+   logic [4:0][2:0] s_tag;
+@@ -123,6 +125,7 @@ module orford_context
+ 
+   // flight and scaling stages
+   typedef struct packed {
++    logic            ends_region;
+     cu_info_t        info;
+     logic [4:0]      posavail;
+     logic [4:0][2:0] source;
+@@ -196,6 +199,7 @@ module orford_context
      .col_from_l0(col_from_l0),
      .tmvp_enable(tmvp_enable),
      .max_merge(max_merge),
@@ -18,7 +34,7 @@ index e91fba5..abb2d3e 100644
      .cur_base(cur_base),
      .col_base(col_base),
      .poc16(poc16),
-@@ -240,6 +242,7 @@ module orford_context
+@@ -240,6 +244,7 @@ module orford_context
      .height_ctus(height_ctus),
      .tmvp_enable(tmvp_enable),
      .col_base(col_base),
@@ -26,6 +42,30 @@ index e91fba5..abb2d3e 100644
      .entry_valid(entry_valid),
      .entry_parity(entry_parity),
      .entry_edges_done(entry_edges_done),
+@@ -275,6 +280,7 @@ module orford_context
+     .wave_in_picture(wave_in_picture),
+     .out_valid(s_exit),
+     .out_info(s_info),
++    .out_ends_region(s_ends_region),
+     .out_posavail(s_posavail),
+     .out_source(s_source),
+     .out_tag(s_tag),
+@@ -373,6 +379,7 @@ module orford_context
+   endfunction
+ 
+   always_comb begin
++    s_cu.ends_region = s_ends_region;
+     s_cu.info = s_info;
+     s_cu.posavail = s_posavail;
+     s_cu.source = s_source;
+@@ -529,6 +536,7 @@ module orford_context
+     .in_valid(t2_valid | present_t1 | present_g),
+     .in_ready(fm_in_ready),
+     .in_info(fm_cu.info),
++    .in_ends_region(fm_cu.ends_region),
+     .in_posavail(fm_cu.posavail),
+     .in_pending(fm_in_pending),
+     .in_tag(fm_cu.tag),
 diff --git a/rtl/orford_ctx_config.sv b/rtl/orford_ctx_config.sv
 index 85f3164..a046d61 100644
 --- a/rtl/orford_ctx_config.sv
@@ -55,37 +95,65 @@ index 85f3164..a046d61 100644
          width_ctus <= 7'((item[CFG_WIDTH8_HI:CFG_WIDTH8_LO] + 10'd15) >> 4);
          height_ctus <= 7'((item[CFG_HEIGHT8_HI:CFG_HEIGHT8_LO] + 10'd15) >> 4);
 diff --git a/rtl/orford_final_motion.sv b/rtl/orford_final_motion.sv
-index ebe134f..2ff4924 100644
+index a09b00b..ce275fe 100644
 --- a/rtl/orford_final_motion.sv
 +++ b/rtl/orford_final_motion.sv
-@@ -155,20 +155,23 @@ module orford_final_motion
-     same = a[81:0] == b[81:0];
-   endfunction
+@@ -10,6 +10,7 @@ module orford_final_motion
+   input  logic                   in_valid,
+   output logic                   in_ready,
+   input  cu_info_t               in_info,
++  input  logic                   in_ends_region,
+   input  logic [4:0]             in_posavail,
+   input  logic [4:0]             in_pending,
+   input  logic [4:0][2:0]        in_tag,
+@@ -52,6 +53,7 @@ module orford_final_motion
+   // register ahead of the loop
+   logic              t3_valid;
+   cu_info_t          t3_info;
++  logic              t3_ends_region;
+   logic [4:0]        t3_posavail;
+   logic [4:0]        t3_pending;
+   logic [4:0][2:0]   t3_tag;
+@@ -63,6 +65,7 @@ module orford_final_motion
+   // loop state
+   logic              l2_valid;
+   cu_info_t          l2_info;
++  logic              l2_ends_region;
+   logic [1:0]        l2_kind;
+   logic [87:0]       l2_record;
+   logic [87:0]       l2_first;
+@@ -122,6 +125,7 @@ module orford_final_motion
+   always_ff @(posedge clk) begin
+     if (in_valid && in_ready) begin
+       t3_info <= in_info;
++      t3_ends_region <= in_ends_region;
+       t3_posavail <= in_posavail;
+       t3_tag <= in_tag;
+       t3_col_avail <= in_col_avail;
+@@ -166,10 +170,11 @@ module orford_final_motion
  
-+  logic             fm_inter;
-   logic             fold;
-   logic [4:0]       matches_slot;
-   logic [4:0]       matches_entry;
-   logic [4:0][87:0] spatial;
-   logic [4:0]       avail;
+   // The history side reads the fold through a kept point, apart from the availability of pending
+   // neighbours, so that synthesis shares no literal between the two (the Orford specification, ECO
+-  // readiness). Its second input is tied high here.
++  // readiness). The previous cu joins the history only when it ends its merge
++  // estimation region.
+   orford_keep_gate u_history_fold (
+     .a(fold),
+-    .b(1'b1),
++    .b(l2_ends_region),
+     .y(history_fold)
+   );
  
--  assign fold = fm_record[81:80] != DIR_NONE;
-+  // the previous cu joins the history only when it ends its merge estimation region
-+  assign fm_inter = fm_record[81:80] != DIR_NONE;
-+  assign fold = fm_inter && l2_info.ends_region;
- 
-   always_comb begin
-     for (int i = 0; i < 5; i++) begin
-       matches_slot[i] = same(fm_record, t3_record[i]);
-       matches_entry[i] = same(fm_record, history[i]);
-       spatial[i] = t3_pending[i] ? fm_record : t3_record[i];
--      avail[i] = t3_posavail[i] && (t3_pending[i] ? fold : t3_record[i][81:80] != DIR_NONE);
-+      avail[i] = t3_posavail[i] && (t3_pending[i] ? fm_inter : t3_record[i][81:80] != DIR_NONE);
-     end
-   end
- 
+@@ -633,6 +638,7 @@ module orford_final_motion
+   always_ff @(posedge clk) begin
+     if (start) begin
+       l2_info <= t3_info;
++      l2_ends_region <= t3_ends_region;
+       l2_kind <= merge_kind;
+       l2_record <= picked[0];
+       l2_first <= picked[1];
 diff --git a/rtl/orford_neighbor_fetch.sv b/rtl/orford_neighbor_fetch.sv
-index ebc78ca..a7aa14e 100644
+index ebc78ca..b579a0f 100644
 --- a/rtl/orford_neighbor_fetch.sv
 +++ b/rtl/orford_neighbor_fetch.sv
 @@ -22,6 +22,7 @@ module orford_neighbor_fetch
@@ -96,7 +164,15 @@ index ebc78ca..a7aa14e 100644
  
    // cu table
    input  logic [7:0]            entry_valid,
-@@ -140,6 +141,7 @@ module orford_neighbor_fetch
+@@ -69,6 +70,7 @@ module orford_neighbor_fetch
+   // to the next stage
+   output logic                  out_valid,
+   output cu_info_t              out_info,
++  output logic                  out_ends_region,
+   output logic [4:0]            out_posavail,
+   output logic [4:0][2:0]       out_source,
+   output logic [4:0][2:0]       out_tag,
+@@ -140,6 +142,7 @@ module orford_neighbor_fetch
    // decoded when the cu is taken from the queue
    logic [5:0]      s_yh;
    logic [4:0]      s_posavail;
@@ -104,10 +180,13 @@ index ebc78ca..a7aa14e 100644
    logic [4:0]      s_store_type;
    logic [4:0][1:0] s_bank;
    logic [4:0][7:0] s_addr;
-@@ -521,6 +523,35 @@ module orford_neighbor_fetch
+@@ -521,6 +524,38 @@ module orford_neighbor_fetch
      end
    end
  
++  // the region-end term travels beside the cu's info, which keeps its width
++  assign out_ends_region = s_ends_region;
++
 +  // merge estimation region of the cu. bit 5 of the mask always stays, so level 5 and the
 +  // reserved 6 and 7 give one region per ctu, and a neighbour outside the ctu never matches
 +  logic [5:0]      n_region_mask;
@@ -140,7 +219,7 @@ index ebc78ca..a7aa14e 100644
    // where each neighbour is read
    always_comb begin
      n_sx[SLOT_A0] = in_x4 - 5'd1;
-@@ -630,7 +661,8 @@ module orford_neighbor_fetch
+@@ -630,7 +665,8 @@ module orford_neighbor_fetch
    always_ff @(posedge clk) begin
      if (accept) begin
        s_yh <= in_yh;
@@ -150,27 +229,3 @@ index ebc78ca..a7aa14e 100644
        s_store_type <= n_store_type;
        s_bank <= n_bank;
        s_addr <= n_addr;
-@@ -942,6 +974,7 @@ module orford_neighbor_fetch
-     out_info.clear_history = first && ctu_clear;
-     out_info.parity = parity;
-     out_info.temporal = s_temporal;
-+    out_info.ends_region = s_ends_region;
-     if (kind == KIND_MERGE) begin
-       out_info.merge_idx = s_item[SLOT_MERGE_IDX_HI:SLOT_MERGE_IDX_LO];
-     end
-diff --git a/rtl/orford_pkg.sv b/rtl/orford_pkg.sv
-index 4df0ff1..5bb9bb0 100644
---- a/rtl/orford_pkg.sv
-+++ b/rtl/orford_pkg.sv
-@@ -190,8 +190,10 @@ package orford_pkg;
-   localparam int OUT_BI_SLOT0_MV_L1_Y_HI = 29;
-   localparam int OUT_BI_SLOT0_MV_L1_Y_LO = 12;
- 
--  // cu as it travels through a context
-+  // cu as it travels through a context. ends_region stands first, so that the other fields keep
-+  // their bit positions in every register that carries them
-   typedef struct packed {
-+    logic        ends_region;
-     logic [2:0]  kind;
-     logic        first;
-     logic [4:0]  x4;

@@ -158,6 +158,11 @@ set cluster_y 0
 set spares {}
 set emptied_nets {}
 set spares_used 0
+# the spare that each gate of the edit list took, by the gate's name in the list
+set spare_of [dict create]
+proc spare_of_name {name} {
+  return [[dict get $::spare_of $name] getName]
+}
 set changed_endpoints {}
 
 proc touch {net} {
@@ -263,6 +268,10 @@ proc place_near_pins {inst pins} {
 
 # a new gate moved onto a named cell, for a late input that should not travel
 proc place_beside {inst_name other_name} {
+  if {[dict exists $::spare_of $inst_name]} {
+    puts "eco: $inst_name stays where its spare [spare_of_name $inst_name] lies"
+    return
+  }
   set inst [find_inst $inst_name]
   if {[lsearch -exact $::new_cells $inst] < 0} {
     utl::error FLW 74 "eco: $inst_name is not a new cell"
@@ -302,6 +311,7 @@ proc new_gate {name cell pins} {
     }
     connect_pins $best $pins
     $best setDoNotTouch 1
+    dict set ::spare_of $name $best
     incr ::spares_used
     puts "eco: $name on spare [$best getName]"
     return
@@ -350,7 +360,16 @@ proc reconnect {inst_name pin name} {
   if {$iterm eq "NULL"} {
     utl::error FLW 67 "eco: $inst_name has no pin $pin"
   }
+  # a kept point is dont_touch: the mark is lifted for the edit and set again
+  set kept [$inst isDoNotTouch]
+  if {$kept} {
+    $inst setDoNotTouch 0
+    puts "eco: $inst_name is dont_touch, lifted for the edit of $pin and set again"
+  }
   attach $iterm [signal $name]
+  if {$kept} {
+    $inst setDoNotTouch 1
+  }
   if {[regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
     lappend ::changed_endpoints "[$inst getName]/$pin"
   }

@@ -28,7 +28,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 ECO_BENCH_BIN := $(ECO_BENCH_DIR)/obj/orford_tb
-ECO_INPUTS := $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) design.json
+ECO_INPUTS := $(wildcard rtl/*.sv rtl/*/*.sv rtl/*/*/*.sv rtl/*/*.map rtl/*/*/*.map rtl/*/*.inv rtl/*/*/*.inv tb/*.sv tb/*/*) design.json
 
 eco_design_field = python3 -c 'import json, sys; d = json.load(open("$(ECO_DESIGN)")); print("\n".join($(1)))'
 
@@ -157,3 +157,4 @@ eco-patch-proof: eco/region_ref.sv scripts/region_patch_proof.ys
 	done
 	yosys -q -l $(ECO_PATCH_DIR)/proof.log scripts/region_patch_proof.ys
 	@grep -q 'no model found: SUCCESS' $(ECO_PATCH_DIR)/proof.log && echo "region patch: proved equal to the RTL's region test"
+

@@ -6,17 +6,7 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_FLOW_RESULTS = $(ECO_FLOW_DIR)/results/asap7/orford/eco
 ECO_FLOW_LOGS = $(ECO_FLOW_DIR)/logs/asap7/orford/eco
 
-.PHONY: eco-layout eco-standin
-
-# the cones whose structure differs from the base's synthesis, rebuilt onto
-# the routed netlist's matching nets (make eco-cone-edits; an alternative to the region edit list)
-.PHONY: eco-cone-edits
-eco-cone-edits: $(ECO_DIR)/cone_edits.tcl
-
-$(ECO_DIR)/cone_edits.tcl: final
-	@test -f $(ECO_NETLIST) || { echo "eco: no resynthesized netlist $(ECO_NETLIST); set ECO_NETLIST"; exit 1; }
-	mkdir -p $(@D)
-	python3 scripts/eco_edits.py --base $(LAYOUT_DIR)/final.v --base-synth $(NETLIST) --new $(ECO_NETLIST) --output $@
+.PHONY: eco-layout
 
 eco-layout: final $(ECO_EDITS)
 	@test -f $(ECO_EDITS) || { echo "eco: no edit list $(ECO_EDITS); set ECO_EDITS to the list of the patch"; exit 1; }
@@ -44,11 +34,6 @@ eco-layout: final $(ECO_EDITS)
 $(ECO_DIR)/eco_final.odb $(ECO_DIR)/eco_final.sdc $(ECO_DIR)/eco_final.def $(ECO_DIR)/eco_final.v $(ECO_DIR)/eco_final.gds &: \
   $(BUILD)/flow/stamps/7.done $(ECO_EDITS) flow/eco.tcl
 	$(MAKE) --no-print-directory eco-layout
-
-# the stand-in edit list, into a folder of its own so that it is never
-# taken for the ECO revision
-eco-standin:
-	$(MAKE) --no-print-directory eco-layout ECO_EDITS=eco/standin_edits.tcl ECO_DIR=$(BUILD)/eco_standin
 
 # the project's own checks of the routed ECO revision, as make signoff runs them on the base
 .PHONY: eco-check-routed eco-scan-sim eco-checks

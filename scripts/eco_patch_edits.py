@@ -78,6 +78,24 @@ class Base:
             fail(f'driver {inst} of {net} is {self.cell(inst)}, expected {" or ".join(families)}')
         return inst
 
+    def logic_driver(self, net, families):
+        """the first driver of a net, back through buffers and pairs of inverters that repair
+        put in, that is one of the families; an odd count of inverters fails"""
+        inverted = False
+        for _ in range(16):
+            inst = self.driver(net)
+            kind = family(self.cell(inst))
+            if kind in families:
+                if inverted:
+                    fail(f'net {net}: {inst} ({self.cell(inst)}) lies behind an odd count of inverters')
+                return inst
+            if kind == 'INV':
+                inverted = not inverted
+            elif not (kind == 'BUF' or kind.startswith('HB')):
+                fail(f'driver {inst} of {net} is {self.cell(inst)}, expected {" or ".join(families)}')
+            net = self.net.pins[inst]['A']
+        fail(f'net {net}: no {" or ".join(families)} within 16 buffers')
+
     def loads(self, net):
         return self.net.loads.get(net, [])
 
@@ -113,26 +131,34 @@ class Base:
     # ------------------------------------------------------------------ merge level
     def max_merge_terms(self):
         """load, hold and reset nets of max_merge[0], which resets to 0 as merge_level does.
-        Its D is expected as AO32: load & item & not-reset | value & hold."""
+        Its D is expected as AO32: load & item & not-reset | value & hold, with two of the A inputs
+        on one net, which is the load or the item term."""
         reg = self.register(f'{CONFIG}.max_merge[0]')
         gate = self.driver(self.pin(reg, 'D'), ['AO32'])
         pins = self.inputs(gate)
         if pins.get('A2') != pins.get('A3'):
-            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: A2 and A3 differ, the item term expected on both')
+            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: A2 and A3 differ, one net expected on both')
         if self.value_of(pins['B1']) == (reg, True):
             hold = pins['B2']
         elif self.value_of(pins['B2']) == (reg, True):
             hold = pins['B1']
         else:
             fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: no B input holds the value of the register')
-        load = pins['A1']
-        term = self.driver(pins['A2'], ['AND2'])
         item = self.register(f'{QUEUE}[{MAX_MERGE_LO}]')
-        term_pins = self.inputs(term)
-        others = [net for net in term_pins.values() if self.value_of(net) != (item, True)]
-        if len(others) != 1:
-            fail(f'{term} ({self.cell(term)}): expected the value of {item} and one reset term, found {term_pins}')
-        not_reset = others[0]
+        found = []
+        for load_pin, term_pin in (('A1', 'A2'), ('A2', 'A1')):
+            try:
+                term = self.logic_driver(pins[term_pin], ['AND2'])
+            except QueryError:
+                continue
+            term_pins = self.inputs(term)
+            others = [net for net in term_pins.values() if self.value_of(net) != (item, True)]
+            if len(others) == 1:
+                found.append((pins[load_pin], term, others[0]))
+        if len(found) != 1:
+            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: {len(found)} A inputs carry the value of {item} '
+                 f'and one reset term through an AND2, 1 expected')
+        load, term, not_reset = found[0]
         # the reset itself: the input of the first inverter behind the not-reset term
         net = not_reset
         for _ in range(8):
@@ -155,7 +181,15 @@ class Base:
         """the gate at the D of t3_info[108] and, for each input, the stage register whose bit 176
         it carries (with its polarity) or None for a select"""
         reg = self.register(f'{FM}.t3_info[108]')
-        gate = self.driver(self.pin(reg, 'D'))
+        # back through the hold buffers that repair put before the register
+        net = self.pin(reg, 'D')
+        gate = self.driver(net)
+        for _ in range(16):
+            kind = family(self.cell(gate))
+            if not (kind == 'BUF' or kind.startswith('HB')):
+                break
+            net = self.net.pins[gate]['A']
+            gate = self.driver(net)
         if not re.match(r"^(AO|OA)\d+$", family(self.cell(gate))):
             fail(f'driver {gate} of the D of {reg} is {self.cell(gate)}, an AO or OA gate expected')
         stages = {self.register(f'{CONTEXT}.{stage}_cu[176]'): stage for stage in ('g', 't1', 't2')}
@@ -194,13 +228,11 @@ class Base:
                 found.add('...')
         return found
 
-    # ------------------------------------------------------------------ history fold
-    def fold_split(self):
-        """where the fold (last_record[81:80] not DIR_NONE) goes. Every net that carries the fold or
-        its inverse, found by its function of the two registers, and each gate pin that it reaches,
-        which is an availability pin when the gate's other inputs read only the neighbour slots.
-        Returns the nets to split, each with its polarity and the pins that move."""
-        bits = [self.register(f'{FM}.last_record[{bit}]') for bit in (80, 81)]
+    # ------------------------------------------------------------------ kept point
+    def fold_truth(self, context=CONTEXT):
+        """a function that gives the truth table of a net over last_record[81:80] of the context
+        (rows 00, 01, 10, 11 of bits 80 and 81), or None where the net reads anything else"""
+        bits = [self.register(f'{context}.u_final_motion.last_record[{bit}]') for bit in (80, 81)]
         table = {}
 
         def truth(net):
@@ -232,84 +264,55 @@ class Base:
             table[net] = tuple(rows)
             return table[net]
 
+        return bits, truth
+
+    def kept_point(self, context=CONTEXT, tied=True):
+        """the kept AND gate of the history fold: its A input carries the fold of last_record[81:80]
+        and, in the base, its B input is tied high. Returns the instance."""
+        name = f'{context}.u_final_motion.u_history_fold.u_keep'
+        if name not in self.net.cells:
+            fail(f'kept point {name}: not in the netlist')
+        cell = self.cell(name)
+        if family(cell) != 'AND2':
+            fail(f'kept point {name} is {cell}, an AND2 expected')
+        _, truth = self.fold_truth(context)
         fold = (False, True, True, True)
-        no_fold = tuple(not value for value in fold)
-        copies = {}
-        for bit in bits:
-            stack = [self.pin(bit, 'QN')]
-            while stack:
-                net = stack.pop()
-                for inst, _ in self.loads(net):
-                    if is_register(self.cell(inst)):
-                        continue
-                    out = self.output(inst)
-                    if out in copies:
-                        continue
-                    result = truth(out)
-                    if result in (fold, no_fold):
-                        copies[out] = 'fold' if result == fold else 'no_fold'
-                        stack.append(out)
-                    elif result is not None:
-                        stack.append(out)
-        if not copies:
-            fail(f'no net carries the fold of {bits[0]} and {bits[1]}')
+        a_net = self.pin(name, 'A')
+        if truth(a_net) != fold:
+            fail(f'kept point {name}: input A ({a_net}) does not carry the fold of last_record[81:80]')
+        b_net = self.pin(name, 'B')
+        if tied:
+            driver = self.driver(b_net)
+            if family(self.cell(driver)) != 'TIEHI':
+                fail(f'kept point {name}: input B ({b_net}) is driven by {driver} ({self.cell(driver)}), a tie-high expected')
+        self.note(f'kept point {name} ({cell}): A {a_net} carries the fold, B {b_net}, '
+                  f'Y {self.pin(name, "Y")} ({len(self.loads(self.pin(name, "Y")))} loads)')
+        return name
 
-        def kind_of(inst, pin):
-            others = set()
-            for other_pin, net in self.inputs(inst).items():
-                if net not in copies:
-                    others |= self.cone_registers(net, 8) or {'...'}
-            names = {re.sub(r'\[\d+\]\$.*$', '', name.rsplit('.', 1)[-1]) for name in others}
-            return 'availability' if names <= set(AVAILABILITY_SOURCES) else 'history'
-
+    def kept_fanout(self, name):
+        """the gate pins that the kept point's output reaches through buffers and inverters, each
+        with 'availability' where the gate's other inputs read only the neighbour slots'
+        registers (t3_pending, t3_posavail, t3_record), else 'history'"""
         leaves = {}
-
-        def classes(net):
-            found = set()
+        stack = [self.pin(name, 'Y')]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
             for inst, pin in self.loads(net):
-                out = self.output(inst) if not is_register(self.cell(inst)) else None
-                if out in copies and family(self.cell(inst)) in ('BUF', 'INV'):
-                    found |= classes(out)
-                else:
-                    leaves[(inst, pin)] = kind_of(inst, pin)
-                    found.add(leaves[(inst, pin)])
-            return found
-
-        roots = [net for net in copies
-                 if not all(source in copies for source in self.inputs(self.net.driver[net][0]).values())]
-        splits = []
-
-        def visit(net):
-            moved = []
-            for inst, pin in self.loads(net):
-                out = self.output(inst) if not is_register(self.cell(inst)) else None
-                if out in copies and family(self.cell(inst)) in ('BUF', 'INV'):
-                    below = classes(out)
-                    if below == {'history'}:
-                        moved.append((inst, pin))
-                    elif 'history' in below:
-                        visit(out)
-                elif leaves[(inst, pin)] == 'history':
-                    moved.append((inst, pin))
-            if moved:
-                splits.append((net, copies[net], moved))
-
-        for root in roots:
-            classes(root)
-            visit(root)
-        counts = {kind: sum(1 for value in leaves.values() if value == kind) for kind in ('availability', 'history')}
-        self.note(f'fold: {len(copies)} nets carry it, roots {roots}; gate pins {counts}')
-        for (inst, pin), kind in sorted(leaves.items()):
-            if kind == 'availability':
-                self.note(f'fold: availability pin {inst}/{pin} ({self.cell(inst)}) stays')
-        for net, polarity, moved in splits:
-            self.note(f'fold: split {net} ({polarity}, driver {self.net.driver[net][0]}), '
-                      f'{len(moved)} of {len(self.loads(net))} loads move')
-        if not counts['availability']:
-            fail('fold: no availability pin found; the fold would move whole')
-        self.fold_copies = copies
-        self.fold_leaves = leaves
-        return splits
+                kind = family(self.cell(inst))
+                if not is_register(self.cell(inst)) and (kind in ('BUF', 'INV') or kind.startswith('HB')):
+                    stack.append(self.output(inst))
+                    continue
+                others = set()
+                for other_pin, other in self.inputs(inst).items():
+                    if other_pin != pin and other not in seen:
+                        others |= self.cone_registers(other, 8) or {'...'}
+                names = {re.sub(r'\[\d+\]\$.*$', '', source.rsplit('.', 1)[-1]) for source in others}
+                leaves[(inst, pin)] = 'availability' if names and names <= set(AVAILABILITY_SOURCES) else 'history'
+        return leaves
 
 
 def evaluate(kind, values):
@@ -399,7 +402,11 @@ def main():
     try:
         load, hold, reset = base.max_merge_terms()
         select_cell, select_pins = base.t3_select()
-        splits = base.fold_split()
+        kept = base.kept_point()
+        leaves = base.kept_fanout(kept)
+        if any(kind == 'availability' for kind in leaves.values()):
+            fail(f'kept point {kept}: an availability pin in its fan-out')
+        base.note(f'kept point: {len(leaves)} gate pins in its fan-out, none of them an availability pin')
     except QueryError as error:
         print(f'eco edits: FAIL, {error}', file=sys.stderr)
         sys.exit(1)
@@ -412,8 +419,6 @@ def main():
              f'# routed base {os.path.basename(args.base)} (sha256 {sha256(args.base)})', '']
     lines += [f'# query: {text}' for text in base.log]
     lines.append('')
-    lines.append('use_cluster spare_context0')
-    lines.append('')
 
     lines.append('# new nets')
     names = [f'eco_merge_level{kind}{index}' for kind in ('_n', '', '_d', '_item') for index in range(3)]
@@ -424,13 +429,14 @@ def main():
     names += ['eco_ends_region', 'eco_ends_region_n', 'eco_f_end', 'eco_f_end_n', 'eco_g_end', 'eco_g_end_n',
               'eco_t1_end', 'eco_t1_end_n', 'eco_t2_end', 'eco_t2_end_n', 'eco_t2_value', 'eco_fm_end',
               'eco_t3_end_n', 'eco_l2_end', 'eco_l2_end_n', 'eco_l2_value']
-    names += [f'eco_fold{index}' for index in range(len(splits))]
     names += [f'eco_region_{net.strip("_")}' for net in internal]
     lines += [f'new_net {braced(name)}' for name in names]
     lines.append('')
 
-    # merge level: the load, hold and reset terms of max_merge[0], which resets to 0 too
+    # merge level: the load, hold and reset terms of max_merge[0], which resets to 0 too. Its
+    # gates come from the spares by the configuration registers
     lines.append('# merge level registers')
+    lines.append('use_cluster spare_shared')
     for index in range(3):
         item = base.register(f'{QUEUE}[{MERGE_LEVEL_LO + index}]')
         lines.append(f'new_gate eco_merge_level_q{index} INVx1_ASAP7_75t_L '
@@ -447,7 +453,8 @@ def main():
 
     # the queue head drives the neighbour availability, which is late, so the region test
     # adds one buffer input to each of its nets and no more
-    lines.append('# queue head taps')
+    lines.append('# queue head taps, from the spares beside the queue head, as is the region test')
+    lines.append('use_cluster spare_queue0')
     for bit in ITEM_BITS:
         register = base.register(f'{QUEUE}[{bit}]')
         lines.append(f'new_gate eco_item_buffer{bit} BUFx2_ASAP7_75t_SL '
@@ -471,9 +478,11 @@ def main():
     # the old availability is the late input, so it meets the region term at one strong gate
     # beside the register
     lines.append('# merge cus lose the neighbours inside their region')
+    for index in range(5):
+        lines.append(f'new_gate eco_keep_buffer{index} BUFx4_ASAP7_75t_SL {{A eco_keep{index} Y eco_keep_far{index}}}')
+    lines.append('use_cluster spare_context0')
     posavail = [base.register(f'{NF}.s_posavail[{index}]') for index in range(5)]
     for index, register in enumerate(posavail):
-        lines.append(f'new_gate eco_keep_buffer{index} BUFx4_ASAP7_75t_SL {{A eco_keep{index} Y eco_keep_far{index}}}')
         lines.append(f'new_gate eco_posavail_and{index} AND2x2_ASAP7_75t_SL '
                      f'{{A {braced(register + "/D")} B eco_keep_far{index} Y eco_posavail{index}}}')
         lines.append(f'place_beside eco_posavail_and{index} {braced(register)}')
@@ -494,7 +503,7 @@ def main():
         lines.append(f'new_register {braced(register)} {REGISTER} {{D eco_{stage}_end QN eco_{stage}_end_n}} '
                      f'{braced(base.register(sibling))}')
 
-    # bit 109 of t3_info takes t2, t1 or g by the same selects as bit 108: a copy of the gate at
+    # t3_ends_region takes t2, t1 or g by the same selects as bit 108 of t3_info: a copy of the gate at
     # the D of bit 108, with each stage's bit 176 replaced by its bit 177 in the same polarity.
     # The value of stage x's bit 177 is the D of the stage after it, and t2's is a new inverter.
     value = {'g': 'eco_t1_end', 't1': 'eco_t2_end', 't2': 'eco_t2_value'}
@@ -508,29 +517,20 @@ def main():
     output_pin = 'Y'
     lines.append(f'new_gate eco_fm_end_select {select_cell} {{{" ".join(connections)} {output_pin} eco_fm_end}}')
     t3_sibling = base.register(f'{FM}.t3_info[108]')
-    lines.append(f'new_register {braced(FM + ".t3_info[109]$_DFFE_PP_")} {REGISTER} '
+    lines.append(f'new_register {braced(FM + ".t3_ends_region$_DFFE_PP_")} {REGISTER} '
                  f'{{D eco_fm_end QN eco_t3_end_n}} {braced(t3_sibling)}')
     lines.append('new_gate eco_l2_end_d INVx1_ASAP7_75t_L {A eco_t3_end_n Y eco_l2_end}')
-    lines.append(f'new_register {braced(FM + ".l2_info[109]$_DFFE_PP_")} {REGISTER} '
+    lines.append(f'new_register {braced(FM + ".l2_ends_region$_DFFE_PP_")} {REGISTER} '
                  f'{{D eco_l2_end QN eco_l2_end_n}} {braced(base.register(FM + ".l2_info[108]"))}')
     lines.append('')
 
-    # the history side of the fold takes fold & l2_info.ends_region; the availability of pending
-    # neighbours stays on the old fold. Each net that feeds both gets a gate beside its driver,
-    # and the loads of the history side move onto it.
+    # the history side of the fold takes fold & l2_ends_region: the kept point's second input
+    # leaves its tie and takes the region end of the cu in L2. The availability of pending
+    # neighbours reads the fold apart from it and stays.
     lines.append('# history fold')
-    if any(polarity == 'fold' for _, polarity, _ in splits):
-        lines.append('new_gate eco_l2_value_d INVx1_ASAP7_75t_L {A eco_l2_end_n Y eco_l2_value}')
-    for index, (net, polarity, moved) in enumerate(splits):
-        if polarity == 'no_fold':
-            lines.append(f'new_gate eco_fold_split{index} OR2x2_ASAP7_75t_L '
-                         f'{{A {braced(net)} B eco_l2_end_n Y eco_fold{index}}}')
-        else:
-            lines.append(f'new_gate eco_fold_split{index} AND2x2_ASAP7_75t_L '
-                         f'{{A {braced(net)} B eco_l2_value Y eco_fold{index}}}')
-        lines.append(f'place_beside eco_fold_split{index} {braced(base.net.driver[net][0])}')
-        for inst, pin in moved:
-            lines.append(f'reconnect {braced(inst)} {pin} eco_fold{index}')
+    lines.append('new_gate eco_l2_value_d INVx1_ASAP7_75t_L {A eco_l2_end_n Y eco_l2_value}')
+    lines.append(f'reconnect {braced(kept)} B eco_l2_value')
+    lines.append('')
 
     with open(args.output, 'w') as out:
         out.write('\n'.join(lines) + '\n')

@@ -23,8 +23,8 @@ gds = "$build/eco/eco_final.gds"
 [frozen]
 start = "$build/eco/base.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["*merge_level*", "*s_ends_region*", "*f_cu*177*", "*g_cu*177*", "*t1_cu*177*", "*t2_cu*177*", "*t3_info*109*", "*l2_info*109*"]
-reason = "the ECO adds, in each context, the three merge level registers and the seven registers that carry the region-end term from stage 2 to L2 (s_ends_region, bit 177 of f_cu, g_cu, t1_cu and t2_cu, bit 109 of t3_info and l2_info), all on existing clock leaves; no clock tree cell is added, removed, resized or moved"
+except = ["*merge_level*", "*s_ends_region*", "*f_cu*177*", "*g_cu*177*", "*t1_cu*177*", "*t2_cu*177*", "*t3_ends_region*", "*l2_ends_region*"]
+reason = "the ECO adds, in each context, the three merge level registers and the seven registers that carry the region-end term from stage 2 to L2 (s_ends_region, bit 177 of f_cu, g_cu, t1_cu and t2_cu, t3_ends_region and l2_ends_region), all on existing clock leaves; no clock tree cell is added, removed, resized or moved"
 
 [[goal]]
 figure = "cells_added"
