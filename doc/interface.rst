@@ -270,9 +270,9 @@ Specification, section A3.2 (handshake process) and section A3.3 (relationships
 between the channels). There are no IDs, and responses return in order.
 
 The handshake outputs (``cu_ready``, ``mo_valid``, ``axi_arvalid``,
-``axi_rready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``) falls in the
-cycle in which its domain's reset pin asserts, and stays low while the logic
-behind it is in reset. The minimum reset lengths and what each reset does are
+``axi_rready``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``) fall in the
+cycle in which their domain's reset pin asserts, and stay low while the logic
+behind them is in reset. The minimum reset lengths and what each reset does are
 given in the Orford specification, section Resets.
 
 ``mo_data`` comes from a register that keeps a refused beat (``mo_valid`` high
