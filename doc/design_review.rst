@@ -367,3 +367,95 @@ testbench plays nine segments, listed with the bench cases, and
      - low
      - None needed.
      - ``+test=stalls``, segments 0, 1 and 4
+
+Review of the revised ECO readiness
+-----------------------------------
+
+The ECO on the first signed-off base failed its proof (run r22): the plan's
+section ECO readiness was revised, and the revision was reviewed once by a
+reviewer who had only the requirements and the plan. The findings stand in
+the Design review of the architecture as DR-15 (found by the ECO runs) and
+DR-16 to DR-19 (the reviewer's). This document had used DR-15 to DR-29 for
+its own reviews before, so they stand here as DR-30 to DR-34, each with the
+architecture review's ID. Each was checked against the design; the kept
+point, the spares and the hierarchy were built into the base of run r24, and
+the ECO was tried on that base's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30 (architecture review DR-15)
+     - The history term of the ECO gates the history update in L2, on the
+       loop, and in the base a pending neighbour is available only when the
+       same fold of the final motion's ``inter_dir`` is set. Flat synthesis
+       kept one fold literal for both uses, so the ECO on r18's base, with
+       every copy of the fold split by query, left 250 registers of the list
+       outputs different from the changed RTL, and the gate-level bench
+       failed ``eco_levels`` (r22, r23).
+     - high
+     - Every history-side use of the fold reads one kept AND gate
+       (``orford_keep_gate``, second input tied high), in ``rtl/`` and the
+       RTL of record; the availability reads the fold itself. The ECO moves
+       the gate's second input from its tie to ``l2_ends_region``. The
+       base's traces are the same as r18's RTL in all 12 bench runs, and
+       every loop link is proved.
+     - r24: ``make eco-equiv`` (both links equivalent), sign-off's equiv
+       with no register different and no point undecided, the gate-level
+       bench's ``eco_levels``
+   * - DR-31 (DR-16)
+     - r17 and r22 added 137 and 139 cells with only 7 spares used, about 13
+       under the limit of 150.
+     - high
+     - A spare cluster beside the queue head holds the region test gate for
+       gate (62 cells) with 19 BUFx2 and 5 BUFx4 for the taps, and one
+       beside the stage-2 availability register holds the five AND2 and the
+       flops' inverters. The history fold costs no gate now, only a pin.
+     - r24: 32 cells added (10 flops, 13 gates, 9 hold buffers), 108 spares
+       used, none moved, clock tree unchanged; setup and hold at the ECO
+       script's slow-corner timing unchanged (+11.4 and +7.6 ps)
+   * - DR-32 (DR-17)
+     - Sign-off's equiv fails on any undecided point; on r22 it left
+       ``t3_col_mv`` and the scaler's ``second_factor`` undecided, the
+       scaler because the ECO widened ``cu_info_t`` on its port.
+     - high
+     - The region-end term travels beside ``cu_info_t``, as the first field
+       of the context's stage records and a port of its own into the final
+       motion unit. The temporal scaler and the window's divider
+       (``orford_col_reciprocal``, split out of the window) are built alone
+       with the ports of the text in both revisions. The finding's third
+       block, the collocated MV logic behind ``t3_col_mv``, is the scaler's
+       last stage (``t3_col_mv`` loads the scaler's ``col_mv`` port as it
+       is), so it needed no module of its own.
+     - r24: both kept modules identical in the base and ECO netlists;
+       ``points.txt`` of the ECO's equiv empty
+   * - DR-33 (DR-18)
+     - A kept buffer would not survive the layout: placement removes
+       buffers, and repair unbuffers and clones.
+     - medium
+     - The kept point is an AND2 (``AND2x4_ASAP7_75t_SL``), marked
+       dont_touch by query in the floorplan stage (``flow/kept_points.tcl``,
+       which stops on a missing, extra or other cell); repair may still
+       buffer its output net. CI's ``check-kept-points`` finds one per
+       context in the placed design, with the fold at its input and no
+       availability pin in its fan-out.
+     - r24: ``check-kept-points`` passed on the placed and the routed
+       design (258 and 259 gate pins in the fan-out); seen failing on r18's
+       placed design, which has no kept point; ``make eco-edits`` found it
+   * - DR-34 (DR-19)
+     - The level bits would be shared, so one context applying a new
+       sequence's level would change the merge list of another.
+     - low
+     - The level bits are per context, as built from the first ECO RTL
+       (this document's DR-19). The finding's estimate that the ECO fits
+       the limit only at one context assumed the old spares: at r24's
+       figures (32 cells added per context with per-context clusters) four
+       contexts would add about 130 cells. That is an estimate; no
+       four-context layout was built.
+     - ``eco_levels``; a two-sequence case needs two contexts and is not
+       run at the built one

@@ -166,11 +166,12 @@ as ending its region. Where the picture's right or bottom edge cuts a region,
 no CU of that region reaches its far edge, so none of them updates the table.
 At level 0 every CU ends its region.
 
-Stage 2 registers this term with the CU (``ends_region`` in the CU's
-information). The history update of CU n is made when CU n+1 enters the loop,
-and CU n's information is then still in L2, so the loop only ANDs the term
-with the record's ``inter_dir`` test. The pending-neighbour test, which uses
-the same ``inter_dir`` test of CU n's record, is left as it is.
+Stage 2 registers this term with the CU (``s_ends_region``), and it travels
+beside the CU's information to L2 (``l2_ends_region``). The history update of
+CU n is made when CU n+1 enters the loop, and CU n's term is then still in L2,
+so the loop only ANDs the term with the record's ``inter_dir`` test, at the
+kept point of section Kept points. The pending-neighbour test, which uses the
+same ``inter_dir`` test of CU n's record, is left as it is.
 
 The level is loaded from the slice packet when the context applies it. Every
 older CU has left the context by then, and the table is emptied at the first
@@ -1105,94 +1106,87 @@ copy in ``build/eco/src``, and the ECO targets build and check that copy.
    * - ``orford_neighbor_fetch``
      - the region test of each neighbour against the CU, ANDed into the
        availability of merge CUs ahead of the ``s_posavail`` register, and
-       the region-end term, registered beside it as ``s_ends_region``
-   * - ``orford_pkg``
-     - the field ``ends_region`` of ``cu_info_t``, at its most significant
-       end, so that no existing register bit changes its index
+       the region-end term, registered beside it as ``s_ends_region`` and
+       put out beside the CU's info as ``out_ends_region``
    * - ``orford_context``
-     - the level from the configuration to stage 2
+     - the level from the configuration to stage 2, and the region-end term
+       as the first field of the stage records (bit 177 of ``f_cu``,
+       ``g_cu``, ``t1_cu`` and ``t2_cu``) into the final motion unit.
+       ``cu_info_t`` keeps its width, so the temporal scaler, whose port
+       carries it, does not change
    * - ``orford_final_motion``
-     - the history fold ANDed with ``ends_region`` of the CU in L2, in the
-       RTL of record too
+     - ``in_ends_region`` registered as ``t3_ends_region`` and
+       ``l2_ends_region``, and the second input of the kept history fold
+       taken from ``l2_ends_region`` in place of its tie, in the RTL of
+       record and the proved versions too
+
+Kept points
+~~~~~~~~~~~
+
+The ECO changes one term on the loop, the history fold: only a CU that ends
+its region joins the history. In the base, a pending neighbour is available
+only when the same fold is set, and a synthesis that sees both uses shares
+one literal between them wherever the availability implies the fold (the
+pruning of the first two history entries against A1 and B1 is one such
+place). No rewiring of a routed base then separates them, which is what
+stopped the first ECO (run r22). So the base keeps that point as a net that
+synthesis can neither merge nor see through.
+
+Every history-side use of the fold in ``orford_final_motion`` reads one
+signal, ``history_fold``, the output of ``orford_keep_gate``: a wrapper
+around one kit AND gate (``AND2x4_ASAP7_75t_SL``), whose instance synthesis
+keeps as placed, with its first input the fold and its second tied high.
+Those uses are the history shift and count, the entry kept after a match, the
+pruning of the first two updated entries against A1 and B1, and the
+qualifying test of the AMVP history candidates. The pairwise average and the
+merge-index select read only the list that these build, and the neighbour
+term enters at the D input of a register, so neither needs a point of its
+own. The availability of a pending neighbour reads the fold directly. The
+floorplan marks each kept gate dont_touch by query, so that placement and
+repair neither remove, clone nor resize it, while repair may still buffer its
+output net. CI's ``check-kept-points`` step finds exactly one per context in
+the placed design, with the fold at its input and no availability pin in its
+fan-out. The RTL of record takes the same point. The base gains no logic of
+the ECO's function and no constant register for the level, its cycle
+behaviour is unchanged, and its loop stays at two cycles.
+
+The ECO then moves one pin: the kept gate's second input leaves its tie for
+the value of ``l2_ends_region``.
+
+The ECO's reference, the resynthesis of the changed RTL, builds the
+arithmetic that the ECO does not change as the base synthesis does: the
+temporal scaler (``orford_temporal_scale``) and the collocated window's
+divider (``orford_col_reciprocal``) are built alone, with the ports of the
+text, in both revisions, and their netlists are the same in both. The
+collocated MV logic behind ``t3_col_mv`` is the scaler's last stage, so it
+needs no module of its own.
 
 Cell count
 ~~~~~~~~~~
 
 The ECO may add at most 150 cells and move 600, with the clock tree frozen and
-new flops joining existing clock leaves and scan chains. The plan carried three
-flops per context. The RTL change carries the region-end term with the CU from
-stage 2 to L2, as the stage-2 rule asks, so it needs seven flops more per
-context. The estimate for the RTL change is:
+new flops joining existing clock leaves and scan chains. Per context it needs
+ten flops (three level bits and seven that carry the region-end term from
+stage 2 to L2), the region test of the five neighbours and the region-end term
+(62 gates as synthesis maps it), taps on the queue head, five gates into the
+registered availability with their buffers, the select of the region-end term
+into the final motion unit, the level's load logic, inverters on the new
+flops, and hold buffers on the new scan links.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
+Two spare clusters serve each context: one beside the queue head holds the
+region test gate for gate (6 AND2, 7 AND4, 2 AO21, 5 AO221, 8 AO32, 4 AO331,
+1 AO332, 12 INV, 5 NAND2, 1 NOR2, 1 OA21, 1 OA222, 1 OA331, 1 OAI21, 2 OR2,
+5 OR3) with 19 BUFx2 and 5 BUFx4 for the taps and the drive to stage 2, 86
+cells, and one beside the stage-2 availability register holds 5 AND2, 8 INV
+and 12 other gates. A shared cluster of 40 cells lies by the configuration
+registers. The level bits join the gated clock leaf of the slice registers,
+and the region-end flops join the leaves of the registers beside them.
 
-   * - Item, per context
-     - Cells, about
-   * - region test of the five neighbours and the region-end term
-     - 45
-   * - merge-only gating into the registered availability
-     - 5
-   * - level mask decode
-     - 5
-   * - level bits ``merge_level``
-     - 3 flops
-   * - reset of the level bits on the slice registers' gated clock leaf
-     - 3
-   * - ``ends_region`` in ``s_ends_region``, ``f_cu``, ``g_cu``, ``t1_cu``,
-       ``t2_cu``, ``t3_info`` and ``l2_info``
-     - 7 flops
-   * - AND on the history fold and a buffer for its fan-out
-     - 2
-   * - hold buffers on the ten new scan links
-     - 10
-   * - per context
-     - 80, 10 of them flops
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Contexts
-     - Cells of the change
-     - Spares in use, minimum
-     - Cells added
-   * - 1, as built
-     - 84 (with 4 repeaters)
-     - 36
-     - about 48
-   * - 2
-     - 180 (with 20 repeaters)
-     - 72
-     - about 108
-   * - 4, the plan
-     - 340 (with 20 repeaters)
-     - 144
-     - about 196
-
-The base layout keeps a spare cluster beside each context's
-position-availability logic (at least 20 XOR2, 8 AO222 or AO22 and 8 AOI31 or
-NOR2, 36 cells) and one beside the configuration registers. The placed
-clusters hold 44 cells per context (24 XOR2, 6 AO222, 4 AO22, 6 AOI31 and
-4 NOR2) and 36 shared cells, 4 of them BUFx4 for the repeaters. Each spare
-beyond the minimum that matches a needed gate lowers the count by one. The
-level bits join the gated clock leaf of the slice registers, and the
-``ends_region`` flops join the leaves of the registers that they extend, so
-each of those leaves needs room for one more flop.
-
-As built, with one context, the change stays well under the limit. At four
-contexts it would not fit. There the region-end term would have to be formed
-again from the CU's position at the loop's input register, which saves five
-flops and five hold buffers per context, and more of the logic would have to
-come from spares.
-
-Synthesis of the changed modules alone, base against ECO, gave 33 more cells
-for ``orford_ctx_config`` (three of them flops) and 60 more for
-``orford_neighbor_fetch`` (one flop), figures that include the remapping of
-unchanged logic. The whole design synthesized with ten more registers (18,491
-against 18,481 in the base). The ECO script is first run on the first routed
-database, which confirms these counts.
+On the base of run r24, at one context, the ECO added 32 cells (10 flops,
+13 gates and 9 hold buffers), used 108 spares, moved none and left the clock
+tree's 3,560 cells unchanged. At four contexts the same change needs about
+four times the gates and flops, so it would fit the limit only with four
+times the spares.
 
 Status of the figures
 ---------------------

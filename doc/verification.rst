@@ -18,12 +18,13 @@ The test command, which CI runs, is::
 It runs the lint for implicit nets, the sign-off command's lock, design and
 bench checks, mutants and coverage, the model's own tests, ``make
 loop-equiv`` and ``make loop-trace``, synthesis, the floorplan and
-placement, the placed-slack check against ``signoff/pending``, the early
+placement, the placed-slack check against ``signoff/pending``, the check of
+the kept points in the placed design (``check-kept-points``), the early
 sign-off run and the floorplan check on the placed DEF, the flow through
 routing to GDS, the routed-design check, the equivalence proof of the final
 netlist, the scan shift simulation and the project's own layout checks.
 
-These 17 steps run in five lanes at once (``make -j 5`` in ``mk/ci.mk``).
+These 18 steps run in five lanes at once (``make -j 5`` in ``mk/ci.mk``).
 The steps of a lane run in turn, and the placed and routed lanes start when
 ``place`` and ``final`` have passed. Each step runs at the thread count that
 ``CI_THREADS`` gives it, so that the lanes never ask for more than the build
@@ -33,14 +34,15 @@ machine's 15 cores together:
 Lane         Steps, in order                              Threads       Estimate (s)
 ============ ============================================ ============= ============
 Layout       synth, place, final, check-routed            8, 8, 8, 4    827
-Placed       lint, check-placed-slack, early,             1, 1, 2, 1    513
-             check-floorplan
+Placed       lint, check-placed-slack, check-kept-points, 1, 1, 1,     523
+             early, check-floorplan                       2, 1
 Routed       equiv, scan-sim, checks                      4             389
 Sign-off     mutants, coverage, lock-design-bench         4             569
 Loop         loop-equiv, loop-trace, model-test           1             589
 ============ ============================================ ============= ============
 
-The times are estimates, the sums of single steps. Those of the layout,
+The times are estimates, the sums of single steps; ``check-kept-points``
+took about 10 s by hand on r24's placed design. Those of the layout,
 ``check-placed-slack``, ``check-floorplan``, ``scan-sim`` and ``checks``
 come from r09's CI run. The others were timed alone at the thread counts
 above, on a machine shared with other runs, with the build of r09's CI run
@@ -149,3 +151,25 @@ Target                          Golden and candidate                    Hints
 eco-scan-sim`` and ``make eco-checks`` run the routed-design check, the scan
 shift simulation and the layout checks on the ECO layout, with the ECO's
 sign-off configuration, scan chains and parasitics.
+
+The edit list moves one pin of the kept point of the history fold
+(``flow/kept_points.tcl`` marks it dont_touch in the floorplan stage; the
+ECO script lifts the mark for that edit and sets it again), and takes its
+gates from the spare clusters beside the queue head, the stage-2
+availability register and the configuration registers before it adds any.
+
+The bench on the ECO netlist is the sign-off command's gatesim check, which
+runs every case of the ECO's design file, ``eco_levels`` among them, on the
+resynthesis and the final netlist. A run of the bench on a routed netlist in
+the project's simulator was tried on r24's base: it stopped at 200 errors, the
+first 20 of them outputs (``cu_ready``, the AXI channels) changing away from
+their clock's edge, so it could not judge the function, and no such target
+was kept. A Verilator build of the same netlist had built 11 of its 327 files
+after 40 minutes and was stopped.
+
+``scripts/eco_edits.py`` holds the netlist reader that the edit list, its
+checks and ``check-kept-points`` use. Its command line, which rebuilt
+differing cones from the resynthesis onto the routed netlist, served the
+attempts on r16's and r18's bases and is no longer used; the stand-in edit
+list and its targets (``eco-standin``, ``eco-cone-edits``) were removed.
+
