@@ -67,9 +67,11 @@ def load(design, platform, def_path):
         sys.exit(1)
 
 
-def check_timing(design, mode, sdc_files, spef, pending):
-    tcl(design, f"read_spef -corner slow {spef}")
-    tcl(design, f"read_spef -corner fast {spef}")
+def check_timing(design, mode, sdc_files, rules, pending):
+    # parasitics extracted in this session: a SPEF written and read back loses the nets whose
+    # flat names hold the hierarchy divider, as those of modules that synthesis kept do
+    tcl(design, "define_process_corner -ext_model_index 0 X")
+    tcl(design, f"extract_parasitics -ext_model_file {rules}")
     tcl(design, "set ::clock_tree_built 1")
     for sdc in sdc_files:
         message = tcl(design, f"if {{[catch {{source {sdc}}} message]}} {{set message}} else {{set message ok}}")
@@ -360,7 +362,7 @@ def main():
 
     # one mode a session, on parasitics that the first session extracts
     if mode:
-        check_timing(design, mode, dict(modes)[mode], os.environ["CHECK_ROUTED_SPEF"], pending)
+        check_timing(design, mode, dict(modes)[mode], rules, pending)
         sys.exit(1 if failed else 0)
 
     print(f"checking {def_path}")
@@ -370,12 +372,8 @@ def main():
     with tempfile.TemporaryDirectory() as workdir:
         check_drc(Path(os.environ["ROUTER_DRC_REPORT"]).resolve(), pending)
         check_slack(Path(os.environ["FINAL_METRICS"]).resolve(), pending)
-        spef = Path(workdir) / "routed.spef"
-        tcl(design, "define_process_corner -ext_model_index 0 X")
-        tcl(design, f"extract_parasitics -ext_model_file {rules}")
-        tcl(design, f"write_spef {spef}")
         for name, _ in modes:
-            environment = dict(os.environ, CHECK_ROUTED_MODE=name, CHECK_ROUTED_SPEF=str(spef))
+            environment = dict(os.environ, CHECK_ROUTED_MODE=name)
             result = subprocess.run(["openroad", "-python", "-exit", "-no_splash",
                                      "-threads", os.environ.get("CHECK_THREADS", "4"), __file__],
                                     env=environment, capture_output=True, text=True)
