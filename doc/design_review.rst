@@ -406,8 +406,9 @@ the ECO was tried on that base's first layout.
        base's traces are the same as r18's RTL in all 12 bench runs, and
        every loop link is proved.
      - r24: ``make eco-equiv`` (both links equivalent), sign-off's equiv
-       with no register different and no point undecided, the gate-level
-       bench's ``eco_levels``
+       with no register different and no point undecided; r25: the ECO's
+       whole sign-off run, SIGNOFF PASS, its gate-level bench passing
+       ``eco_levels`` on both netlists
    * - DR-31 (DR-16)
      - r17 and r22 added 137 and 139 cells with only 7 spares used, about 13
        under the limit of 150.

@@ -150,7 +150,10 @@ The two clocks are asynchronous to each other, and every crossing lies
 inside the block's AXI FIFOs, so the top needs no exception between them.
 In scan shift both clocks run at 10 ns. The insertion delays are the models'
 clock tree paths at the smallest input slew, from the views of r18's layout
-(``make handoff-base`` at commit 7d39501; r12's layout read 220 to 287 ps at SS). Port budgets count
+(``make handoff-base`` at commit 7d39501; r12's layout read 220 to 287 ps at SS).
+They were not read again from the views of r24's layout; sign-off's mean
+clock arrival at the registers there is 320 ps for ``clk`` and 238 ps for
+``axi_clk`` at SS, and 186 and 145 ps at FF (r25). Port budgets count
 from the mean clock arrival at the port registers, so a top that balances
 its clocks to the block must take these delays into account.
 
@@ -222,11 +225,12 @@ to M9 over the whole outline, so the top connects to the block only on the
 M9 pin shapes. The block's grid stacks from the M1 and M2 rails straight up
 to M9 (``flow/pdn.tcl``).
 
-The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r18
-measured 0.94% on ``VDD`` and 1.11% on ``VSS``, with ideal sources on the 26
-VDD and 28 VSS M9 pin shapes, so the block takes 37% of the limit and leaves
-1.89% (11.9 mV) for the top's grid down to these pins. The power of the
-workload run was 144.3 mW (r18; r16 read the same).
+The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r25
+measured 1.16% on ``VDD`` and 1.11% on ``VSS`` in both revisions, with ideal
+sources on the 26 VDD and 28 VSS M9 pin shapes, so the block takes 39% of
+the limit and leaves 1.84% (11.6 mV) for the top's grid down to these pins.
+The power of the workload run was 144.0 mW for the base and 144.1 mW for
+the ECO (r25; r18 read 144.3 mW).
 
 The SRAM power in that analysis is an estimate, not characterized data:
 
@@ -309,20 +313,20 @@ logic.
 Sign-off status
 ---------------
 
-The base revision is signed off: the whole sign-off run r18, on commit
-11552f3, ended SIGNOFF PASS with 28 checks passed, and the base part of
-``make signoff`` from a clean checkout of commit 0eb5626 (run r23) rebuilt
-the same layout bit for bit and passed the same 28 checks with equal figures.
-Its hand-off views are built on that layout and pass their check (``make
-handoff-base``, r22's build).
+Both revisions are signed off and form release 1.0: ``make signoff`` on a
+clean clone of commit af22ea4 (run r25) built the base, built the ECO on
+that base, and ended SIGNOFF PASS for both (28 checks for the base, 29 for
+the ECO). Its own routed check failed on both revisions because of a fault
+in the check, mended in commit d1a6145 and passed since on the same layouts
+(``runs/r25_release.rst``). The hand-off views of both revisions are built
+on r24's build, whose layouts equal r25's bit for bit, and pass their check
+(``make handoff``).
 
-The ECO revision is not signed off. Its routed ECO (r22) is built on r18's
-layout within its budget (139 cells added, none moved, no clock-tree cell
-changed) and meets timing, and its views are built and pass their check
-(``make handoff-eco``), but its netlist differs from the changed RTL in 250
-registers of the final motion unit's list outputs. Those views therefore
-describe a layout whose function is not the ECO revision's, and must not be
-taken for it. Its whole sign-off run (r23) ended SIGNOFF FAIL: 26 checks passed, the gate-level bench failed and equiv and rtl stand open on the rows of ``signoff/pending``.
+The base of r25 is not r18's: it reads the history fold through one kept
+AND gate so that the ECO can reach it by one pin, and its function and
+cycle behaviour are unchanged (``doc/specification.rst``, section ECO
+readiness). The ECO adds 32 cells, moves none, leaves the clock tree, pins,
+pin order and outline unchanged, and is proved equal to the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -331,58 +335,58 @@ taken for it. Its whole sign-off run (r23) ended SIGNOFF FAIL: 26 checks passed,
    * - Check
      - Base revision
      - Run
-     - ECO revision (whole run of r23)
+     - ECO revision
    * - setup, functional mode
-     - met, +10.1 ps at SS, +80.9 ps at TT, +120.1 ps at FF
-     - r18, r23
-     - met, +10.5 ps at SS, +82.3 ps at TT, +118.4 ps at FF (r23)
+     - met, +23.3 ps at SS, +102.2 ps at TT, +137.8 ps at FF
+     - r25
+     - met, +23.3 ps at SS, +102.7 ps at TT, +137.0 ps at FF
    * - hold, both modes
-     - met, +5.3 ps at FF, +15.1 ps at TT, +24.8 ps at SS
-     - r18, r23
-     - met, +5.3 ps at FF, +14.4 ps at TT, +23.9 ps at SS (r23)
+     - met, +4.2 ps at FF, +13.3 ps at TT, +17.2 ps at SS
+     - r25
+     - met, +4.2 ps at FF, +13.3 ps at TT, +17.2 ps at SS
    * - other timing checks (clocks, electrical, sdc, constrained,
        exceptions, corners, parasitics)
      - passed
-     - r18, r23
+     - r25
      - passed
    * - equivalence and RTL
-     - passed
-     - r18, r23
-     - open: 250 registers differ from the resynthesis and 245 from the
-       RTL (listed in ``signoff/pending``)
+     - passed; the rtl check rests 154 of 57,607 compare points on random
+       cycles
+     - r25
+     - passed; 147 of 57,637 on random cycles
    * - DRC
      - passed on 105 of 522 windows
-     - r18, r23
-     - passed (r23)
+     - r25
+     - passed on 105 of 522 windows
    * - LVS
      - passed
-     - r18, r23
-     - passed (r23)
+     - r25
+     - passed
    * - static IR drop
-     - passed, 0.94% on ``VDD``, 1.11% on ``VSS``
-     - r18, r23
-     - passed (r23)
+     - passed, 1.16% on ``VDD``, 1.11% on ``VSS``
+     - r25
+     - passed, 1.16% and 1.11%
    * - power (SRAM power an estimate)
-     - 144.3 mW
-     - r18, r23
-     - 144.4 mW (r23)
+     - 144.0 mW
+     - r25
+     - 144.1 mW
    * - bench, coverage, mutants
+     - passed, 6 mutant survivors
+     - r25
      - passed, 5 mutant survivors
-     - r18, r23
-     - passed (r23)
    * - gate-level bench
      - passed, 12 runs on both netlists
-     - r18, r23
-     - failed: the ECO case ``eco_levels`` of the backpressure run, 74 errors (r23)
+     - r25
+     - passed, 12 runs on both netlists, ``eco_levels`` among them
    * - frozen (clock tree, pins, pin order, outline)
      - not applicable
-     - r18, r23
+     - r25
      - passed, 10 new registers on existing leaves
    * - cells added and moved (at most 150 and 600)
      - not applicable
-     -
-     - 139 added, 0 moved (r22)
+     - r25
+     - 32 added, 0 moved, 108 spares used
    * - hand-off views and their check
-     - built and passed (``make handoff``, r23's checkout)
-     - r23
-     - built and passed (``make handoff``, r23's checkout)
+     - built and passed (``make handoff``)
+     - r24
+     - built and passed (``make handoff``)

@@ -9,45 +9,30 @@ README points here, and the items of the project's own checks also stand in
 ECO revision
 ------------
 
-* The ECO netlist is not equivalent to the changed RTL (run r22). The edit
-  list gives the history side of the final motion unit the new fold
-  (``fm_inter && l2_info.ends_region``) and leaves the availability of
-  pending neighbours on the old one, pin by pin, at every load of every net
-  that carries the fold. In the base RTL a pending neighbour is available
-  only when the fold is set, and r18's synthesis uses that: gates that
-  read a neighbour's availability and the fold together (for example the
-  pruning of the first two history entries against A1 and B1) keep one
-  fold literal for both. No move of those pins gives the changed function
-  (a co-simulation of every single and paired move of the ten fold pins in
-  the list cone found none that removes the difference, and the best pair
-  left 107 of 147 differing bits), and the sign-off run finds 250
-  registers of the list outputs (``l2_record``, ``l2_second``,
-  ``l2_predictor``, ``l2_first``, ``l2_kind``, ``l2_zero``) different.
-  Copying the differing cones from the resynthesis would add about 1,393
-  gates against the budget of 150. The rows ``orford_eco:equiv:registers``
-  and ``orford_eco:rtl:registers`` of ``signoff/pending`` hold this, after
-  three attempts: r17 on r16's layout (three buffers moved, never proved),
-  r22 (every copy split by query) and r22's search over the ten pins of the
-  list cone. A correct ECO needs the shared cones rebuilt with both folds.
-* Even with a correct edit list, the sign-off run may not decide the ECO
-  netlist: against the resynthesis of the changed RTL its equiv check left
-  15 registers of arithmetic undecided and its rtl check 206 (``t3_col_mv``,
-  ``t3_same``, the collocated window's quotient and the temporal scaler),
-  where r18's run decided every point of the base (r22). The resynthesis
-  builds that arithmetic differently from the base synthesis that the ECO
-  netlist keeps. This was not looked into further.
-* The routed ECO of r17 was built on r16's layout and is replaced by r22's,
-  built on r18's base.
+* Sign-off's rtl check of the ECO netlist proves every register but leaves
+  147 of 57,637 compare points to 20,000 random cycles: 51 bits of
+  ``l2_predictor``, the 72 bits of ``t3_col_mv`` and 24 of the temporal
+  scaler's ``second_factor`` (the trial of r24). These are the multiplier and
+  the predictor adds, which the check does not prove against the RTL. The
+  equiv check, ECO netlist against the resynthesis, decides every point.
+* The ECO was built and proved at one context only. At four contexts it
+  would need per-context spare clusters and about 130 added cells by r24's
+  figures, an estimate with no layout behind it.
+* The gate-level bench on the ECO netlist rests on the sign-off command's
+  gatesim check. The project's simulator, run on a routed netlist, stopped on
+  outputs changing away from their clock edge (r24), so no project target
+  runs the bench on a netlist.
+* The routed ECOs of r17 (on r16's layout) and r22 (on r18's) are replaced
+  by the ECO on r24's base; they were never signed off.
 
 Timing and floorplan
 --------------------
 
-* Placed setup is -190.9 ps with ideal clocks, before setup repair (r18,
-  518 endpoints): ``mo_ready`` into the store's room register (-190.9 ps)
-  and into L2's valid bit, scaling stage 2, and the store's entry flags into
-  its macros' address pins. r16's layout read -56.6 ps. The repair after
-  the tree closes them (sign-off +10.1 ps at SS), but the placed target of
-  about -42 ps is not met, and the flow's own routed margin is +0.6 ps.
+* Placed setup is -64.0 ps with ideal clocks, before setup repair, -2.3 ns
+  in all (r24), against a target of about -42 ps; r18 read -190.9 ps. The
+  repair after the tree closes it (the flow's routed setup +11.4 ps). The
+  paths of r24's placement were not read; the row ``placed_setup_slack`` of
+  ``signoff/pending`` holds it, and it is left for a later change.
 * Scaling stage 3 (+14.5 ps) and the loop's first cycle (+24.5 ps) were the
   closest paths of r16's routed layout in the flow's timing, and the loop's
   first cycle (t3_record into l2_predictor) is sign-off's worst setup path
@@ -61,6 +46,14 @@ Timing and floorplan
   is left for a later change.
 * The design has 22 macros against the plan's 40, because it is built at one
   context (r05).
+* The modules that synthesis keeps give their cells and nets flat names
+  with a slash (``g_context[0].u_context.u_temporal_scale/_00001_``), which
+  the hand-off SPEF files write unescaped under ``*DIVIDER /``. The
+  project's routed check lost those nets when it read such a SPEF back onto
+  the DEF (r24; it now extracts in the same session, commit d1a6145), while
+  the sign-off command's timing read its own SPEF without a warning. A tool
+  at the top that takes the slash as a divider would lose those nets'
+  parasitics; no such tool was tried.
 
 Verification
 ------------
@@ -89,6 +82,15 @@ Verification
   Orford interface document, section Timing without a bound, gives the
   reasoning). All 12 bench runs pass on a copy of the RTL with that bit
   inverted.
+* Six mutants survive the base run of r25, which draws its own set. Four are
+  the survivors above (the temporal writer, the picture interlock, the AXI
+  side's start and the retire condition). Two are new and were not
+  analysed: bit 31 of the flight register ``g_cu`` stuck at 0
+  (``orford_context.sv`` line 462), which survived the ECO run too, and the
+  line-buffer bank's read request stuck at 1 in ``read_pending``
+  (``orford_sram_lb_bank.sv`` line 34), which the ECO run's sign-off proved
+  equivalent in the same, unchanged module. No test was added for the
+  first, so it stands as a miss until it is shown equivalent or caught.
 * The RTL declares no ``default_nettype none``. ``make lint`` fails on an
   implicit net in every RTL set (CI step ``lint``).
 * The DRC deck samples 105 of the die's 522 windows in each run, so most of

@@ -34,8 +34,8 @@ machine's 15 cores together:
 Lane         Steps, in order                              Threads       Estimate (s)
 ============ ============================================ ============= ============
 Layout       synth, place, final, check-routed            8, 8, 8, 4    827
-Placed       lint, check-placed-slack, check-kept-points, 1, 1, 1,     523
-             early, check-floorplan                       2, 1
+Placed       lint, check-placed-slack,                    1, 1, 1,      523
+             check-kept-points, early, check-floorplan    2, 1
 Routed       equiv, scan-sim, checks                      4             389
 Sign-off     mutants, coverage, lock-design-bench         4             569
 Loop         loop-equiv, loop-trace, model-test           1             589

@@ -47,6 +47,11 @@ r19    11552f3    loop proof   n/a        n/a          n/a       n/a        n/a 
 r22    0eb5626    ECO routed   +1.1       0.0          +8.3      n/a        0     +139 cells   r22_eco_on_r18.rst
 r23a   0eb5626    sign-off     +10.1      0            +5.3      n/a        0     76,895       r23_release.rst
 r23b   0eb5626    ECO sign-off +10.5      0            +5.3      n/a        0     +139 cells   r23_release.rst
+r24a   63613a5    placement    -64.0      -2.32        -8.0      n/a        n/a   77,958       r24_kept_point_base.rst
+r24b   63613a5    routed       +11.4      0            +7.6      n/a        0     77,958       r24_kept_point_base.rst
+r24c   63613a5    ECO routed   +11.4      0            +7.6      n/a        0     +32 cells    r24_kept_point_base.rst
+r25a   af22ea4    sign-off     +23.3      0            +4.2      n/a        0     77,936       r25_release.rst
+r25b   af22ea4    ECO sign-off +23.3      0            +4.2      n/a        0     +32 cells    r25_release.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -88,3 +93,9 @@ registers, so it is not signed off.
 r23a is the base part of ``make signoff`` from a clean checkout (SIGNOFF PASS, r18's
 layout bit for bit); r23b is the ECO revision's whole run (SIGNOFF FAIL on the
 gate-level bench, equiv and rtl open).
+
+The r24 rows are the ECO-ready base (the kept history fold) in the working
+copy's build: its placement, the flow's routed report and the ECO script's
+own timing of the ECO on it. r25a and r25b are ``make signoff`` on a clean
+clone of af22ea4, both SIGNOFF PASS, on layouts equal to r24's bit for bit.
+

@@ -132,8 +132,8 @@ the changed RTL's resynthesis)
 the changed RTL)
 Kept modules, base against ECO resynthesis       ``orford_temporal_scale`` and
                                                  ``orford_col_reciprocal`` identical
-``signoff run signoff/orford_eco.toml --only     32 min 34 s at ``-j 6``
-lock,frozen,goals,equiv,rtl``
+Sign-off subset: ``--only lock,frozen,goals,``   32 min 34 s at ``-j 6``
+``equiv,rtl``
 equiv                                            no register different, ``points.txt`` empty;
                                                  failed only on the pending row, which had
                                                  nothing left under it
