@@ -61,7 +61,7 @@ floorplan: $(LAYOUT_STAMPS)/2_4.done
 
 # placement, with the scan chains and spare clusters added after global placement
 $(LAYOUT_STAMPS)/3.inputs: $(LAYOUT_STAMPS)/2_4.done FORCE
-	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_4.inputs flow/place_weights.tcl flow/after_global_place.tcl \
+	@$(call content_stamp,$@,$(LAYOUT_STAMPS)/2_4.inputs flow/place_weights.tcl flow/east_region.tcl flow/after_global_place.tcl \
 	  flow/scan_stitch.tcl flow/spares.tcl)
 
 $(LAYOUT_STAMPS)/3.done: $(LAYOUT_STAMPS)/3.inputs
