@@ -173,3 +173,109 @@ differing cones from the resynthesis onto the routed netlist, served the
 attempts on r16's and r18's bases and is no longer used; the stand-in edit
 list and its targets (``eco-standin``, ``eco-cone-edits``) were removed.
 
+
+Release run
+-----------
+
+``make signoff`` builds both revisions from the checkout and judges them.
+It runs in five parts, each under GNU time and a wall limit of
+``RELEASE_LIMIT`` (3 h):
+
+================ ================================================== ==============================
+Part             Runs                                               Jobs and threads
+================ ================================================== ==============================
+``layouts``      ``make final``, the ECO layout, its resynthesis    flow default (8)
+                 and the models that both revisions' checks read
+``base-checks``  ``check-routed``, ``equiv``, ``scan-sim``,         4 for equivalence and the
+                 ``checks``, ``bench-4state``                       routed check, 2 for simulation
+                                                                    and the loop proof
+``eco-checks``   ``eco-check-routed``, ``eco-equiv``,               as ``base-checks``
+                 ``eco-scan-sim``, ``eco-checks``,
+                 ``eco-loop-equiv``, ``eco-loop-trace``
+``base-signoff`` ``signoff run signoff/orford.toml --record``       ``-j 8`` (``RELEASE_JOBS``)
+``eco-signoff``  ``signoff run signoff/orford_eco.toml --record``   ``-j 8``
+================ ================================================== ==============================
+
+The two own-check parts run side by side once the layouts are built. Each
+runs its steps in turn, and every step runs even when one before it failed.
+The base sign-off run starts when both own-check parts have ended, whatever
+their result, and the ECO sign-off run starts when the base run has ended.
+Nothing else runs beside a sign-off run.
+
+The order follows the memory log of release 1.0 (r25), which ran the two
+sign-off runs side by side at ``-j 7`` each and sampled ``free -m`` every
+30 s. Its phases peaked as follows, against 47.2 GiB:
+
+=================================================== =============== ==========
+Phase of r25                                        Time            Peak used
+=================================================== =============== ==========
+Layouts                                             04:06 to 04:16  3.5 GiB
+Own checks of both revisions                        04:16 to 04:47  14.2 GiB
+Base sign-off run, ECO's loop proof beside it       04:47 to 05:08  37.3 GiB
+Both sign-off runs                                  05:08 to 06:51  41.2 GiB
+ECO sign-off run alone                              06:51 to 07:13  14.0 GiB
+=================================================== =============== ==========
+
+A sign-off run is heaviest in its first quarter hour, when its six timing
+sessions (two modes at three corners) each hold the routed design while the
+bench, coverage and mutant runs start. The base run reached 37.3 GiB there
+with only the ECO's loop proof beside it, and held about 10 GiB after
+20 minutes. In r25 the ECO run's first quarter hour fell in the base run's
+second, and the machine reached 41.2 GiB. A later release run on commit
+41e1b4c reached the same moment and had its ECO sign-off run killed by the
+kernel for memory. One sign-off run at a time bounds the sum at what one run
+needs.
+
+Each sign-off run gets ``-j 8``, the job count at which the whole runs r16
+and r18 ran alone in 84 and 69 minutes. A run's length is set by its
+single-threaded timing audits (51 and 71 minutes in r25) and by the 105 DRC
+windows, while each extra job adds a simulation and a DRC window to the
+memory peak, so more jobs would gain little. The release run should thus
+take about 10 minutes for the layouts, 52 for the own checks (the ECO's, r25)
+and 70 to 85 for each sign-off run, or about 3.5 to 4 hours in all.
+The wall limits make every part end, so a hung part costs at most 3 hours.
+
+Results
+~~~~~~~
+
+The run keeps its results in ``build/release``:
+
+======================== ====================================================
+File                     Contents
+======================== ====================================================
+``PART.log``             the part's output
+``PART.time``            GNU time's report of the part
+``PART.status``          the part's exit status (124 past its limit, 137
+                         killed)
+``memory.log``           time, used and available MiB and load, from
+                         ``free -m`` every 30 s until the run ends
+``summary.txt``          the table and verdict lines that the run prints last
+======================== ====================================================
+
+The table gives each part's status, wall time and largest resident set.
+GNU time reports the largest single process of a part, not the sum of its
+processes, so the machine's use is given by the peak of ``memory.log``,
+which the run prints below the table.
+
+Each revision then gets one verdict line, with the own checks and the
+sign-off run reported apart, for example::
+
+  release base: own checks passed (5 of 5, build/release/base-checks.log); sign-off: SIGNOFF PASS orford: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (build/release/base-signoff.log)
+  release eco: own checks passed (6 of 6, build/release/eco-checks.log); sign-off: no verdict (the run ended with status 137, killed) (build/release/eco-signoff.log)
+
+The first part of a line reads ``own checks passed``, ``own checks FAILED``
+with the failed steps, ``own checks: no result`` when the part ended before
+every step reported (its status says why), or ``own checks not run``. The
+second gives the sign-off command's last verdict line, ``no verdict`` with
+the run's status, or ``sign-off not run``. The sign-off runs do not depend on
+the own checks, so a failed own check never hides a verdict. ``make signoff``
+exits 0 only when both revisions' own checks passed and both verdicts are
+SIGNOFF PASS.
+
+The verdict logic was tried with stand-in commands in place of the steps
+and the sign-off command, which passed, failed, killed themselves, printed
+no verdict or ran past a short limit, and with layouts that failed. Every
+case but the one that passed throughout gave the expected line and a
+non-zero exit. No part and no memory sampling was left running, also when
+the run was stopped by an interrupt or a TERM signal.
+
