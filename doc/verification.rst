@@ -172,6 +172,9 @@ checks and ``check-kept-points`` use. Its command line, which rebuilt
 differing cones from the resynthesis onto the routed netlist, served the
 attempts on r16's and r18's bases and is no longer used; the stand-in edit
 list and its targets (``eco-standin``, ``eco-cone-edits``) were removed.
+The first ECO script of r07 and its target ``eco-dry-run``, which edited a
+copy of the routed base with a stand-in function, were removed too, because
+the ECO revision is built by ``make eco-layout`` alone.
 
 
 Release run
