@@ -3,7 +3,6 @@ import json
 import os
 import subprocess
 import sys
-import tempfile
 import time
 import tomllib
 from pathlib import Path
@@ -369,23 +368,22 @@ def main():
     check_macros(block)
     check_supplies(block)
     check_routing(block)
-    with tempfile.TemporaryDirectory() as workdir:
-        check_drc(Path(os.environ["ROUTER_DRC_REPORT"]).resolve(), pending)
-        check_slack(Path(os.environ["FINAL_METRICS"]).resolve(), pending)
-        for name, _ in modes:
-            environment = dict(os.environ, CHECK_ROUTED_MODE=name)
-            result = subprocess.run(["openroad", "-python", "-exit", "-no_splash",
-                                     "-threads", os.environ.get("CHECK_THREADS", "4"), __file__],
-                                    env=environment, capture_output=True, text=True)
-            for line in result.stdout.splitlines():
-                if line.startswith(("PASS", "FAIL", "OPEN", "        ")):
-                    print(line)
-            # the timer warns of every query in the constraints that finds nothing
-            unmatched = [line.strip() for line in (result.stdout + result.stderr).splitlines()
-                         if "WARNING STA" in line and "not found" in line]
-            report(f"{name}: constraints that match nothing", unmatched)
-            if result.returncode != 0:
-                failed.append(f"{name} timing")
+    check_drc(Path(os.environ["ROUTER_DRC_REPORT"]).resolve(), pending)
+    check_slack(Path(os.environ["FINAL_METRICS"]).resolve(), pending)
+    for name, _ in modes:
+        environment = dict(os.environ, CHECK_ROUTED_MODE=name)
+        result = subprocess.run(["openroad", "-python", "-exit", "-no_splash",
+                                 "-threads", os.environ.get("CHECK_THREADS", "4"), __file__],
+                                env=environment, capture_output=True, text=True)
+        for line in result.stdout.splitlines():
+            if line.startswith(("PASS", "FAIL", "OPEN", "        ")):
+                print(line)
+        # the timer warns of every query in the constraints that finds nothing
+        unmatched = [line.strip() for line in (result.stdout + result.stderr).splitlines()
+                     if "WARNING STA" in line and "not found" in line]
+        report(f"{name}: constraints that match nothing", unmatched)
+        if result.returncode != 0:
+            failed.append(f"{name} timing")
     print("check_routed: " + ("FAIL " + ", ".join(failed) if failed else "PASS"))
     sys.exit(1 if failed else 0)
 
