@@ -361,6 +361,17 @@ the same cycle on the two lanes left free, where their banks allow it. Other
 units are never read, so they are not written. Neighbour reads have the banks
 first, then the temporal writer's reads, then the write-back.
 
+The walk's place on the edge is held as the oldest entry's distance to the end
+of the edge and to the corner (its edge length and its height less the units
+written, signed) and as the row and column that it has reached. These four
+registers load with the entry's geometry and step by four with each group, so
+a lane's enable, bank and address come from compares and sums with the lane
+number alone. A count of the units written, with its sums on every lane, made
+the write-data select of store bank 0 and the room register the two slowest
+paths of the placed block (run r24). An entry that has not finished its loop
+has written nothing, because the context never allocates a valid entry's slot,
+and the registers load on that assumption, which the motion store asserts.
+
 A CU whose bottom edge is the CTU's bottom edge also writes its bottom row into
 the line buffer, one record a cycle. The CU leaves the table when its writes
 are done. The last CU of a CTU also waits until its line-buffer writes have

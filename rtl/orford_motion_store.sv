@@ -84,7 +84,10 @@ module orford_motion_store
   logic [2:0]        alloc_pointer;
 
   logic [1:0]        phase;
-  logic [5:0]        edge_index;
+  logic signed [6:0] edge_left;
+  logic signed [6:0] edge_down;
+  logic [5:0]        edge_y;
+  logic [5:0]        edge_x;
   logic [3:0]        lane_done;
   logic [4:0]        inner_x4;
   logic [4:0]        inner_y4;
@@ -232,6 +235,43 @@ module orford_motion_store
     end
   end
 
+  // the edge walk's place, as the head's distance to the ends of its edge and as the unit
+  // that it has reached, so that the lanes compare and add small constants. With n units
+  // of the edge written, edge_left holds edge_length - n and edge_down h - n, both signed,
+  // and edge_y holds y4 + n and edge_x corner - n, modulo 64. They load with head_view, and
+  // a head that is not active has written nothing, since an allocation never takes a valid
+  // entry's slot.
+  geometry_t head_next;
+
+  always_comb begin
+    if (!head_active) begin
+      head_next = entry_geometry[head];
+    end else if (pair_retire) begin
+      head_next = entry_geometry[head + 3'd2];
+    end else begin
+      head_next = entry_geometry[head + 3'd1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_active || retire) begin
+      edge_left <= 7'(head_next.edge_length);
+      edge_down <= 7'(head_next.h);
+      edge_y <= 6'(head_next.y4);
+      edge_x <= head_next.corner;
+    end else if (!rst_n) begin
+      edge_left <= 7'(head_view.edge_length);
+      edge_down <= 7'(head_view.h);
+      edge_y <= 6'(head_view.y4);
+      edge_x <= head_view.corner;
+    end else if (group_complete && phase == PHASE_EDGE) begin
+      edge_left <= edge_left - 7'sd4;
+      edge_down <= edge_down - 7'sd4;
+      edge_y <= edge_y + 6'd4;
+      edge_x <= edge_x - 6'd4;
+    end
+  end
+
   // table
   assign alloc_tag = alloc_pointer;
   assign table_full = entry_valid[alloc_pointer];
@@ -255,7 +295,7 @@ module orford_motion_store
         entry_edges_done[alloc_pointer] <= 1'b0;
         alloc_pointer <= alloc_pointer + 3'd1;
       end
-      if (head_active && phase == PHASE_EDGE && group_complete && 7'(edge_index) + 7'd4 >= 7'(edge_length)) begin
+      if (head_active && phase == PHASE_EDGE && group_complete && edge_left <= 7'sd4) begin
         entry_edges_done[head] <= 1'b1;
       end
       if (retire) begin
@@ -339,11 +379,20 @@ module orford_motion_store
   assign fm_unretired = fm_written ? unretired_stored_more : unretired_stored;
   assign loop_room = room;
 
+  logic [5:0] edge_written;
+
+  assign edge_written = edge_y - 6'(hy);
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (fm_unretired == 4'($countones(entry_valid & fm_done)));
       assert (!head_active || head_view == entry_geometry[head]);
       assert (!pair || second_view == entry_geometry[second]);
+      assert (!(alloc && entry_valid[alloc_pointer]));
+      assert (head_active || edge_y == 6'(hy));
+      assert (edge_written[1:0] == 2'd0 && edge_x == head_view.corner - edge_written);
+      assert (phase != PHASE_EDGE || (edge_left == 7'(edge_length) - 7'(edge_written)
+                                      && edge_down == 7'(hh) - 7'(edge_written)));
     end
   end
 
@@ -390,10 +439,8 @@ module orford_motion_store
   // a small head leaves lanes 2 and 3 to the next cu when that one is small too
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [5:0] index;
       logic [5:0] ux;
       logic [5:0] uy;
-      index = edge_index + 6'(j);
       ux = '0;
       uy = '0;
       lane_valid[j] = 1'b0;
@@ -409,12 +456,12 @@ module orford_motion_store
           uy = 6'(second_view.bottom_y4);
         end
       end else if (phase == PHASE_EDGE) begin
-        lane_valid[j] = index < edge_length;
-        if (index < hh) begin
+        lane_valid[j] = $signed(7'(j)) < edge_left;
+        if ($signed(7'(j)) < edge_down) begin
           ux = 6'(head_view.right_x4);
-          uy = 6'(hy) + index;
+          uy = edge_y + 6'(j);
         end else begin
-          ux = head_view.corner - index;
+          ux = edge_x - 6'(j);
           uy = 6'(head_view.bottom_y4);
         end
       end else if (phase == PHASE_INNER && j < 2) begin
@@ -471,22 +518,20 @@ module orford_motion_store
 
   // the walk ends with this group, so a small cu retires in the cycle of its only group
   assign walk_done = phase == PHASE_DONE
-                  || (group_complete && phase == PHASE_EDGE && 7'(edge_index) + 7'd4 >= 7'(edge_length) && inner_empty)
+                  || (group_complete && phase == PHASE_EDGE && edge_left <= 7'sd4 && inner_empty)
                   || (group_complete && phase == PHASE_INNER && 6'(inner_x4) + 6'd4 > inner_x_last
                       && 6'(inner_y4) + 6'd2 > inner_y_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n || retire) begin
       phase <= PHASE_EDGE;
-      edge_index <= '0;
       lane_done <= (rst_n && pair && !pair_retire) ? {2'b00, lane_done[3:2] | lane_write[3:2]} : 4'b0000;
       inner_x4 <= '0;
       inner_y4 <= '0;
     end else if (group_complete) begin
       lane_done <= '0;
       if (phase == PHASE_EDGE) begin
-        edge_index <= edge_index + 6'd4;
-        if (7'(edge_index) + 7'd4 >= 7'(edge_length)) begin
+        if (edge_left <= 7'sd4) begin
           phase <= inner_empty ? PHASE_DONE : PHASE_INNER;
           inner_x4 <= inner_x0[4:0];
           inner_y4 <= inner_y0[4:0];
