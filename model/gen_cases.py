@@ -446,6 +446,7 @@ class Case:
         self.phases = []
         self.continuous_split = None
         self.checked_bases = None
+        self.repeat_items = None
 
     def run_phase(self, builder, gaps=0.0, single=False):
         beats = pack_beats(builder.schedule(), self.rng, gaps, single)
@@ -808,10 +809,24 @@ def case_latency(contexts, seed):
     config.cur_base = case.fields.take(config)
     synthetic_field(case.init, [make_slice(16, 256, 64, col_lists)], config.col_base, rng, 1.0)
 
+    # the second picture repeats the CTUs of the first, and its row 0 waits on the first picture
+    again = make_slice(10, 256, 64, lists, col=(1, 0))
+    again.col_base = config.col_base
+    again.cur_base = case.fields.take(again)
+
+    layouts = {}
+
+    def plan_repeated(builder, row, col, config):
+        if (row, col) not in layouts:
+            layouts[row, col] = plan_latency(builder, row, col, config)
+        return layouts[row, col]
+
     mix = {"merge": 4, "intra": 1, "uni": 3, "bi": 2}
     builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
     builder.broadcast(config)
-    builder.picture([config], plan_latency)
+    builder.picture([config], plan_repeated)
+    case.repeat_items = len(builder.records[0])
+    builder.picture([again], plan_repeated)
 
     # one CU a beat, because the bench sends the next CU only once the previous one has left
     case.run_phase(builder, single=True)
@@ -1114,6 +1129,8 @@ def finish(case, folder):
         lines.append("width%d %d" % (number, config.pic_width))
         lines.append("height%d %d" % (number, config.pic_height))
     lines += ["window_base 0", "window_words %d" % WINDOW_WORDS]
+    if case.repeat_items is not None:
+        lines.append("repeat_items %d" % case.repeat_items)
     write_lines(os.path.join(folder, "case.txt"), lines)
 
     misses = [miss for builder, _ in case.phases for miss in builder.misses]

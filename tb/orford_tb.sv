@@ -220,6 +220,8 @@ module orford_tb;
   longint unsigned received_cycle [CONTEXTS * MAX_ITEMS];
   int latency_max = 0;
   int latency_samples = 0;
+  int latency_of [CONTEXTS * MAX_ITEMS];
+  int repeat_items = 0;
   int latency_histogram [64];
   int items_total = 0;
 
@@ -435,6 +437,7 @@ module orford_tb;
         if (show_latency)
           $display("bench: context %0d item %0d %s took %0d cycles", k, index, item_difference(item, item), latency);
         latency_samples = latency_samples + 1;
+        latency_of[k * MAX_ITEMS + index] = latency;
         latency_histogram[(latency < 63) ? latency : 63]++;
         if (latency > latency_max)
           latency_max = latency;
@@ -817,6 +820,8 @@ module orford_tb;
 
     for (int i = 0; i < 64; i++)
       latency_histogram[i] = 0;
+    for (int i = 0; i < CONTEXTS * MAX_ITEMS; i++)
+      latency_of[i] = -1;
     mo_ready_pct = 100;
     ready_pattern = "random";
     cu_gap_pct = 0;
@@ -912,6 +917,8 @@ module orford_tb;
         split = value;
       if (key == "window_base")
         memory.base_address = longint'(value);
+      if (key == "repeat_items")
+        repeat_items = value;
       if (key == "window_words" && value > MEMORY_WORDS)
         stop($sformatf("the case needs a memory window of %0d words", value));
       for (int k = 0; k < CONTEXTS; k++)
@@ -1152,6 +1159,31 @@ module orford_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > LATENCY_LIMIT)
       error($sformatf("syntax in to motion out took %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+    compare_repeated_latency();
+  endtask
+
+  // the items from repeat_items on repeat the cus of the first picture in a later one, which must take
+  // exactly as many cycles as they did there
+  task automatic compare_repeated_latency();
+    int compared;
+    int first;
+    int again;
+    compared = 0;
+    if (repeat_items == 0)
+      return;
+    for (int i = 0; i < repeat_items && i + repeat_items < expect_count[0]; i++) begin
+      first = latency_of[i];
+      again = latency_of[i + repeat_items];
+      if (first >= 0 && again >= 0) begin
+        compared++;
+        if (again != first)
+          error($sformatf("context 0 item %0d took %0d cycles, and %0d as item %0d in the first picture",
+                          i + repeat_items, again, first, i));
+      end
+    end
+    $display("bench: %0d cus of the later picture compared with the first", compared);
+    if (compared == 0)
+      error("no cu of the later picture could be compared with the first");
   endtask
 
   function automatic int first_phase_items();
