@@ -757,6 +757,41 @@ module orford_tb;
     end
   end
 
+  // after a core reset alone the loader and the writer start afresh, so the first address that each
+  // channel presents after the release is a slot header and never a burst resumed from before the reset
+  logic core_reset_alone = 1'b0;
+  logic ar_fresh = 1'b0;
+  logic aw_fresh = 1'b0;
+
+  always @(negedge core_rst_n)
+    core_reset_alone = axi_rst_n;
+
+  always @(negedge axi_rst_n) begin
+    core_reset_alone = 1'b0;
+    ar_fresh = 1'b0;
+    aw_fresh = 1'b0;
+  end
+
+  always @(posedge core_rst_n) begin
+    ar_fresh = core_reset_alone;
+    aw_fresh = core_reset_alone;
+  end
+
+  always @(posedge axi_clk) begin
+    if (core_rst_n && axi_rst_n && ar_fresh && axi_arvalid === 1'b1 && !arvalid_before) begin
+      if (slot_part(axi_araddr[11:0], axi_arlen) != 0)
+        error($sformatf("first read burst after a core reset alone is at %h, length %0d, not a slot header",
+                        axi_araddr, axi_arlen));
+      ar_fresh = 1'b0;
+    end
+    if (core_rst_n && axi_rst_n && aw_fresh && axi_awvalid === 1'b1 && !awvalid_before) begin
+      if (slot_part(axi_awaddr[11:0], axi_awlen) != 0)
+        error($sformatf("first write burst after a core reset alone is at %h, length %0d, not a slot header",
+                        axi_awaddr, axi_awlen));
+      aw_fresh = 1'b0;
+    end
+  end
+
   // clocks
   logic clocks_on = 1'b0;
 
@@ -1194,10 +1229,34 @@ module orford_tb;
     return n;
   endfunction
 
+  // power-up with the AXI reset released last. by then the core has asked for its first slot, which must
+  // be on AR within 8 axi_clk and 3 clk cycles of the release
+  localparam int AXI_LAST_HOLD = 64;
+
+  task automatic power_up_axi_last();
+    realtime released;
+    realtime limit;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    #(minimum_reset_ps() * 1ps);
+    wait_clk(8);
+    core_rst_n = 1'b1;
+    start_phase(PHASE_FIRST);
+    wait_clk(AXI_LAST_HOLD);
+    #($urandom_range(AXI_PERIOD_PS - 1, 0) * 1ps);
+    axi_rst_n = 1'b1;
+    released = $realtime;
+    limit = (8 * AXI_PERIOD_PS + 3 * (clk_high_ps + clk_low_ps)) / 1000.0;
+    wait (axi_arvalid === 1'b1);
+    $display("bench: first read address %0.3f ns after the AXI reset, which ended last", $realtime - released);
+    if ($realtime - released > limit)
+      error($sformatf("first read address %0.3f ns after the AXI reset, limit %0.3f ns", $realtime - released,
+                      limit));
+  endtask
+
   // the core reset comes while a write burst is open, if one opens soon
   task automatic run_reset_core();
-    power_up();
-    start_phase(PHASE_FIRST);
+    power_up_axi_last();
     wait_outputs(first_phase_items() * $urandom_range(70, 30) / 100);
     for (int i = 0; i < 4000 && axi_writes_open == 0; i++)
       @(negedge clk);
