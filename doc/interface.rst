@@ -1056,15 +1056,20 @@ them.
        free and moves with the CUs in flight. Only the order of slots and of
        the bursts of a slot is specified.
    * - AXI ports after a core reset
-     - No new burst starts while ``core_rst_n`` is low. The cycle of the
-       first address after the AXI ports open again is free.
+     - No new burst starts while ``core_rst_n`` is low, and the first new
+       address on AR and on AW is a slot header. Its cycle moves with the
+       stream and is free, except for a slot read that already waits when
+       the AXI reset ends after the core reset (Orford specification,
+       section Minimum lengths).
    * - row 0 of a picture
      - Row 0 is held against the last row of the previous picture inside
        the engine only, until that row has written back CTU min(c, W - 1).
        With the ordering rules kept, that row is already in the engine, so
        the hold always ends and the engine never stops taking beats and
        giving items for good. The cycle in which a CU of row 0 leaves stage
-       2 is free.
+       2 is free while the hold lasts. Once that row has written back the
+       CTU, the hold adds no cycle (Orford specification, section
+       Syntax-to-motion latency).
    * - end of a CTU
      - A CTU is written back when its last CU leaves the CU table, after its
        line-buffer writes have left the queue and the writer has taken the

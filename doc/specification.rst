@@ -312,6 +312,13 @@ without contention takes at most 13 cycles, one under the limit of 14. Holds in 
 stalls from ``out_ready`` and the wait behind an earlier item of the same
 context come on top.
 
+The latency without contention does not depend on where the CU's picture lies
+in the stream. Row 0 of a later picture waits only until the previous
+picture's last row has written back the CTUs that it needs (section Start
+interlock). Once that row has, the interlock adds no cycle, and a CU takes as
+many cycles as a CU of the same kind at the same place in the first picture
+after a reset.
+
 The loop
 ~~~~~~~~
 
@@ -747,7 +754,12 @@ only then raises its valid or ready.
        earlier bursts is taken and discarded. A write burst whose address was
        sent is completed with zero data and zero strobes. The responses of
        earlier writes are taken and dropped. No new burst starts until the
-       core side of each FIFO is out of reset.
+       core side of each FIFO is out of reset. The core side then opens its
+       AXI ports without an ``axi_restart`` pulse, and the loader and the
+       writer start from their reset state. Nothing from before the reset is
+       issued again: the first new read burst is the header burst of the
+       first slot that the new stream asks for, and the first new write burst
+       is the header burst of its first finished CTU.
    * - AXI reset alone
      - The AXI state is dropped. The core side closes its AXI ports until both
        FIFO halves are out of reset, then sees one ``axi_restart`` pulse, and
@@ -756,8 +768,10 @@ only then raises its valid or ready.
        lost. The picture ends there, and decoding restarts at the next IRAP
        picture.
    * - both resets
-     - Both domains start from the reset state. No ``axi_restart`` pulse is
-       given.
+     - Both domains start from the reset state, whichever reset ends first.
+       No ``axi_restart`` pulse is given. A slot read that the core asks for
+       while the AXI reset is still asserted is issued once, when the AXI
+       side opens.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -809,6 +823,21 @@ the unknown phase. After a core reset the AXI side opens within 4 cycles of
 of ``clk`` and 2 of ``axi_clk`` (about 6.7 ns). ``cu_ready`` rises in the first
 cycle after the core's synchronized reset releases, and a beat offered in that
 cycle is taken.
+
+When the AXI reset ends after the core reset, the core may already have asked
+for a slot, and its read address waits at the core side of the AR FIFO. The
+core side opens within 4 cycles of ``axi_clk`` and 2 of ``clk`` after
+``axi_rst_n`` rises, and the address enters the FIFO at the next ``clk`` edge.
+It reaches the AXI side through the two-flop synchronizer and the FIFO's empty
+register in 3 cycles of ``axi_clk``, and one more registers it onto
+``axi_arvalid``. Such a read is therefore on AR within 8 cycles of ``axi_clk``
+and 3 of ``clk`` (12.5 ns) after ``axi_rst_n`` rises.
+
+After a core reset alone no request waits for the opening. The first slot
+request needs a CU, which the ordering rules put behind eight configuration
+beats, so it reaches the AR FIFO about 15 cycles of ``clk`` after
+``core_rst_n`` rises at the earliest (16 in the bench), when the core side has
+been open for several cycles.
 
 Timing budgets
 --------------
