@@ -173,3 +173,197 @@ differing cones from the resynthesis onto the routed netlist, served the
 attempts on r16's and r18's bases and is no longer used; the stand-in edit
 list and its targets (``eco-standin``, ``eco-cone-edits``) were removed.
 
+
+
+Mutant survivors
+----------------
+
+The sign-off mutants check of release 1.0 (run r25) left six survivors in the
+base revision's draw. The ECO revision's draw left five of them and proved the
+sixth, the line-buffer bank's read request, equivalent. Each survivor is now
+caught by a bench run, shown equivalent by the argument below, or listed as a
+miss. Line numbers are those of the base revision's ``rtl/``. The ECO
+revision's patch moves some of them (``orford_context.sv`` line 462 is its
+line 469) and adds the region-end field to the stage records, which changes
+none of the arguments below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Place
+     - Change
+     - Status
+   * - ``orford_axi_master.sv`` line 112
+     - reset value of ``core_live_q`` inverted
+     - caught by ``reset_core``
+   * - ``orford_neighbor_fetch.sv`` line 630
+     - ``s_need_picture[3]`` inverted
+     - caught by ``latency``
+   * - ``orford_context.sv`` line 462
+     - ``g_cu[31]`` stuck at 0
+     - equivalent
+   * - ``orford_sram_lb_bank.sv`` line 34
+     - ``bank_read[0]`` stuck at 1 in ``read_pending`` of bank 0
+     - equivalent
+   * - ``orford_tmv_writer.sv`` line 274
+     - reset condition inverted for ``second_issued``
+     - equivalent at one context
+   * - ``orford_motion_store.sv`` line 534
+     - ``head[1]`` stuck at 0 in ``last_of_ctu[head]`` of ``retire``
+     - miss
+
+Bench checks
+~~~~~~~~~~~~
+
+Three checks were added to the bench. Each passes on the unchanged RTL in all
+twelve runs in Verilator, in the ECO revision's bench and in the
+``latency``, ``reset_core`` and ``resets`` runs of the four-state simulator,
+and each was seen to fail on a copy of the RTL with the fault named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Check
+     - Seen failing on
+   * - ``reset_core``
+     - The run powers up with ``axi_rst_n`` released 64 cycles of ``clk``
+       after ``core_rst_n``, when the core has asked for its first slot. The
+       first ``axi_arvalid`` must follow the release within 8 cycles of
+       ``axi_clk`` and 3 of ``clk`` (Orford specification, section Minimum
+       lengths). Twelve seeds gave 10.0 to 12.0 ns against the limit of
+       12.5 ns.
+     - ``core_live_q`` reset to 1, which gives a restart pulse after every
+       core reset and opens the ports two cycles late. The first read came
+       13.8 to 14.8 ns after the release, and the run printed ``first read
+       address 14.333 ns after the AXI reset, limit 12.541 ns``.
+   * - ``reset_core``, ``resets``, ``stalls``
+     - After each core reset alone (no AXI reset from its assertion to the
+       address), the first address that AR and AW newly present after
+       ``core_rst_n`` rises must be a slot header.
+     - an AXI side that presents its last read and write address again when
+       it reopens after a core reset. ``reset_core`` printed ``first read
+       burst after a core reset alone is at 00000097e0, length 40, not a
+       slot header``.
+   * - ``latency``
+     - The ``latency`` case has a second picture that repeats the CUs of the
+       first, and each of its 39 CUs must take exactly as many cycles as the
+       CU at the same place in the first picture (Orford specification,
+       section Syntax-to-motion latency).
+     - ``s_need_picture[3]`` read inverted, with the register toggling that
+       bit while it holds, as Yosys's register model of the mutant does. The
+       first CU of each CTU of the second picture and its top-right CU took
+       one cycle more, for example ``context 0 item 39 took 10 cycles, and 9
+       as item 0 in the first picture``.
+
+With the bench and cases of release 1.0 all twelve runs pass on both faulty
+copies, as in r25's draw.
+
+The ``core_live_q`` mutant cannot change a port after a core reset alone. The
+restart pulse that it adds finds the loader and the writer in their reset
+state, and the core side opens two cycles late, 8 to 10 cycles of ``clk``
+after the release in the bench, while the first slot request reaches it 16
+cycles after the release (Orford specification, section Minimum lengths). It
+shows only when a request waits as the ports open, which happens when the AXI
+reset ends last.
+
+The interlock mutant makes the need of a CU in row 0 of a later picture
+alternate between its value and that value with bit 3 inverted, starting
+with the inverted one. Where the inverted need is higher, the first CU and
+the top-right CU of the CTU wait one cycle more, as at every CTU below 7 of
+a picture that follows one of fewer than eight CTUs. Where it is lower, they
+may start before the previous picture's last row has written back the CTU.
+At one context that row belongs to the same context and has left stage 2, so
+no line-buffer entry that it still reads can be overwritten. With more than
+one context the early start would let row 0 overwrite such entries.
+
+Equivalence arguments
+~~~~~~~~~~~~~~~~~~~~~
+
+**g_cu[31] stuck at 0** (``orford_context.sv`` line 462). ``flight_t``
+(lines 125 to 136) ends with ``col_arrive`` [3:0], ``col_bank`` [5:4],
+``col_read`` [7:6], ``bank`` [17:8], ``lb`` [22:18] and ``arrive`` [32:23],
+so bit 31 is bit 0 of ``arrive[4]``, the round in which B2's read data
+arrives. The only reader of ``g_cu.arrive`` is line 408, which asks whether
+the value is 2. ``t1_cu`` and ``t2_cu`` copy the field (lines 466 and 470),
+but the final motion reads only ``info``, ``posavail``, ``source`` and
+``tag`` of them (lines 435 to 446 and 517 to 534). The value comes from
+``out_arrive`` in ``orford_neighbor_fetch.sv`` line 925: 2 for a CU that
+leaves in its first round, else 2 - ``held_rounds`` + ``held_round[i]``. Both
+are captured in the same cycle (lines 774 to 779), and ``live_rounds`` is the
+largest ``live_round`` of that cycle (lines 798 to 807), so ``held_round[i]``
+never exceeds ``held_rounds``. ``live_round`` cannot wrap past 3, because
+A0 and A1 lie in one column one row apart and B0 and B1 in one row one column
+apart (lines 526 to 535), so the banks of each pair differ (line 589) and a
+bank takes at most one read of each pair and B2. The field therefore holds
+0, 1 or 2 for every valid CU, and ``t1_in_record`` is only used while
+``g_valid`` is high. Bit 0 stuck at 0 turns 1 into 0 and leaves 0 and 2, and
+line 408 gives the same record for 0 and 1. A copy of the RTL that reports
+``arrive`` equal to 3 at stage g printed nothing in the twelve runs.
+
+**bank_read[0] stuck at 1 in read_pending** (``orford_sram_lb_bank.sv`` line
+34). The bank's ``ce`` is ``bank_read | write_want`` and ``we`` is
+``~bank_read`` (``orford_line_buffer.sv`` lines 164 and 165), so ``ce & ~we``
+is ``bank_read``. With ``bank_read[0]`` stuck at 1 in either term, or both,
+``read_pending`` of bank 0 is high in every cycle in which it was high before,
+and possibly in more. ``rvalid`` has no reader (``bank_rvalid`` of
+``orford_line_buffer.sv``, lines 28 and 194). ``rdata`` loads the macro
+output in the extra cycles too, but a port's ``rd_data`` (lines 206 to 209)
+is taken only two edges after one of its reads was granted. The line-buffer reads are asked in the first round, the CU goes
+only in a cycle in which both are granted (``orford_neighbor_fetch.sv`` lines
+899 to 903), and ``arrive`` picks the edge two after that grant. At that
+edge the register loads the granted read's data in both designs, so every
+value taken is the same. The ECO revision's draw of r25 proved this mutant
+equivalent in the same module, and the base draw proved the stronger
+``read_pending`` stuck at 1 (line 33, bank 3) equivalent.
+
+**second_issued of the temporal writer** (``orford_tmv_writer.sv`` line
+274). The mutant keeps ``second_issued`` at zero. At ``NUM_CONTEXTS`` = 1,
+the built configuration, the second job never starts, and ``second_issued``
+reaches no output while ``second_valid`` is low: ``second_wants`` is low
+(line 255), so ``issue_first`` and ``twr_rd_index`` follow the first job
+alone (lines 258 and 260), and the first job takes over the second's state
+only when ``second_valid`` is high (line 286). ``second_valid`` is set only by
+a start while the first job is incomplete (line 303, ``to_second`` at line
+167). A quarter start then needs a candidate, and ``candidate`` excludes the
+first job's context (line 172), which at one context is the only one. A
+claim needs ``done_valid`` (line 153), which the motion store holds low while
+``reading`` (``orford_motion_store.sv`` line 597). ``reading`` is set when
+the writer claims a CTU and cleared by its 256th served read (lines 574 to
+583), and the store serves the writer's reads only while ``reading`` (line
+625). Every job reads a quarter of the last CTU claimed, so while a job is
+incomplete not all 256 reads of that CTU are served and no claim can start a
+second job. ``first_queued`` is set only when the first job takes over from
+the second (line 288), so it stays low and ``first_complete`` follows
+``first_issued[6]``. A copy of the RTL that reports ``second_valid`` high
+printed nothing in the twelve runs. With two or more contexts the second job
+runs, and the mutant would read its first record again and again, which the
+bench cannot reach because it builds the design at one context.
+
+Miss
+~~~~
+
+**head[1] stuck at 0 in the retire condition** (``orford_motion_store.sv``
+line 534). The mutant reads the last-of-CTU flag of entry ``head & 5``
+instead of the head's own entry when it decides whether the head must wait
+for a free descriptor and for the previous CTU's line-buffer writes
+(``wave_pending``). The descriptor term never holds a CU: the first CU of
+every CTU writes unit (0,0), a temporal top-left unit, and that write waits
+until the writer has claimed the previous CTU (line 440), so no earlier
+descriptor is waiting when a last CU retires. The mutant therefore differs
+from the RTL only in a cycle in which a head may retire while
+``wave_pending`` is high. A head that is not last, but whose aliased entry
+is, then waits a few cycles, which only moves the retirement. A last CU whose
+aliased entry is not last would retire at once, and its descriptor push
+would reload ``wave_pending`` before the previous CTU's announcement went
+out, so that CTU's credit would be lost and the next row or picture would
+wait forever. That needs a CTU that finishes within the few cycles in which
+the previous CTU's line-buffer writes drain, and it cannot finish sooner than
+three cycles after the previous CTU's last CU retires. In all twelve runs no
+head was ready to retire while ``wave_pending`` was high, and a one-row
+picture 136 samples wide built for it (a CTU of 15 CUs followed by a single
+8x8 CU) retired its last CU two cycles after the last cycle with
+``wave_pending`` high. No case reaches the window and no argument rules it
+out, so the mutant stays a miss.
