@@ -259,7 +259,10 @@ and each was seen to fail on a copy of the RTL with the fault named below.
        as item 0 in the first picture``.
 
 With the bench and cases of release 1.0 all twelve runs pass on both faulty
-copies, as in r25's draw.
+copies, as in r25's draw. The sign-off command's mutants check, run alone on
+the new bench, caught the two mutants in the draws of both revisions (by the
+``latency`` and ``reset_core`` runs) and left the other four of the base
+draw, and three of the ECO draw, as survivors.
 
 The ``core_live_q`` mutant cannot change a port after a core reset alone. The
 restart pulse that it adds finds the loader and the writer in their reset
