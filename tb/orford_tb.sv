@@ -220,6 +220,8 @@ module orford_tb;
   longint unsigned received_cycle [CONTEXTS * MAX_ITEMS];
   int latency_max = 0;
   int latency_samples = 0;
+  int latency_of [CONTEXTS * MAX_ITEMS];
+  int repeat_items = 0;
   int latency_histogram [64];
   int items_total = 0;
 
@@ -435,6 +437,7 @@ module orford_tb;
         if (show_latency)
           $display("bench: context %0d item %0d %s took %0d cycles", k, index, item_difference(item, item), latency);
         latency_samples = latency_samples + 1;
+        latency_of[k * MAX_ITEMS + index] = latency;
         latency_histogram[(latency < 63) ? latency : 63]++;
         if (latency > latency_max)
           latency_max = latency;
@@ -754,6 +757,41 @@ module orford_tb;
     end
   end
 
+  // after a core reset alone the loader and the writer start afresh, so the first address that each
+  // channel presents after the release is a slot header and never a burst resumed from before the reset
+  logic core_reset_alone = 1'b0;
+  logic ar_fresh = 1'b0;
+  logic aw_fresh = 1'b0;
+
+  always @(negedge core_rst_n)
+    core_reset_alone = axi_rst_n;
+
+  always @(negedge axi_rst_n) begin
+    core_reset_alone = 1'b0;
+    ar_fresh = 1'b0;
+    aw_fresh = 1'b0;
+  end
+
+  always @(posedge core_rst_n) begin
+    ar_fresh = core_reset_alone;
+    aw_fresh = core_reset_alone;
+  end
+
+  always @(posedge axi_clk) begin
+    if (core_rst_n && axi_rst_n && ar_fresh && axi_arvalid === 1'b1 && !arvalid_before) begin
+      if (slot_part(axi_araddr[11:0], axi_arlen) != 0)
+        error($sformatf("first read burst after a core reset alone is at %h, length %0d, not a slot header",
+                        axi_araddr, axi_arlen));
+      ar_fresh = 1'b0;
+    end
+    if (core_rst_n && axi_rst_n && aw_fresh && axi_awvalid === 1'b1 && !awvalid_before) begin
+      if (slot_part(axi_awaddr[11:0], axi_awlen) != 0)
+        error($sformatf("first write burst after a core reset alone is at %h, length %0d, not a slot header",
+                        axi_awaddr, axi_awlen));
+      aw_fresh = 1'b0;
+    end
+  end
+
   // clocks
   logic clocks_on = 1'b0;
 
@@ -817,6 +855,8 @@ module orford_tb;
 
     for (int i = 0; i < 64; i++)
       latency_histogram[i] = 0;
+    for (int i = 0; i < CONTEXTS * MAX_ITEMS; i++)
+      latency_of[i] = -1;
     mo_ready_pct = 100;
     ready_pattern = "random";
     cu_gap_pct = 0;
@@ -912,6 +952,8 @@ module orford_tb;
         split = value;
       if (key == "window_base")
         memory.base_address = longint'(value);
+      if (key == "repeat_items")
+        repeat_items = value;
       if (key == "window_words" && value > MEMORY_WORDS)
         stop($sformatf("the case needs a memory window of %0d words", value));
       for (int k = 0; k < CONTEXTS; k++)
@@ -1152,6 +1194,31 @@ module orford_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > LATENCY_LIMIT)
       error($sformatf("syntax in to motion out took %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+    compare_repeated_latency();
+  endtask
+
+  // the items from repeat_items on repeat the cus of the first picture in a later one, which must take
+  // exactly as many cycles as they did there
+  task automatic compare_repeated_latency();
+    int compared;
+    int first;
+    int again;
+    compared = 0;
+    if (repeat_items == 0)
+      return;
+    for (int i = 0; i < repeat_items && i + repeat_items < expect_count[0]; i++) begin
+      first = latency_of[i];
+      again = latency_of[i + repeat_items];
+      if (first >= 0 && again >= 0) begin
+        compared++;
+        if (again != first)
+          error($sformatf("context 0 item %0d took %0d cycles, and %0d as item %0d in the first picture",
+                          i + repeat_items, again, first, i));
+      end
+    end
+    $display("bench: %0d cus of the later picture compared with the first", compared);
+    if (compared == 0)
+      error("no cu of the later picture could be compared with the first");
   endtask
 
   function automatic int first_phase_items();
@@ -1162,10 +1229,34 @@ module orford_tb;
     return n;
   endfunction
 
+  // power-up with the AXI reset released last. by then the core has asked for its first slot, which must
+  // be on AR within 8 axi_clk and 3 clk cycles of the release
+  localparam int AXI_LAST_HOLD = 64;
+
+  task automatic power_up_axi_last();
+    realtime released;
+    realtime limit;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    #(minimum_reset_ps() * 1ps);
+    wait_clk(8);
+    core_rst_n = 1'b1;
+    start_phase(PHASE_FIRST);
+    wait_clk(AXI_LAST_HOLD);
+    #($urandom_range(AXI_PERIOD_PS - 1, 0) * 1ps);
+    axi_rst_n = 1'b1;
+    released = $realtime;
+    limit = (8 * AXI_PERIOD_PS + 3 * (clk_high_ps + clk_low_ps)) / 1000.0;
+    wait (axi_arvalid === 1'b1);
+    $display("bench: first read address %0.3f ns after the AXI reset, which ended last", $realtime - released);
+    if ($realtime - released > limit)
+      error($sformatf("first read address %0.3f ns after the AXI reset, limit %0.3f ns", $realtime - released,
+                      limit));
+  endtask
+
   // the core reset comes while a write burst is open, if one opens soon
   task automatic run_reset_core();
-    power_up();
-    start_phase(PHASE_FIRST);
+    power_up_axi_last();
     wait_outputs(first_phase_items() * $urandom_range(70, 30) / 100);
     for (int i = 0; i < 4000 && axi_writes_open == 0; i++)
       @(negedge clk);
