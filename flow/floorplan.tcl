@@ -1,3 +1,7 @@
+# the kept points first: the floorplan's own setup repair, which runs before the later
+# hooks, may otherwise swap or size them
+source $::env(ORFORD_ROOT)/flow/kept_points.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,3 @@
-# the kept points first, before any later step can touch them
-source $::env(ORFORD_ROOT)/flow/kept_points.tcl
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]

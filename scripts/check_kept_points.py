@@ -17,6 +17,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_patch_edits import Base, QueryError  # noqa: E402
 
 
+# the cell that orford_keep_gate instantiates
+KEPT_CELL = 'AND2x4_ASAP7_75t_SL'
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('layout', help='DEF or Verilog netlist of the layout')
@@ -46,7 +50,11 @@ def main():
             failed += 1
             continue
         availability = sorted(pin for pin, kind in leaves.items() if kind == 'availability')
-        if availability:
+        if base.cell(name) != KEPT_CELL:
+            print(f'kept points: context {context}: FAIL, {name} is a {base.cell(name)}, where the RTL '
+                  f'places a {KEPT_CELL}: a step before the floorplan marked it has sized or swapped it')
+            failed += 1
+        elif availability:
             print(f'kept points: context {context}: FAIL, availability pins in the fan-out of {name}: '
                   + ', '.join(f'{inst}/{pin}' for inst, pin in availability))
             failed += 1
