@@ -131,34 +131,34 @@ class Base:
     # ------------------------------------------------------------------ merge level
     def max_merge_terms(self):
         """load, hold and reset nets of max_merge[0], which resets to 0 as merge_level does.
-        Its D is expected as AO32: load & item & not-reset | value & hold, with two of the A inputs
-        on one net, which is the load or the item term."""
+        Its D is expected as AO32, with load & item & not-reset on one side and value & hold on
+        the other: either side may be the three-input one, whose two pins then share a net."""
         reg = self.register(f'{CONFIG}.max_merge[0]')
         gate = self.driver(self.pin(reg, 'D'), ['AO32'])
         pins = self.inputs(gate)
         if pins.get('A2') != pins.get('A3'):
             fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: A2 and A3 differ, one net expected on both')
-        if self.value_of(pins['B1']) == (reg, True):
-            hold = pins['B2']
-        elif self.value_of(pins['B2']) == (reg, True):
-            hold = pins['B1']
-        else:
-            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: no B input holds the value of the register')
         item = self.register(f'{QUEUE}[{MAX_MERGE_LO}]')
+        sides = [[pins['A1'], pins['A2']], [pins['B1'], pins['B2']]]
         found = []
-        for load_pin, term_pin in (('A1', 'A2'), ('A2', 'A1')):
-            try:
-                term = self.logic_driver(pins[term_pin], ['AND2'])
-            except QueryError:
+        for held, loaded in (sides, sides[::-1]):
+            holds = [other for net, other in ((held[0], held[1]), (held[1], held[0]))
+                     if self.value_of(net) == (reg, True)]
+            if len(holds) != 1:
                 continue
-            term_pins = self.inputs(term)
-            others = [net for net in term_pins.values() if self.value_of(net) != (item, True)]
-            if len(others) == 1:
-                found.append((pins[load_pin], term, others[0]))
+            for load, term_net in ((loaded[0], loaded[1]), (loaded[1], loaded[0])):
+                try:
+                    term = self.logic_driver(term_net, ['AND2'])
+                except QueryError:
+                    continue
+                others = [net for net in self.inputs(term).values() if self.value_of(net) != (item, True)]
+                if len(others) == 1:
+                    found.append((load, holds[0], term, others[0]))
         if len(found) != 1:
-            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: {len(found)} A inputs carry the value of {item} '
-                 f'and one reset term through an AND2, 1 expected')
-        load, term, not_reset = found[0]
+            fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: {len(found)} ways to read it as the register\'s '
+                 f'value and hold on one side and a load with {item} and one reset term through an AND2 on '
+                 f'the other, 1 expected')
+        load, hold, term, not_reset = found[0]
         # the reset itself: the input of the first inverter behind the not-reset term
         net = not_reset
         for _ in range(8):
