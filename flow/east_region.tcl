@@ -69,11 +69,18 @@ foreach inst $reached {
   }
 }
 
-# 40 um from the core's east edge, and 60 um of the band below the pin
+# the registers may lie up to 40 um from the core's east edge, over 60 um of the band below the
+# pin. Their other inputs come from the west, so they all sit on the region's west side, and a
+# region keeps every other cell out: it is a strip along that side, two of its widest cells wide
 set pin_box [[lindex [[$block findBTerm mo_ready] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set x1 [$core xMax]
-set x0 [expr {$x1 - int(40.0 * $dbu)}]
+set widest 0
+foreach inst $members {
+  set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+}
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set x0 [expr {[$core xMax] - int(40.0 * $dbu)}]
+set x1 [expr {$x0 + $site_width * int(ceil(2.0 * $widest / $site_width))}]
 set y1 [expr {min([$core yMax], $pin_y + int(10.0 * $dbu))}]
 set y0 [expr {$y1 - int(60.0 * $dbu)}]
 set region [odb::dbRegion_create $block mo_ready_registers]
