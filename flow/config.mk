@@ -38,6 +38,11 @@ export MACRO_PLACE_HALO = 2.16 0.54
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(ORFORD_ROOT)/flow/taps.tcl
+# the floorplan's setup repair times the netlist without wires, so it only re-sizes what
+# synthesis sized for its own layout estimate: r26 saw it resize 21,590 cells, and the placed
+# slack swing from -36 to -157 ps on a change that touched one gate. The flow then only takes
+# out buffers, of which synthesis leaves few.
+export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL = $(ORFORD_ROOT)/flow/pdn.tcl
 
 # routing layers
