@@ -103,8 +103,24 @@ ABC's iprove shows that from every state where the candidate's invariants
 hold and the golden registers are the map of the candidate's, both sides
 drive the same ports and reach such a state again, and that the reset
 leaves one (r20). The final motion unit's chain has four links, each with a
-map. The motion-out and motion-store units of ``rtl/record/`` are the
-versions before the stall restructure, proved by dprove.
+map. The motion-out unit of ``rtl/record/`` is the version before the stall
+restructure, proved by dprove.
+
+The motion store's link has a map too (r26). Its ``rtl/`` keeps the edge
+walk's place in four registers that replace the record's ``edge_index``
+(``map edge_index`` reads it back from them) and load as if no unit were
+written while the oldest entry is not active. That holds only while no
+allocation takes a valid entry's slot, which the neighbour fetch ensures but
+the module's inputs alone do not, so the map states it as a contract: an
+``assume`` line, over the module's inputs and the candidate's registers,
+limits the one-step check to cycles that keep it, and an assertion in
+``rtl/orford_motion_store.sv`` checks the same contract in every bench run.
+dprove and pdr gave no answer on this link (600 s each); the map proves it
+in about 20 s. Without the assume line the check fails, as it does on a
+copy of the RTL whose ``edge_down`` steps by three. The RTL's assertions
+were seen failing on that copy in the mixed case, and the contract's
+assertion on a neighbour fetch that stages a CU without room in the table
+(workload case).
 
 Every caller of an equivalence proof (``make equiv``, both routes of ``make
 loop-equiv``, their CI steps and ``make signoff``) passes only on a proof.
@@ -153,10 +169,17 @@ shift simulation and the layout checks on the ECO layout, with the ECO's
 sign-off configuration, scan chains and parasitics.
 
 The edit list moves one pin of the kept point of the history fold
-(``flow/kept_points.tcl`` marks it dont_touch in the floorplan stage; the
-ECO script lifts the mark for that edit and sets it again), and takes its
+(``flow/kept_points.tcl`` marks it dont_touch at the start of the floorplan
+stage, ahead of that stage's setup repair; the ECO script lifts the mark for
+that edit and sets it again), and takes its
 gates from the spare clusters beside the queue head, the stage-2
 availability register and the configuration registers before it adds any.
+``check-kept-points`` fails where a context has no kept point, where the
+kept point is not the ``AND2x4_ASAP7_75t_SL`` that ``orford_keep_gate``
+places, or where an availability pin lies in its fan-out. It was seen
+failing on r18's placement, on a netlist with an availability gate moved
+onto the kept net, and on a build of r26 whose floorplan repair had swapped
+the kept gate to ``AND2x4_ASAP7_75t_L`` before it was marked.
 
 The bench on the ECO netlist is the sign-off command's gatesim check, which
 runs every case of the ECO's design file, ``eco_levels`` among them, on the
