@@ -52,7 +52,10 @@ file mkdir $report_dir
 # netlist as it is
 synthesize -effort high -stages $report_dir/stages
 
-write_netlist $netlist
+# one flat module, so that the kept modules' names join their path with a dot as all
+# others do. As modules they came out of the layout as INSTANCE/NAME, and a timer at the
+# top reads that slash in the SPEF as a hierarchy divider.
+write_netlist -flat -paths $netlist
 write_hints $report_dir/hints
 report_cell_usage
 
