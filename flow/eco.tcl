@@ -529,22 +529,32 @@ dict for {leaf registers} $by_leaf {
 }
 global_connect
 
-# legal places for the new cells only
-proc place_new_cells {} {
-  set kept_status [dict create]
+# the base's cells are locked while new cells are placed or buffered, because
+# insert_buffer shifts a neighbour to make room for its buffer
+proc lock_base {} {
+  set ::base_status [dict create]
   foreach inst [$::block getInsts] {
     if {![dict exists $::before [$inst getName]]} {
       continue
     }
-    dict set kept_status [$inst getName] [$inst getPlacementStatus]
+    dict set ::base_status [$inst getName] [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
-  dict for {name status} $kept_status {
+}
+
+proc unlock_base {} {
+  dict for {name status} $::base_status {
     [$::block findInst $name] setPlacementStatus $status
   }
+}
+
+# legal places for the new cells only
+proc place_new_cells {} {
+  lock_base
+  detailed_placement
+  unlock_base
 }
 remove_fillers
 place_new_cells
@@ -554,6 +564,7 @@ place_new_cells
 # because the hold buffers of a rewired cone are swept with it
 set hold_margin 20
 set hold_buffers 0
+lock_base
 foreach endpoint [lsort -unique $changed_endpoints] {
   set pin [get_pins $endpoint]
   for {set count 0} {$count < 4 && [get_property $pin slack_min] < $hold_margin} {incr count} {
@@ -565,6 +576,7 @@ foreach endpoint [lsort -unique $changed_endpoints] {
     utl::warn FLW 73 [format "eco: hold at %s still %.1f ps after four buffers" [plain $endpoint] [get_property $pin slack_min]]
   }
 }
+unlock_base
 if {$hold_buffers} {
   place_new_cells
 }
