@@ -5,10 +5,8 @@ read_db $::env(HANDOFF_DB)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics
+# parasitics of the hand-off, extracted from the routed DEF
 set corner $::env(HANDOFF_CORNER)
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $::env(HANDOFF_DIR)/orford_$corner.spef
 read_spef $::env(HANDOFF_DIR)/orford_$corner.spef
 
 # timing model

@@ -14,4 +14,16 @@ set ::clock_tree_built 1
 set mode $::env(HANDOFF_MODE)
 read_sdc $::env(HANDOFF_MODE_SDC)
 set_propagated_clock [all_clocks]
-write_sdc -digits 4 $::env(HANDOFF_DIR)/orford_$mode.sdc
+set sdc_file $::env(HANDOFF_DIR)/orford_$mode.sdc
+write_sdc -digits 4 $sdc_file
+
+# write_sdc names the slow library in every set_driving_cell, which no fast
+# session has, so the cell is left to the corner's own libraries
+set handle [open $sdc_file]
+set text [read $handle]
+close $handle
+set count [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text]
+set handle [open $sdc_file w]
+puts -nonewline $handle $text
+close $handle
+puts "$mode: $count driving cells without their library"

@@ -17,15 +17,18 @@ ECO_ROUTED_GDS ?= $(ECO_ROUTED_ODB:.odb=.gds)
 handoff: handoff-base handoff-eco
 
 # $(call handoff_revision,REVISION,ODB,SDC,DEF,GDS)
-# the liberty models come from the layout's own constraints without the
-# driving cell, which the model would otherwise count into every arc; each
-# corner has a session of its own, because with both loaded the fast model
-# takes the slow clock-to-output
+# the parasitics are extracted from the routed DEF with the kit's rules and
+# via resistances, as sign-off extracts them. The liberty models come from the
+# layout's own constraints without the driving cell, which the model would
+# otherwise count into every arc. Each corner has a session of its own,
+# because with both loaded the fast model takes the slow clock-to-output.
 define handoff_revision
-$(HANDOFF_DIR)/$(1)/done: $(2) $(3) $(4) $(5) flow/handoff_corner.tcl flow/handoff_views.tcl flow/handoff_sdc.tcl \
-  constraints/func.sdc constraints/shift.sdc scripts/check_handoff.py
+$(HANDOFF_DIR)/$(1)/done: $(2) $(3) $(4) $(5) flow/handoff_spef.tcl flow/handoff_corner.tcl flow/handoff_views.tcl \
+  flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc scripts/check_handoff.py
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+	set -o pipefail; HANDOFF_DEF=$(abspath $(4)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) HANDOFF_RULES=$(HANDOFF_RULES) \
+	  $(OPENROAD) -exit -no_splash flow/handoff_spef.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/spef.log
 	grep -v '^ *set_driving_cell' $(3) > $(HANDOFF_WORK)/$(1)/model.sdc
 	set -o pipefail; HANDOFF_DB=$(abspath $(2)) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/$(1)/model.sdc) \
 	  HANDOFF_CORNER=ss HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_RULES=$(HANDOFF_RULES) \
@@ -60,3 +63,4 @@ handoff-base: $(HANDOFF_DIR)/base/done
 $(eval $(call handoff_revision,eco,$(ECO_ROUTED_ODB),$(ECO_ROUTED_SDC),$(ECO_ROUTED_DEF),$(ECO_ROUTED_GDS)))
 
 handoff-eco: $(HANDOFF_DIR)/eco/done
+
