@@ -99,6 +99,12 @@ $(ECO_DIR)/synth/orford.v: $(ECO_DESIGN) constraints/func.sdc tools/synth.tcl
 	set -o pipefail; $(call synthesize,$(@D)/files.f,constraints/func.sdc,$@.new,$(@D)/reports) 2>&1 | tee $(@D)/synth.log
 	mv $@.new $@
 
+# the modules that synthesis keeps, the same in the base and in the changed RTL's resynthesis
+.PHONY: eco-kept-modules
+
+eco-kept-modules: $(SYNTH_DIR)/done $(ECO_DIR)/synth/orford.v
+	python3 scripts/compare_kept_modules.py $(NETLIST) $(ECO_DIR)/synth/orford.v
+
 # mutants of the ECO revision's RTL against its bench, at the sign-off command's bars
 eco-mutants: $(ECO_DESIGN)
 	signoff run signoff/orford_eco.toml -j 2 --only mutants --out $(ECO_DIR)/signoff-mutants
