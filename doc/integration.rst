@@ -35,30 +35,88 @@ None of the views is kept in the repository.
    * - ``orford_ss.lib``, ``orford_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - ``orford_ss.spef``, ``orford_ff.spef``
-     - parasitics extracted from the routed metal
+     - parasitics extracted from the routed DEF
    * - ``orford_func.sdc``, ``orford_shift.sdc``
      - constraints of the functional and the scan shift mode
 
-Each timing model and each SPEF is written in a session of its own, in which
-only that corner's libraries are loaded. The models are written from the
-layout's constraints without ``set_driving_cell``, because the model would
-otherwise count the driving cell into every arc. The platform's extraction
-rules have one RC model, so the SS and FF SPEF files carry the same
-resistance and capacitance. The models drop the exceptions that name a
+The SPEF files are extracted from the routed DEF with the platform's rules
+and the via resistances of its ``setRC.tcl``, as the sign-off timing
+extracts them. The rules have one RC model, so the SS and FF files are the
+same. Each timing model is written in a session of its own, in which only
+that corner's libraries are loaded, from the layout's constraints without
+``set_driving_cell``, because the model would otherwise count the driving
+cell into every arc. The models drop the exceptions that name a
 ``-to`` point, which leaves the reset inputs timed as ordinary inputs, and
 have no arc for ``axi_bresp[1:0]`` and ``axi_rresp[0]``, which the block does
 not read.
 
 The SDC files are written after the constraints are read on the routed
 database, so every port delay names the register at the mean clock arrival
-(``-reference_pin``) as the sign-off timing does. The SRAM models have one
-Liberty view for every corner, and the constraints derate them by 10%.
+(``-reference_pin``) as the sign-off timing does. Their
+``set_driving_cell`` names no library, so each corner takes the cell from
+its own. The SRAM models have one Liberty view for every corner, and the
+constraints derate them by 10%.
+
+The netlist and the SPEF files name every cell and net flat, with a dot
+between the levels of the design, and no name holds the SPEF divider
+(``/``). The temporal scaler and the window's divider, which synthesis
+builds alone, are named the same way (``g_context[0].u_context.u_temporal_scale._00307_``).
 
 Every build ends with a check of the views against the routed DEF: all nine
 files present, the LEF pins and shapes equal to the DEF's, the netlist ports,
 the setup, hold and clock-to-output arcs of both models, a shorter
 clock-to-output at FF than at SS on every output, equal net counts in both
-SPEF files, the clocks of each mode and the GDS top cell and outline.
+SPEF files, the clocks of each mode and the GDS top cell and outline. The
+views are then read as a timer at the top reads them.
+
+Reading the views
+-----------------
+
+``make handoff`` reads each revision's views in one OpenSTA session for
+each corner (``flow/handoff_read.tcl``). The session reads the Liberty of
+the kit's cells and of the SRAM macros, the netlist, that corner's SPEF and
+the SDC of each mode, and no DEF or database. Each mode links the netlist
+afresh, so that none of the other mode's constraints stays, and the SPEF is
+read after the SDC, because a port load that is set after the parasitics is
+timed without them.
+
+A top that times the block in OpenSTA needs one change to the kit's
+Liberty. OpenSTA takes the unconditional CLK to GCLK arc of the ASAP7 ICG
+cells for the default of their conditional fall arcs, and drops it while one
+of those conditions holds. In scan shift SE is held high, so every clock
+gate then passes no rising edge and its registers go untimed.
+``scripts/icg_liberty.py`` writes copies of the sequential libraries
+without the conditions that hold with SE high, and the session reads these.
+
+The reading fails on any of the following:
+
+* a net that has wires in the routed DEF is missing from a SPEF file, or
+  the timer leaves it unannotated;
+* a SPEF name holds the divider unescaped, which a reader splits into
+  instances that the flat netlist does not have;
+* the session prints a warning other than the kit's own (1212, timing
+  groups on output pins) or an error;
+* the worst setup or hold of a mode at a corner lies more than 3 ps from
+  the figure of the sign-off run of the same layout
+  (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in its
+  ``report.json``, whose inputs must list the routed DEF with the same
+  SHA-256). Without that report the figures are printed and the reading
+  fails.
+
+The tolerance is derived from release 1.0's base layout (r25). With the
+parasitics that sign-off extracted, the session's eight figures lay within
+0.16 ps of sign-off's. The rest comes from the register that the port
+budgets count from, which the SDC names once for each mode and sign-off
+picks at each corner. A tolerance of 3 ps, 0.35% of the ``clk`` period,
+leaves room for that register on other layouts and still catches a change
+of parasitics: the views of release 1.0, whose SPEF came from the layout
+tool's own extraction with 7.5% more wire capacitance, read setup 6.6 ps
+low at SS.
+
+Other views, such as a release's, are read with ``make handoff-read
+READ_VIEWS=DIR READ_DEF=DEF READ_REPORT=JSON READ_REPORT_DEF=NAME``, where
+``READ_REPORT_DEF`` is the DEF's name among the report's inputs
+(``build/flow/final.def`` or ``build/eco/eco_final.def``).
 
 Pins
 ----
@@ -156,6 +214,16 @@ clock arrival at the registers there is 320 ps for ``clk`` and 238 ps for
 ``axi_clk`` at SS, and 186 and 145 ps at FF (r25). Port budgets count
 from the mean clock arrival at the port registers, so a top that balances
 its clocks to the block must take these delays into account.
+
+``scripts/clock_table.py`` prints this table from one revision's views, for
+example ``python3 scripts/clock_table.py build/handoff/base --run r25 --def
+build/flow/final.def``. It reads the periods from the SDC files and the
+insertion delays from each model's clock pin at the smallest input slew,
+from the lower of the rising and falling ``min_clock_tree_path`` to the
+higher of the rising and falling ``max_clock_tree_path``, and names the run
+and the layout's DEF by SHA-256. Every figure in this guide names the run
+whose layout it comes from, and a table from the generator carries its run
+in the heading of the insertion delays.
 
 Resets
 ------

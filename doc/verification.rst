@@ -147,7 +147,11 @@ Target                          Golden and candidate                    Hints
 ``make eco-equiv-direct``       changed RTL, ECO netlist                both syntheses' stages
 =============================== ======================================= ============================
 
-``make eco-equiv`` runs the first two. ``make eco-check-routed``, ``make
+``make eco-equiv`` runs the first two. ``make eco-kept-modules`` checks that
+the temporal scaler and the window's dividers, which synthesis builds alone,
+are the same in the base netlist and the resynthesis: every cell under their
+instance paths has the same type and inner nets on the same pins, and their
+nets to the rest of the design pair one to one. ``make eco-check-routed``, ``make
 eco-scan-sim`` and ``make eco-checks`` run the routed-design check, the scan
 shift simulation and the layout checks on the ECO layout, with the ECO's
 sign-off configuration, scan chains and parasitics.
@@ -173,3 +177,22 @@ differing cones from the resynthesis onto the routed netlist, served the
 attempts on r16's and r18's bases and is no longer used; the stand-in edit
 list and its targets (``eco-standin``, ``eco-cone-edits``) were removed.
 
+
+Hand-off views
+--------------
+
+``make handoff`` builds each revision's views, checks them against the
+routed DEF (``scripts/check_handoff.py``) and then reads them as a timer at
+the top does (``flow/handoff_read.tcl``, judged by
+``scripts/check_handoff_read.py``). The Orford integration guide, sections
+Views and Reading the views, gives what each check compares and the
+tolerance of the timing. Both revisions' views are built before either is
+read, and both are read even if the first reading fails.
+
+The reading failed on release 1.0's views of both revisions: every
+kept-module name in the SPEF held the divider unescaped (12,084 names), the
+FF session stopped on the slow library named in ``set_driving_cell``, and
+setup at SS lay 6.5 to 6.6 ps (func) and 9.3 to 9.4 ps (shift) below
+sign-off's figures.
+``make eco-kept-modules`` failed on a copy of the resynthesis with one of
+the scaler's AND2 cells made an OR2.
