@@ -103,15 +103,15 @@ The reading fails on any of the following:
   SHA-256). Without that report the figures are printed and the reading
   fails.
 
-The tolerance is derived from release 1.0's base layout (r25). With the
-parasitics that sign-off extracted, the session's eight figures lay within
-0.16 ps of sign-off's. The rest comes from the register that the port
-budgets count from, which the SDC names once for each mode and sign-off
-picks at each corner. A tolerance of 3 ps, 0.35% of the ``clk`` period,
-leaves room for that register on other layouts and still catches a change
-of parasitics: the views of release 1.0, whose SPEF came from the layout
-tool's own extraction with 7.5% more wire capacitance, read setup 6.6 ps
-low at SS.
+The tolerance is derived from release 1.0's base layout (r25). Views built
+from it as above, whose SPEF equals sign-off's extraction apart from its
+header, gave seven of the eight figures within 0.01 ps of sign-off's, and
+functional setup at FF 1.47 ps low. That difference comes from the register
+that the port budgets count from, which the SDC names once for each mode
+and sign-off picks at each corner. A tolerance of 3 ps, 0.35% of the
+``clk`` period, is twice that and still catches a change of parasitics: the
+views of release 1.0, whose SPEF came from the layout tool's own extraction
+with 7.5% more wire capacitance, read setup 6.6 ps low at SS.
 
 Other views, such as a release's, are read with ``make handoff-read
 READ_VIEWS=DIR READ_DEF=DEF READ_REPORT=JSON READ_REPORT_DEF=NAME``, where
