@@ -460,3 +460,81 @@ the ECO was tried on that base's first layout.
        four-context layout was built.
      - ``eco_levels``; a two-sequence case needs two contexts and is not
        run at the built one
+
+Findings of release 1.1
+-----------------------
+
+The items that release 1.0 left open were read again before the base was
+rebuilt in run r26. Each finding below was found in the paths, the logs or
+the checks of r24 to r26, and each fix is in the base and the ECO built on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - Placed with ideal clocks, the worst paths of r24 ran from the motion
+       store's ``edge_index`` through a 6-bit add and compare on every write
+       lane into store bank 0's write-data select (-64.0 ps, 57 ends) and
+       into the room register (-60.8 ps).
+     - medium
+     - The walk's place is kept as four registers (distances to the edge's
+       end and to the corner, row and column reached) that load with the
+       head's view and step by four; ``edge_index`` is gone. They load as
+       if nothing were written while the head is not active, which relies
+       on the context never allocating a valid entry's slot.
+     - r26: neither path among the placed leaders; loop link proved by a
+       map with that contract as an assume line, asserted in the RTL; bench
+       12/12 in both simulators
+   * - DR-36
+     - The floorplan stage's own setup repair times the netlist without
+       wires. On r26's netlist it resized 21,590 cells and, with only the
+       kept point's mark moved ahead of it, swung the placed setup from
+       -35.7 to -157.5 ps (TNS -58.0 ns).
+     - medium
+     - The floorplan stage only removes buffers (``REMOVE_ABC_BUFFERS``);
+       synthesis has already sized the netlist for its layout estimate.
+     - r26: placed -62.5 ps, TNS -0.48 ns over 23 ends; routed setup +21.0
+       ps in the flow
+   * - DR-37
+     - The kept point was marked dont_touch after the floorplan's repair,
+       which swapped it to ``AND2x4_ASAP7_75t_L`` in one build; the check
+       accepted any AND2.
+     - medium
+     - Marked at the start of the floorplan stage; ``check-kept-points``
+       requires the cell that ``orford_keep_gate`` places.
+     - check-kept-points, seen failing on that build
+   * - DR-38
+     - The east region keeps every other cell out (a suggested region too,
+       in this placer), so 2,232 of its 2,400 um2 stood empty.
+     - low
+     - A strip 2.8 um wide on the region's west side, where its six
+       registers gather, 40 um from the east edge as before.
+     - r26: band outside the region 51.7% used (r24 54.6%), mo_ready paths
+       within the budget
+   * - DR-39
+     - The kept modules' flat names held a slash, which the hand-off SPEF
+       wrote under ``*DIVIDER /``; a timer at the top split 12,084 names and
+       lost their parasitics.
+     - high
+     - Synthesis writes one flat module whose kept modules' names begin
+       with their path and a dot; the hand-off SPEF is extracted as
+       sign-off extracts it, and ``make handoff`` reads the views as
+       integration does.
+     - ``make handoff`` (reading per revision and corner), seen failing on
+       release 1.0's views
+   * - DR-40
+     - ``make signoff`` ran the two sign-off runs side by side at ``-j 7``,
+       which went past the machine's 47 GiB and had the ECO's run killed;
+       its verdict line then read as a failed own check.
+     - high
+     - The sign-off runs go one after the other, each part under GNU time
+       and a wall limit, with the machine's memory logged; each verdict line
+       gives the own checks and the sign-off run apart.
+     - the release target's control tests (stand-in commands); r26
