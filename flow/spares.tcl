@@ -78,9 +78,13 @@ foreach inst [$block getInsts] {
   }
 }
 for {set context 0} {$context < $contexts} {incr context} {
-  set centre [centre_of $block "g_context\\\\?\\\[$context\\\\?\\\]\\..*s_posavail"]
-  add_cluster $block $db $dbu spare_context$context $context_cluster $centre
-  set centre [centre_of $block "u_intake\\.g_queue\\\\?\\\[$context\\\\?\\\]\\.head_item"]
+  set stage [centre_of $block "g_context\\\\?\\\[$context\\\\?\\\]\\..*s_posavail"]
+  add_cluster $block $db $dbu spare_context$context $context_cluster $stage
+  # the region test reads the head item's size and position (bits 42 to 57) and kind (61 to
+  # 63), and its result goes to the stage-2 registers, so its cluster lies halfway between
+  # those bits and the stage-2 cluster; the item's other fields may lie far from them
+  set item [centre_of $block "u_intake\\.g_queue\\\\?\\\[$context\\\\?\\\]\\.head_item\\\\?\\\[(4\[2-9\]|5\[0-7\]|6\[1-3\])\\\\?\\\]"]
+  set centre [list [expr {([lindex $item 0] + [lindex $stage 0]) / 2}] [expr {([lindex $item 1] + [lindex $stage 1]) / 2}]]
   add_cluster $block $db $dbu spare_queue$context $queue_cluster $centre
 }
 add_cluster $block $db $dbu spare_shared $shared_cluster [centre_of $block {(config|slice)}]
