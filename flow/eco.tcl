@@ -186,6 +186,11 @@ proc attach {iterm net} {
 proc use_cluster {name} {
   set ::cluster $name
   set ::spares {}
+  # none: new cells only, each placed by its connections or beside a named cell
+  if {$name eq "none"} {
+    puts "eco: no spare cluster, new cells only"
+    return
+  }
   set x 0.0
   set y 0.0
   set members 0
@@ -347,7 +352,14 @@ proc new_register {name cell pins {clock_like ""}} {
   $leaf setDoNotTouch 0
   attach [$inst findITerm CLK] $leaf
   $leaf setDoNotTouch $kept
-  place_near_pins $inst $pins
+  # a register with a sibling goes beside it, on its leaf and among its chain's neighbours; its
+  # data, one bit from a spare cluster that may lie far off, is what travels
+  if {$clock_like ne ""} {
+    $inst setLocation {*}[[find_inst $clock_like] getLocation]
+    $inst setPlacementStatus PLACED
+  } else {
+    place_near_pins $inst $pins
+  }
   lappend ::new_cells $inst
   lappend ::new_registers $inst
   lappend ::changed_endpoints "[$inst getName]/D"

@@ -452,9 +452,10 @@ def main():
     lines.append('')
 
     # the queue head drives the neighbour availability, which is late, so the region test
-    # adds one buffer input to each of its nets and no more
-    lines.append('# queue head taps, from the spares beside the queue head, as is the region test')
-    lines.append('use_cluster spare_queue0')
+    # adds one buffer input to each of its nets and no more. The buffers are new cells beside
+    # the registers: a spare in the cluster would hang the wire to it on the late net
+    lines.append('# queue head taps, new buffers beside the registers')
+    lines.append('use_cluster none')
     for bit in ITEM_BITS:
         register = base.register(f'{QUEUE}[{bit}]')
         lines.append(f'new_gate eco_item_buffer{bit} BUFx2_ASAP7_75t_SL '
@@ -462,7 +463,8 @@ def main():
         lines.append(f'place_beside eco_item_buffer{bit} {braced(register)}')
     lines.append('')
 
-    lines.append('# merge level taps')
+    lines.append('# merge level taps and the region test, from the spares of the region test')
+    lines.append('use_cluster spare_queue0')
     for index in range(3):
         lines.append(f'new_gate eco_level_buffer{index} BUFx4_ASAP7_75t_SL '
                      f'{{A eco_merge_level_n{index} Y eco_level_n{index}}}')
@@ -490,8 +492,11 @@ def main():
         lines.append(f'reconnect {braced(register)} D {braced(f"eco_posavail{index}")}')
     lines.append('')
 
-    # each stage on the clock leaf of its neighbour bit, so the same clock gate loads it
+    # each stage on the clock leaf of its neighbour bit, so the same clock gate loads it. The
+    # stages' inverters and select are new cells by their connections: the stages lie along the
+    # pipeline, away from any cluster
     lines.append('# region end through the pipeline')
+    lines.append('use_cluster none')
     lines.append(f'new_register {braced(NF + ".s_ends_region$_DFFE_PP_")} {REGISTER} '
                  f'{{D eco_ends_region QN eco_ends_region_n}} {braced(posavail[0])}')
     stages = [('f', 'eco_ends_region_n', f'{CONTEXT}.f_cu[177]$_DFF_P_', f'{CONTEXT}.f_cu[176]'),
@@ -529,6 +534,7 @@ def main():
     # neighbours reads the fold apart from it and stays.
     lines.append('# history fold')
     lines.append('new_gate eco_l2_value_d INVx1_ASAP7_75t_L {A eco_l2_end_n Y eco_l2_value}')
+    lines.append(f'place_beside eco_l2_value_d {braced(kept)}')
     lines.append(f'reconnect {braced(kept)} B eco_l2_value')
     lines.append('')
 
