@@ -67,8 +67,8 @@ def load(design, platform, def_path):
 
 
 def check_timing(design, mode, sdc_files, rules, pending):
-    # parasitics extracted in this session: a SPEF written and read back loses the nets whose
-    # flat names hold the hierarchy divider, as those of modules that synthesis kept do
+    # parasitics extracted in this session, so that the check rests on no SPEF writer's names
+    # (a SPEF read back once lost the kept modules' nets, whose names then held the divider)
     tcl(design, "define_process_corner -ext_model_index 0 X")
     tcl(design, f"extract_parasitics -ext_model_file {rules}")
     tcl(design, "set ::clock_tree_built 1")
