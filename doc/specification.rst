@@ -1053,6 +1053,14 @@ to the 48 nm M4 track pitch.
    * - east edge of the band
      - motion out, beside the ``mo_`` pins
 
+The registers that ``mo_ready`` reaches within its cycle (section mo_ready
+budget) lie in a placement region, a strip 2.8 um wide (two of its widest
+registers) and 60 um tall, 40 um from the core's east edge below the
+``mo_ready`` pin. The placer keeps every other cell out of a region, and the
+registers gather at its west side, where their other inputs come from, so
+the region is no larger than they need. Its box of 40 x 60 um until r24 left
+2,232 um2 empty.
+
 The ``cu_`` and ``mo_`` pins stand along the band, clear of the macro row. The
 placement keeps the cells out of the macro halos (2.16 um on the pin sides,
 0.54 um at the ends).
@@ -1182,10 +1190,11 @@ qualifying test of the AMVP history candidates. The pairwise average and the
 merge-index select read only the list that these build, and the neighbour
 term enters at the D input of a register, so neither needs a point of its
 own. The availability of a pending neighbour reads the fold directly. The
-floorplan marks each kept gate dont_touch by query, so that placement and
-repair neither remove, clone nor resize it, while repair may still buffer its
-output net. CI's ``check-kept-points`` step finds exactly one per context in
-the placed design, with the fold at its input and no availability pin in its
+floorplan stage marks each kept gate dont_touch by query before anything else
+runs, so that placement and repair neither remove, clone, resize nor swap
+it, while repair may still buffer its output net. CI's ``check-kept-points``
+step finds exactly one per context in the placed design, of the cell that
+the RTL places, with the fold at its input and no availability pin in its
 fan-out. The RTL of record takes the same point. The base gains no logic of
 the ECO's function and no constant register for the level, its cycle
 behaviour is unchanged, and its loop stays at two cycles.
@@ -1213,20 +1222,33 @@ registered availability with their buffers, the select of the region-end term
 into the final motion unit, the level's load logic, inverters on the new
 flops, and hold buffers on the new scan links.
 
-Two spare clusters serve each context: one beside the queue head holds the
-region test gate for gate (6 AND2, 7 AND4, 2 AO21, 5 AO221, 8 AO32, 4 AO331,
-1 AO332, 12 INV, 5 NAND2, 1 NOR2, 1 OA21, 1 OA222, 1 OA331, 1 OAI21, 2 OR2,
-5 OR3) with 19 BUFx2 and 5 BUFx4 for the taps and the drive to stage 2, 86
-cells, and one beside the stage-2 availability register holds 5 AND2, 8 INV
-and 12 other gates. A shared cluster of 40 cells lies by the configuration
-registers. The level bits join the gated clock leaf of the slice registers,
-and the region-end flops join the leaves of the registers beside them.
+Two spare clusters serve each context. One holds the region test gate for
+gate (6 AND2, 7 AND4, 2 AO21, 5 AO221, 8 AO32, 4 AO331, 1 AO332, 12 INV,
+5 NAND2, 1 NOR2, 1 OA21, 1 OA222, 1 OA331, 1 OAI21, 2 OR2, 5 OR3) with 19
+BUFx2 and 5 BUFx4 for the level taps and the drive to stage 2, 86 cells. It
+lies halfway between the queue head bits that the test reads (size,
+position and kind, bits 42 to 57 and 61 to 63 of the head item) and the
+stage-2 availability registers that take its result, because the placement
+may spread those bits and registers over 130 um. The other lies beside the
+stage-2 availability register and holds 5 AND2, 8 INV and 12 other gates. A
+shared cluster of 40 cells lies by the configuration registers.
 
-On the base of run r24, at one context, the ECO added 32 cells (10 flops,
-13 gates and 9 hold buffers), used 108 spares, moved none and left the clock
-tree's 3,560 cells unchanged. At four contexts the same change needs about
-four times the gates and flops, so it would fit the limit only with four
-times the spares.
+The taps on the queue head are new buffers beside each tapped register,
+because the queue head drives the late neighbour availability and a tap from
+a spare in the cluster would hang a long wire on it. The region-end term's
+inverters and select are new cells by the pipeline registers that they join,
+and the inverter into the kept gate lies beside it. Each new flop is placed
+beside the register whose clock leaf it joins, ahead of its nearest stitched
+neighbour in the scan chain.
+
+On the base of run r26, at one context, the ECO adds 62 cells, uses 84
+spares, moves none and leaves the clock tree's 3,722 cells unchanged, with
+setup at +5.9 ps and hold at +4.7 ps in the ECO script's timing of the
+slow and fast corners. On r24's base, whose queue head and stage-2 registers
+lay 90 um apart, it added 32 cells with 108 spares. At four contexts the
+same change needs about four times the gates and flops, so it would fit the
+limit only with four times the spares and the tap buffers, an estimate with
+no layout behind it.
 
 Status of the figures
 ---------------------
