@@ -59,8 +59,9 @@ bench-4state: $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_DIR)/runs.txt
 	  log=$(BENCH_DIR)/4state.$$name.log; \
 	  $(call four_state_sim,orford_tb,$(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) \
 	    $$args +period_ns=$(BENCH_PERIOD)) > $$log 2>&1; \
+	  exit_status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  printf '%-44s %s\n' "$$name" "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  printf '%-44s %s, exit %d\n' "$$name" "$$last" $$exit_status; \
+	  [ "$$last" = "BENCH PASS" ] && [ $$exit_status -eq 0 ] || status=1; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$status
