@@ -538,3 +538,18 @@ it.
        and a wall limit, with the machine's memory logged; each verdict line
        gives the own checks and the sign-off run apart.
      - the release target's control tests (stand-in commands); r26
+   * - DR-41
+     - The ECO's rules rested on r24's placement: spares in a cluster at the
+       centre of all queue head bits fed the taps, the region end's
+       inverters and the merge level's load. On r26's base the tapped bits,
+       the stage-2 registers and the pipeline lay 60 to 135 um apart, so
+       the ECO missed setup by 68 to 113 ps and left a head item bit with
+       a 336 ps slew, over the 320 ps limit (sign-off's electrical check).
+     - high
+     - The queue cluster lies halfway between the tapped bits and the
+       stage-2 registers; taps, the region end's inverters and select and
+       the merge level's item buffers are new cells beside their registers;
+       new registers sit beside their clock siblings.
+     - r26: 64 cells added, none moved, 84 spares, clock tree unchanged,
+       setup +5.8 ps at the ECO script's timing; the ECO's electrical check
+       passed on the second sign-off run

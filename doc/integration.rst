@@ -198,22 +198,23 @@ Clocks
    * - ``clk``
      - 0.847 ns
      - the decoder core clock
-     - 259 to 327 ps at SS, 154 to 194 ps at FF
+     - 227 to 321 ps at SS, 138 to 202 ps at FF (r25, both revisions)
    * - ``axi_clk``
      - 1.25 ns
      - the clock of the AXI fabric on the north edge
-     - 186 to 202 ps at SS, 118 to 129 ps at FF
+     - 180 to 207 ps at SS, 116 to 133 ps at FF (r25, base); 181 to 207 ps
+       and 117 to 133 ps (r25, ECO)
 
 The two clocks are asynchronous to each other, and every crossing lies
 inside the block's AXI FIFOs, so the top needs no exception between them.
 In scan shift both clocks run at 10 ns. The insertion delays are the models'
-clock tree paths at the smallest input slew, from the views of r18's layout
-(``make handoff-base`` at commit 7d39501; r12's layout read 220 to 287 ps at SS).
-They were not read again from the views of r24's layout; sign-off's mean
-clock arrival at the registers there is 320 ps for ``clk`` and 238 ps for
-``axi_clk`` at SS, and 186 and 145 ps at FF (r25). Port budgets count
-from the mean clock arrival at the port registers, so a top that balances
-its clocks to the block must take these delays into account.
+clock tree paths at the smallest input slew, read by
+``scripts/clock_table.py`` from the views of release 1.0's layouts (r25),
+which replace the figures of r18's views (259 to 327 ps for ``clk`` at SS).
+The layouts of release 1.1 (r26) have other clock trees, and their views
+were not built in r26; the table follows with the release run. Port budgets
+count from the mean clock arrival at the port registers, so a top that
+balances its clocks to the block must take these delays into account.
 
 ``scripts/clock_table.py`` prints this table from one revision's views, for
 example ``python3 scripts/clock_table.py build/handoff/base --run r25 --def
