@@ -425,6 +425,7 @@ def main():
     names += [f'eco_{kind}{index}' for kind in ('keep', 'posavail') for index in range(5)]
     names += [f'eco_item{bit}' for bit in ITEM_BITS]
     names += [f'eco_level_n{index}' for index in range(3)]
+    names += [f'eco_level_item{index}' for index in range(3)]
     names += [f'eco_keep_far{index}' for index in range(5)]
     names += ['eco_ends_region', 'eco_ends_region_n', 'eco_f_end', 'eco_f_end_n', 'eco_g_end', 'eco_g_end_n',
               'eco_t1_end', 'eco_t1_end_n', 'eco_t2_end', 'eco_t2_end_n', 'eco_t2_value', 'eco_fm_end',
@@ -434,15 +435,21 @@ def main():
     lines.append('')
 
     # merge level: the load, hold and reset terms of max_merge[0], which resets to 0 too. Its
-    # gates come from the spares by the configuration registers
+    # gates come from the spares by the configuration registers. The queue head bits that it
+    # loads reach them through new buffers beside their registers, as the region test's do
     lines.append('# merge level registers')
-    lines.append('use_cluster spare_shared')
+    lines.append('use_cluster none')
     for index in range(3):
         item = base.register(f'{QUEUE}[{MERGE_LEVEL_LO + index}]')
+        lines.append(f'new_gate eco_level_item_buffer{index} BUFx2_ASAP7_75t_SL '
+                     f'{{A {braced(item + "/QN")} Y eco_level_item{index}}}')
+        lines.append(f'place_beside eco_level_item_buffer{index} {braced(item)}')
+    lines.append('use_cluster spare_shared')
+    for index in range(3):
         lines.append(f'new_gate eco_merge_level_q{index} INVx1_ASAP7_75t_L '
                      f'{{A {braced(f"eco_merge_level_n{index}")} Y {braced(f"eco_merge_level{index}")}}}')
         lines.append(f'new_gate eco_merge_level_item{index} NOR2x1_ASAP7_75t_L '
-                     f'{{A {braced(reset)} B {braced(item + "/QN")} Y {braced(f"eco_merge_level_item{index}")}}}')
+                     f'{{A {braced(reset)} B eco_level_item{index} Y {braced(f"eco_merge_level_item{index}")}}}')
         lines.append(f'new_gate eco_merge_level_mux{index} AO22x1_ASAP7_75t_L '
                      f'{{A1 {braced(f"eco_merge_level{index}")} A2 {braced(hold)} B1 {braced(load)} '
                      f'B2 {braced(f"eco_merge_level_item{index}")} Y {braced(f"eco_merge_level_d{index}")}}}')
