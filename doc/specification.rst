@@ -1233,7 +1233,8 @@ may spread those bits and registers over 130 um. The other lies beside the
 stage-2 availability register and holds 5 AND2, 8 INV and 12 other gates. A
 shared cluster of 40 cells lies by the configuration registers.
 
-The taps on the queue head are new buffers beside each tapped register,
+The taps on the queue head, for the region test and for the merge level's
+load, are new buffers beside each tapped register,
 because the queue head drives the late neighbour availability and a tap from
 a spare in the cluster would hang a long wire on it. The region-end term's
 inverters and select are new cells by the pipeline registers that they join,
@@ -1241,9 +1242,9 @@ and the inverter into the kept gate lies beside it. Each new flop is placed
 beside the register whose clock leaf it joins, ahead of its nearest stitched
 neighbour in the scan chain.
 
-On the base of run r26, at one context, the ECO adds 62 cells, uses 84
+On the base of run r26, at one context, the ECO adds 64 cells, uses 84
 spares, moves none and leaves the clock tree's 3,722 cells unchanged, with
-setup at +5.9 ps and hold at +4.7 ps in the ECO script's timing of the
+setup at +5.8 ps and hold at +4.7 ps in the ECO script's timing of the
 slow and fast corners. On r24's base, whose queue head and stage-2 registers
 lay 90 um apart, it added 32 cells with 108 spares. At four contexts the
 same change needs about four times the gates and flops, so it would fit the
