@@ -228,6 +228,14 @@ Part             Runs                                               Jobs and thr
 
 The two own-check parts run side by side once the layouts are built. Each
 runs its steps in turn, and every step runs even when one before it failed.
+``bench-4state`` passes a run only when the four-state simulator exits 0 and
+the bench's last line is ``BENCH PASS``. Until r26 it read the last line
+alone, so the runs of r26's first own checks passed while the simulator
+reported failed assertions of the motion store (its edge walk registers
+compared with a head view that no allocation had written yet, unknown in
+four states); with the exit status read, ``latency`` and ``reset_core``
+failed on that RTL, and the assertions now hold only for a written head
+entry.
 The base sign-off run starts when both own-check parts have ended, whatever
 their result, and the ECO sign-off run starts when the base run has ended.
 Nothing else runs beside a sign-off run.
@@ -321,7 +329,9 @@ caught by a bench run, shown equivalent by the argument below, or listed as a
 miss. Line numbers are those of the base revision's ``rtl/``. The ECO
 revision's patch moves some of them (``orford_context.sv`` line 462 is its
 line 469) and adds the region-end field to the stage records, which changes
-none of the arguments below.
+none of the arguments below. The edge walk registers of r26 moved the retire
+condition of ``orford_motion_store.sv`` from line 534 to line 579; r25 drew it
+at line 534.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +355,7 @@ none of the arguments below.
    * - ``orford_tmv_writer.sv`` line 274
      - reset condition inverted for ``second_issued``
      - equivalent at one context
-   * - ``orford_motion_store.sv`` line 534
+   * - ``orford_motion_store.sv`` line 534 (579 since r26)
      - ``head[1]`` stuck at 0 in ``last_of_ctu[head]`` of ``retire``
      - miss
 

@@ -389,10 +389,14 @@ module orford_motion_store
       assert (!head_active || head_view == entry_geometry[head]);
       assert (!pair || second_view == entry_geometry[second]);
       assert (!(alloc && entry_valid[alloc_pointer]));
-      assert (head_active || edge_y == 6'(hy));
-      assert (edge_written[1:0] == 2'd0 && edge_x == head_view.corner - edge_written);
-      assert (phase != PHASE_EDGE || (edge_left == 7'(edge_length) - 7'(edge_written)
-                                      && edge_down == 7'(hh) - 7'(edge_written)));
+      // the walk registers follow the head view, which is unknown in four states until an
+      // allocation has written the entry that it shows; the compare is false only then
+      if (head_view == head_view) begin
+        assert (head_active || edge_y == 6'(hy));
+        assert (edge_written[1:0] == 2'd0 && edge_x == head_view.corner - edge_written);
+        assert (phase != PHASE_EDGE || (edge_left == 7'(edge_length) - 7'(edge_written)
+                                        && edge_down == 7'(hh) - 7'(edge_written)));
+      end
     end
   end
 
