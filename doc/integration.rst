@@ -391,6 +391,15 @@ in the check, mended in commit d1a6145 and passed since on the same layouts
 on r24's build, whose layouts equal r25's bit for bit, and pass their check
 (``make handoff``).
 
+Release 1.1 is in preparation and is not signed off. Its base and ECO were
+rebuilt in run r26 (a motion store whose write-back walk keeps its place
+in registers, a flat netlist whose names hold no divider, a smaller east
+region and an ECO of 64 cells on the new base); their sign-off runs in the
+working build had passed every check that they finished, with setup at
++26.3 ps (base) and +22.1 ps (ECO) and hold at +3.8 ps at FF, when they were
+stopped (``runs/r26_release_candidate.rst``). Until the release run of 1.1,
+the views to integrate are those of release 1.0.
+
 The base of r25 is not r18's: it reads the history fold through one kept
 AND gate so that the ECO can reach it by one pin, and its function and
 cycle behaviour are unchanged (``doc/specification.rst``, section ECO

@@ -6,94 +6,95 @@ checked in full. Each names the run that measured it. The short list in the
 README points here, and the items of the project's own checks also stand in
 ``signoff/pending``.
 
+Release
+-------
+
+* Release 1.1 has no run of ``make signoff`` from a clean checkout yet, and
+  no signed-off layout. r26 ran both revisions' own checks and both whole
+  sign-off runs in the working build, side by side at ``-j 5`` (not the
+  release target's order); every check that they finished passed, but
+  mutants, gatesim and drc had not ended when the session stopped. The
+  release target's new order was tried with stand-in commands only, so its
+  memory peak and wall time are estimates.
+* ``make handoff`` and its reading of the views were not run on r26's
+  layouts, so the release 1.1 views, their reading against sign-off and the
+  clock table of the integration guide wait for the release run.
+* The drc check's further draws: one of the base's (seed 11, 105 windows,
+  passed, no marker outside the stock classes) of the four that each
+  revision needs. A draw took 47 minutes at three jobs beside the other runs
+  (3.6 GB).
+
 ECO revision
 ------------
 
-* Sign-off's rtl check of the ECO netlist proves every register but leaves
-  147 of 57,637 compare points to 20,000 random cycles: 51 bits of
-  ``l2_predictor``, the 72 bits of ``t3_col_mv`` and 24 of the temporal
-  scaler's ``second_factor`` (the trial of r24). These are the multiplier and
+* Sign-off's rtl check of both revisions leaves some compare points to
+  20,000 random cycles, and the number changes from run to run with the
+  draw: 147 to 270 in the runs of r24, r25 and a clean run of 41e1b4c
+  (``l2_predictor``, ``t3_col_mv``, the scaler's ``second_factor`` and the
+  window's ``staged_quotient``). These are the multiplier, the divider and
   the predictor adds, which the check does not prove against the RTL. The
-  equiv check, ECO netlist against the resynthesis, decides every point.
+  equiv check, netlist against synthesis, decides every point.
 * The ECO was built and proved at one context only. At four contexts it
-  would need per-context spare clusters and about 130 added cells by r24's
-  figures, an estimate with no layout behind it.
-* The gate-level bench on the ECO netlist rests on the sign-off command's
+  would need four times the spares and tap buffers (about 250 added cells by
+  r26's 64, over the limit of 150 unless the taps come from spares), an
+  estimate with no layout behind it.
+* The ECO's own checks ran on the ECO before the merge level's tap buffers
+  (r26, 62 cells); on the ECO as kept (64 cells) only the ECO script's
+  timing and the sign-off run's checks up to equiv ran.
+* The gate-level bench on both netlists rests on the sign-off command's
   gatesim check. The project's simulator, run on a routed netlist, stopped on
   outputs changing away from their clock edge (r24), so no project target
   runs the bench on a netlist.
-* The routed ECOs of r17 (on r16's layout) and r22 (on r18's) are replaced
-  by the ECO on r24's base; they were never signed off.
+* The ECO's spare clusters and edit rules were placed and tried on one base
+  layout at a time. r26 showed that a new placement of the same RTL can move
+  the queue head and the stage-2 registers 130 um apart, which the cluster
+  rule of r24 did not survive; the rule of r26 (a cluster halfway, new tap
+  buffers) has been tried on r26's layout only.
 
 Timing and floorplan
 --------------------
 
-* Placed setup is -64.0 ps with ideal clocks, before setup repair, -2.3 ns
-  in all (r24), against a target of about -42 ps; r18 read -190.9 ps. The
-  repair after the tree closes it (the flow's routed setup +11.4 ps). The
-  paths of r24's placement were not read; the row ``placed_setup_slack`` of
-  ``signoff/pending`` holds it, and it is left for a later change.
-* Scaling stage 3 (+14.5 ps) and the loop's first cycle (+24.5 ps) were the
-  closest paths of r16's routed layout in the flow's timing, and the loop's
-  first cycle (t3_record into l2_predictor) is sign-off's worst setup path
-  of r18. They were not restructured.
-* The flow's routed slack moved from +13.0 to +22.0 ps between layouts of
-  nearly the same RTL, and to -31.1 ps with one repair setting (r13), so one
-  run's figure is no stable margin. Sign-off read setup 7.6 to 8.1 ps better
-  than the flow on the layouts where both were read.
-* The east region keeps every other cell out of it, so it acts as a fence
-  and leaves 2,400 um2 by the ``mo_ready`` pin empty (see the picture). This
-  is left for a later change.
+* Placed setup is -62.6 ps with ideal clocks, before setup repair, -0.49 ns
+  over 24 endpoints (r26), against a target of about -42 ps. The three
+  changes made for it and the cause of the remaining paths stand in the row
+  ``placed_setup_slack`` of ``signoff/pending``. The placed figure swings
+  widely with changes that touch none of its paths (-35.7 to -157.5 ps in
+  r26's builds), so one run's figure is no stable measure.
+* Hold at sign-off is the thinnest margin of both revisions: +3.8 ps at FF in
+  functional mode (r26; r25 read +4.2 ps).
 * The design has 22 macros against the plan's 40, because it is built at one
   context (r05).
-* The modules that synthesis keeps give their cells and nets flat names
-  with a slash (``g_context[0].u_context.u_temporal_scale/_00001_``), which
-  the hand-off SPEF files write unescaped under ``*DIVIDER /``. The
-  project's routed check lost those nets when it read such a SPEF back onto
-  the DEF (r24; it now extracts in the same session, commit d1a6145), while
-  the sign-off command's timing read its own SPEF without a warning. A tool
-  at the top that takes the slash as a divider would lose those nets'
-  parasitics; no such tool was tried.
+* The starting utilization is 64.31% against the outline's 62% +-2, because
+  the base netlist grew 1.2% since the outline was fixed at RTL freeze
+  (r26; r24 read 63.89%). The outline is locked, so the row
+  ``start_utilization`` of ``signoff/pending`` holds it.
+* The global route of r26 overflows 285 tracks (r24 174) before detailed
+  routing, which ends clean.
 
 Verification
 ------------
 
 * The final motion's loop proof rests on hand-written refinement maps and
   invariants (``MODULE.map`` beside each link's golden side, r20). They are
-  proved with the ports, never assumed. A link from the record straight to
-  ``rtl/`` took 38 minutes, so the proof keeps the three versions in
-  ``rtl/proved/``; its last link takes about 300 s. Like every proof here
-  it starts from the state that two reset cycles leave, with unreset
-  registers at zero, and reads x as 0.
-* Every proof of the loop made before commit e9460ff, in r09 to r17, was
-  one-sided: its miter masked golden bits that are x, and the mask turned
-  into "golden bit is 0" when the AIGER was written. All links are proved
-  both ways since r20.
-* Five mutants survive (r18). The second job of the temporal writer never
-  starting (``orford_tmv_writer.sv`` line 274) is equivalent at one
-  context. Three change only timing that the interface declares free
-  (section Timing without a bound): the picture interlock's width bit
-  (``orford_neighbor_fetch.sv`` line 630), the AXI side's start after a
-  core reset (``orford_axi_master.sv`` line 112) and the retire condition of
-  a CTU's last CU (``orford_motion_store.sv`` line 534). The fifth inverts
-  bit 69 of the flight register ``f_cu`` (``orford_context.sv`` line 462),
-  which is the CTU parity of the CU. It only times the hold on slot
-  requests, whose cycles are free, so no check at the ports can see it (the
-  Orford interface document, section Timing without a bound, gives the
-  reasoning). All 12 bench runs pass on a copy of the RTL with that bit
-  inverted.
-* Six mutants survive the base run of r25, which draws its own set. Four are
-  the survivors above (the temporal writer, the picture interlock, the AXI
-  side's start and the retire condition). Two are new and were not
-  analysed: bit 31 of the flight register ``g_cu`` stuck at 0
-  (``orford_context.sv`` line 462), which survived the ECO run too, and the
-  line-buffer bank's read request stuck at 1 in ``read_pending``
-  (``orford_sram_lb_bank.sv`` line 34), which the ECO run's sign-off proved
-  equivalent in the same, unchanged module. No test was added for the
-  first, so it stands as a miss until it is shown equivalent or caught.
+  proved with the ports, never assumed. The motion store's link (r26) also
+  assumes one contract of its environment, that no allocation takes a valid
+  entry's slot, which an assertion checks in every bench run but no proof
+  of the context covers. Like every proof here it starts from the state that
+  two reset cycles leave, with unreset registers at zero, and reads x as 0.
+* One mutant survivor of release 1.0's base draw is a miss: the retire
+  condition of a CTU's last CU (``orford_motion_store.sv`` line 534 in r25,
+  579 since r26). It could lose the previous CTU's wave announcement in a
+  window of a few cycles that no case reaches, which would hang the next row
+  or picture; no argument rules the window out (the verification document,
+  section Mutant survivors). Of the others, two are caught by bench checks
+  added in r26 and three are argued equivalent, one of them
+  (``orford_tmv_writer.sv`` line 274) at one context only.
+* ``make bench`` and ``make eco-bench`` run the bench in Verilator without
+  assertions, so of the project's runs only the four-state ones
+  (``bench-4state``, the loop traces) check the RTL's assertions.
 * The RTL declares no ``default_nettype none``. ``make lint`` fails on an
   implicit net in every RTL set (CI step ``lint``).
 * The DRC deck samples 105 of the die's 522 windows in each run, so most of
-  the die is not checked by it.
+  the die is not checked by it in one run.
 * The IR drop is fed over the block's M9 pins, as the top joins them, not at
   real bumps, and the macro power is the specification's estimate.

@@ -52,6 +52,11 @@ r24b   63613a5    routed       +11.4      0            +7.6      n/a        0   
 r24c   63613a5    ECO routed   +11.4      0            +7.6      n/a        0     +32 cells    r24_kept_point_base.rst
 r25a   af22ea4    sign-off     +23.3      0            +4.2      n/a        0     77,936       r25_release.rst
 r25b   af22ea4    ECO sign-off +23.3      0            +4.2      n/a        0     +32 cells    r25_release.rst
+r26a   scratch    placement    -33.2      -0.25        n/a       n/a        n/a   77,738       r26_release_candidate.rst
+r26b   16036a7    placement    -62.5      -0.48        -10.9     n/a        n/a   79,408       r26_release_candidate.rst
+r26c   dca84bb    placement    -62.6      -0.49        -10.8     n/a        n/a   79,408       r26_release_candidate.rst
+r26d   dca84bb    routed       +21.6      0            +4.7      285 trk    0     79,408       r26_release_candidate.rst
+r26e   8e59473    ECO routed   +5.8       0            +4.7      n/a        0     +64 cells    r26_release_candidate.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -99,3 +104,11 @@ copy's build: its placement, the flow's routed report and the ECO script's
 own timing of the ECO on it. r25a and r25b are ``make signoff`` on a clean
 clone of af22ea4, both SIGNOFF PASS, on layouts equal to r24's bit for bit.
 
+The r26 rows are the base rebuilt for release 1.1 in the working copy's
+build: r26a the edge walk registers' first form alone, which also kept
+``edge_index`` (r24's east region, the hierarchical netlist and the
+floorplan's own repair, before the kept point was marked ahead of it), r26b
+and r26c the placed base of the flow as kept, r26d its routed report and
+r26e the ECO script's timing of the ECO on it. The sign-off runs of r26
+stand in its record; release 1.1 has no ``make signoff`` from a clean
+checkout yet.
