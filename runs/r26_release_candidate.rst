@@ -168,17 +168,18 @@ Check                               Base                             ECO (second
 lock, placement, size, structure,   passed                           passed
 design, grid
 equiv, crossings, lvs, coverage     passed                           passed
-bench                               passed, 16 items                 not reached
+bench                               passed, 16 items                 passed, 16 items
 frozen                              not applicable                   passed
 electrical, parasitics, corners     passed                           passed
 slack, func SS / TT / FF (setup)    +26.3 / +98.8 / +135.3 ps        +22.1 / +99.6 / +134.0 ps
 slack, hold FF / TT / SS            +3.8 / +15.0 / +23.0 ps          +3.8 / +15.0 / +22.8 ps
 slack, shift setup SS               +257.6 ps                        +257.6 ps
-power, ir                           passed, IR 0.89% VDD, 1.11% VSS  not reached
-rtl                                 passed, 158 of 57,661 points on  not reached
+power, ir                           passed, IR 0.89% VDD, 1.11% VSS  power passed, ir not reached
+rtl                                 passed, 158 of 57,661 points on  passed, 153 of 57,691
                                     random cycles
-routing, exceptions, constrained,   passed                           not reached
-clocks, sdc
+routing, macros                     passed                           passed
+exceptions, constrained, clocks,    passed                           not reached
+sdc
 mutants, gatesim, drc               not ended                        not ended
 =================================== ================================ ================================
 
