@@ -628,13 +628,16 @@ Ordering rules
 The parser must keep these rules.
 
 1. The items of one context are sent in decoding order, CTUs in raster order
-   and CUs in z-scan order within a CTU.
+   and CUs in decoding order (the order of the coding tree) within a CTU.
 2. For every context that starts a new slice or picture, the parser sends the
    slice packet, the temporal field packet and the six list parts, in that
    order, ahead of that context's first CU in it. One packet can serve several
-   contexts through its mask. ``new_picture`` is set in the slice packet that
-   a context receives ahead of its first CU of a picture, also when that slice
-   began in the rows of another context.
+   contexts through its mask. The mask may also name contexts that have no
+   row in the picture (one mask for all contexts at a picture start, for
+   example), and such a context only updates its copy of the configuration.
+   ``new_picture`` is set in the slice packet that a context receives ahead
+   of its first CU of a picture, also when that slice began in the rows of
+   another context.
 3. Items of CTU row r for CTU c are sent only after every item of row r-1 for
    CTU min(c+1, W-1), where W is the picture width in CTUs. Row 0 of a picture
    is held in the same way against the last row of the previous picture, with

@@ -65,6 +65,12 @@ that uses them cannot be decoded with this engine. The block also assumes:
 * at most 15 reference indices per list
 * the minimum parallel merge level in the base revision (the ECO revision
   honours the signalled level)
+* ``sps_entropy_coding_sync_enabled_flag`` equal to 0, because with
+  entropy coding synchronization ITU-T H.266 makes the CTU above and to the right
+  unavailable, while the engine reads B0 there
+* ``sps_dmvr_enabled_flag`` equal to 0, because ITU-T H.266 keeps the
+  DMVR-refined vectors for the collocated motion of later pictures, while the
+  engine writes its own final motion into the temporal field
 
 Availability
 ~~~~~~~~~~~~
@@ -76,8 +82,8 @@ A spatial neighbour is available when all of these hold:
   exact
 * it lies in the current slice, which means that its CTU address is at least
   the slice's ``first_ctu_addr``
-* it is already decoded (z-scan order inside the CTU, CTU raster order in the
-  picture)
+* it is already decoded (decoding order, the order of the coding tree, inside
+  the CTU, CTU raster order in the picture)
 * its record is inter (``inter_dir`` not 0)
 
 The first three terms depend only on positions. They are computed and
@@ -388,7 +394,7 @@ descriptor.
 End of a CTU
 ~~~~~~~~~~~~
 
-A CTU ends with its last CU in z-scan order, which is the CU that covers the
+A CTU ends with its last CU in decoding order, which is the CU that covers the
 CTU's last 4x4 unit inside the picture. For the CTU in column c and row r that
 unit is at x4 = min(32, 2 pic_width8 - 32c) - 1 and y4 = min(32, 2 pic_height8 -
 32r) - 1, so a CTU cut by the picture's right or bottom edge ends without
@@ -698,6 +704,11 @@ The clocks are asynchronous. Data crosses between them only in
 ``orford_async_fifo``, one for each AXI channel, with Gray-coded pointers
 passed through two-flop ``orford_sync`` synchronizers. In scan shift both
 clocks run at 10 ns.
+
+The function holds at any ratio of the two clocks, because the crossings
+depend on no ratio. Each throughput figure in nanoseconds assumes the rated
+periods of the table. A slower ``axi_clk`` lowers the fabric bandwidth that
+the section AXI bandwidth derives, and the throughput that depends on it.
 
 .. list-table::
    :header-rows: 1
