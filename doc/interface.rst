@@ -1027,12 +1027,14 @@ AXI traffic
 -----------
 
 The loader reads a slot as its five bursts in the order of the slot table and
-keeps up to eight bursts in flight. The writer sends the header burst when it
+keeps at most eight bursts in flight. The writer sends the header burst when it
 takes a finished CTU, and the quarter bursts in order after it.
 
 A read beat whose ``axi_rresp`` has bit 1 set (SLVERR or DECERR) is taken as
 all zero, so the header entries and records that it carries read as zero and
-the records are not inter. Write responses are taken and not checked.
+the records are not inter. A record that lies partly in such a beat reads as
+zero as a whole. A header entry read as zero gives a td of 0 to the records
+that refer to it, and the scaled motion of such a record is not specified. Write responses are taken and not checked.
 
 The fabric bandwidth that each throughput figure assumes is derived in the
 Orford specification, section AXI bandwidth.
