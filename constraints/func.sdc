@@ -86,17 +86,11 @@ set reset_pins [all_registers -async_pins]
 set_max_delay 847 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] -to $reset_pins
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}] -to $reset_pins
 
-# each fifo resets as a unit, so either domain's synchronized reset clears
-# the other domain's reset synchronizers, bounded like the pins
-set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [registers_of axi_clk -async_pins *]
-set_false_path -hold -from [get_clocks clk] -to [registers_of axi_clk -async_pins *]
-set_max_delay 847 -ignore_clock_latency -from [get_clocks axi_clk] -to [registers_of clk -async_pins *]
-set_false_path -hold -from [get_clocks axi_clk] -to [registers_of clk -async_pins *]
-
 # clock crossings
-# gray pointers and peer reset flags cross only into the first flop of a
-# two-flop synchronizer, bounded to one core period to keep the bits within
-# a capture edge of each other, with no hold relation
+# gray pointers, peer reset flags and each domain's synchronized reset cross
+# only into the first flop of a two-flop synchronizer, bounded to one core
+# period to keep the bits within a capture edge of each other, with no hold
+# relation
 set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [registers_of axi_clk -data_pins {*.meta*/D}]
 set_false_path -hold -from [get_clocks clk] -to [registers_of axi_clk -data_pins {*.meta*/D}]
 set_max_delay 847 -ignore_clock_latency -from [get_clocks axi_clk] -to [registers_of clk -data_pins {*.meta*/D}]

@@ -79,16 +79,10 @@ set reset_pins [all_registers -async_pins]
 set_max_delay 847 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] -to $reset_pins
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}] -to $reset_pins
 
-# each fifo resets as a unit, so either domain's synchronized reset clears
-# the other domain's reset synchronizers, bounded like the pins
-set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [registers_of axi_clk -async_pins *]
-set_false_path -hold -from [get_clocks clk] -to [registers_of axi_clk -async_pins *]
-set_max_delay 847 -ignore_clock_latency -from [get_clocks axi_clk] -to [registers_of clk -async_pins *]
-set_false_path -hold -from [get_clocks axi_clk] -to [registers_of clk -async_pins *]
-
 # clock crossings
-# the clocks stay unrelated in shift, so gray pointers and peer reset flags
-# are bounded into their synchronizers as in the functional mode
+# the clocks stay unrelated in shift, so gray pointers, peer reset flags and
+# the synchronized resets are bounded into their synchronizers as in the
+# functional mode
 set_max_delay 847 -ignore_clock_latency -from [get_clocks clk] -to [registers_of axi_clk -data_pins {*.meta*/D}]
 set_false_path -hold -from [get_clocks clk] -to [registers_of axi_clk -data_pins {*.meta*/D}]
 set_max_delay 847 -ignore_clock_latency -from [get_clocks axi_clk] -to [registers_of clk -data_pins {*.meta*/D}]

@@ -135,12 +135,14 @@ module orford
   orford_reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n_in(core_rst_n),
+    .peer_rst_n(1'b1),
     .rst_n_out(core_rst_sync_n)
   );
 
   orford_reset_sync u_axi_reset_sync (
     .clk(axi_clk),
     .rst_n_in(axi_rst_n),
+    .peer_rst_n(1'b1),
     .rst_n_out(axi_rst_sync_n)
   );
 

@@ -20,7 +20,6 @@ module orford_async_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam logic [DEPTH_LOG2:0] FULL_MASK = {2'b11, {(DEPTH_LOG2 - 1) {1'b0}}};
 
-  logic             unit_rst_n;
   logic             wr_half_rst_n;
   logic             rd_half_rst_n;
   logic             wr_peer_up;
@@ -44,18 +43,19 @@ module orford_async_fifo #(
   logic                rd_empty;
   logic                pop;
 
-  // either reset clears both halves, each through a synchronizer of its own clock
-  assign unit_rst_n = wr_rst_n & rd_rst_n;
-
+  // a half enters reset at once with its own domain and two edges of its own
+  // clock after the other domain, so nothing it drives moves between its edges
   orford_reset_sync u_wr_reset (
     .clk(wr_clk),
-    .rst_n_in(unit_rst_n),
+    .rst_n_in(wr_rst_n),
+    .peer_rst_n(rd_rst_n),
     .rst_n_out(wr_half_rst_n)
   );
 
   orford_reset_sync u_rd_reset (
     .clk(rd_clk),
-    .rst_n_in(unit_rst_n),
+    .rst_n_in(rd_rst_n),
+    .peer_rst_n(wr_rst_n),
     .rst_n_out(rd_half_rst_n)
   );
 

@@ -65,7 +65,7 @@ reason = "AXI reset pin, asserted at once and released through two flops of axi_
 scheme = "reset"
 from = ["u_axi_master.u_ar_fifo.u_rd_reset.rst_n_out", "u_axi_master.u_ar_fifo.u_wr_reset.rst_n_out", "u_axi_master.u_aw_fifo.u_rd_reset.rst_n_out", "u_axi_master.u_aw_fifo.u_wr_reset.rst_n_out", "u_axi_master.u_b_fifo.u_rd_reset.rst_n_out", "u_axi_master.u_b_fifo.u_wr_reset.rst_n_out", "u_axi_master.u_r_fifo.u_rd_reset.rst_n_out", "u_axi_master.u_r_fifo.u_wr_reset.rst_n_out", "u_axi_master.u_w_fifo.u_rd_reset.rst_n_out", "u_axi_master.u_w_fifo.u_wr_reset.rst_n_out", "u_axi_reset_sync.rst_n_out", "u_core_reset_sync.rst_n_out"]
 modes = ["func"]
-reason = "each fifo half leaves reset only after the other half has, through a reset synchronizer of its own clock"
+reason = "each fifo half is asserted at once by its own domain's synchronized reset and two edges of its own clock later by the other domain's, which enters only the first flop of the half's reset synchronizer. Both releases pass the same two flops, and a half opens only after it has seen the other half out of reset through a two-flop synchronizer of its own clock"
 
 # ports fixed by the interface
 [[allow]]
