@@ -1056,11 +1056,13 @@ them.
        free and moves with the CUs in flight. Only the order of slots and of
        the bursts of a slot is specified.
    * - AXI ports after a core reset
-     - No new burst starts while ``core_rst_n`` is low, and the first new
-       address on AR and on AW is a slot header. Its cycle moves with the
-       stream and is free, except for a slot read that already waits when
-       the AXI reset ends after the core reset (Orford specification,
-       section Minimum lengths).
+     - No new burst starts from the fourth edge of ``axi_clk`` after
+       ``core_rst_n`` asserts until it rises, and the first new address on AR
+       and on AW is a slot header. Its cycle moves with the stream and is
+       free, except for a slot read that already waits when the AXI reset
+       ends after the core reset (Orford specification, section Minimum
+       lengths). Bursts that the core had queued before the reset can still
+       start up to the third edge (Orford specification, section Resets).
    * - row 0 of a picture
      - Row 0 is held against the last row of the previous picture inside
        the engine only, until that row has written back CTU min(c, W - 1).

@@ -696,8 +696,10 @@ Clocks and crossings
 
 The clocks are asynchronous. Data crosses between them only in
 ``orford_async_fifo``, one for each AXI channel, with Gray-coded pointers
-passed through two-flop ``orford_sync`` synchronizers. In scan shift both
-clocks run at 10 ns.
+passed through two-flop ``orford_sync`` synchronizers. A reset crosses only
+into the FIFO halves of the other clock, as data into the first flop of each
+half's ``orford_reset_sync``, so that its assertion and its release both take
+effect at an edge of that clock. In scan shift both clocks run at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -739,17 +741,24 @@ Behaviour
 
 ``core_rst_n`` (clk domain) and ``axi_rst_n`` (axi_clk domain) are active low
 and asynchronous at the pins. ``orford_reset_sync`` asserts its output at once
-and releases it after two edges of its own clock. The logic uses the
-synchronized reset synchronously, because ASAP7's scan flops have no
-asynchronous reset. The two flops of each reset synchronizer are the only flops
-outside the scan chains. Each handshake output (``cu_ready``, ``mo_valid``,
-the AXI valids and readies) is gated by its domain's synchronized reset, so it
-falls in the cycle in which the reset pin asserts. No port accepts a transfer
-while the logic behind it is in reset.
+with its own domain's reset and releases it after two edges of its own clock.
+The logic uses the synchronized reset synchronously, because ASAP7's scan
+flops have no asynchronous reset. The two flops of each reset synchronizer are
+the only flops outside the scan chains. Each handshake output (``cu_ready``,
+``mo_valid``, the AXI valids and readies) is gated by its domain's
+synchronized reset, so it falls in the cycle in which the reset pin asserts.
+No port accepts a transfer while the logic behind it is in reset.
 
-Each asynchronous FIFO resets as a unit. The AND of both synchronized resets
-drives one reset synchronizer in each half, so either reset puts both halves
-into reset at once. On release each half waits, through a two-flop
+Either reset puts both halves of each asynchronous FIFO into reset. Each half
+has a reset synchronizer of its own clock, which its own domain's synchronized
+reset asserts at once. The other domain's synchronized reset enters that
+synchronizer's first flop and asserts the half at the second edge of the
+half's clock, or at the third when the first flop resolves late. A half's
+active flag, valid and ready therefore change only at an edge of its own
+clock while its own reset pin is high, and so do the AXI ports and the core
+side's handshakes that follow them. The core side's FIFO state
+(``core_live``), from which the ``axi_restart`` pulse is taken, is formed from
+registers of ``clk`` alone. On release each half waits, through a two-flop
 synchronizer of its own clock, until the other half is out of reset too, and
 only then raises its valid or ready.
 
@@ -761,18 +770,23 @@ only then raises its valid or ready.
      - Effect
    * - core reset alone
      - All contexts, queues and windows are emptied. The AXI domain keeps
-       running and finishes the bursts that it has started. Read data of
-       earlier bursts is taken and discarded. A write burst whose address was
+       running and finishes the bursts that it has started. Its FIFO halves
+       take the reset at the third edge of ``axi_clk`` after ``core_rst_n``
+       asserts at the latest, and until then it can still start bursts and
+       send write beats that the core had queued. Read data of earlier bursts
+       is taken and discarded. The rest of a write burst whose address was
        sent is completed with zero data and zero strobes. The responses of
-       earlier writes are taken and dropped. No new burst starts until the
-       core side of each FIFO is out of reset. The core side then opens its
-       AXI ports without an ``axi_restart`` pulse, and the loader and the
-       writer start from their reset state. Nothing from before the reset is
+       earlier writes are taken and dropped. From the next edge no new burst
+       starts until the core side of each FIFO is out of reset. The core side
+       then opens its AXI ports without an ``axi_restart`` pulse, and the
+       loader and the writer start from their reset state. Nothing from before the reset is
        issued again: the first new read burst is the header burst of the
        first slot that the new stream asks for, and the first new write burst
        is the header burst of its first finished CTU.
    * - AXI reset alone
-     - The AXI state is dropped. The core side closes its AXI ports until both
+     - The AXI state is dropped. The core side closes its AXI ports when its
+       FIFO halves take the reset, at the third edge of ``clk`` after
+       ``axi_rst_n`` asserts at the latest, and keeps them closed until both
        FIFO halves are out of reset, then sees one ``axi_restart`` pulse, and
        opens them in the next cycle. The loader issues again each read burst
        that had not completed. Writes that had no response are
@@ -792,10 +806,11 @@ Each reset must be asserted for at least 16 cycles of ``clk`` and 16 cycles of
 ``axi_clk``. In scan shift it is 160 ns. The same lengths hold when both resets
 are asserted together, in either order and with any overlap.
 
-Because the reset synchronizers assert at once, both domains and both halves
-of each FIFO enter reset in the cycle in which the pin asserts. The assertion
-must then last until each domain has cleared what the reset owns. The worst
-case, counted in cycles of the clock concerned, is:
+The domain whose pin asserts enters reset in the cycle in which the pin
+asserts, and the FIFO halves of the other domain enter it two or three edges
+of their own clock later. The assertion must last until each domain has
+cleared what the reset owns. The worst case, counted in cycles of the clock
+concerned, is:
 
 .. list-table::
    :header-rows: 1
@@ -807,6 +822,10 @@ case, counted in cycles of the clock concerned, is:
    * - pin edge to the first edge of each clock, unknown phase
      - 1
      - 1
+   * - the other domain's FIFO halves take the reset through their reset
+       synchronizers, one edge of which may be lost to metastability
+     - 2
+     - 2
    * - synchronous clear of the registers with a reset
      - 1
      - 1
@@ -818,10 +837,13 @@ case, counted in cycles of the clock concerned, is:
      -
      - 1
    * - total
-     - 4
-     - 3
+     - 6
+     - 5
 
-Sixteen cycles of each clock cover this four times over. The margin also
+The second row counts for the domain whose pin does not assert, and the SRAM
+flush only for a core reset. A core reset therefore needs 4 cycles of ``clk``
+and 5 of ``axi_clk``, and an AXI reset 4 of ``clk`` and 3 of ``axi_clk``.
+Sixteen cycles of each clock cover this three times over. The margin also
 covers any pipeline in the contexts that is flushed rather than reset, as long
 as it is shorter than 12 stages.
 
