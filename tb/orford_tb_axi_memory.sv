@@ -50,6 +50,7 @@ module orford_tb_axi_memory #(
   int read_latency = 2;
   int response_latency = 1;
   int ready_pct = 100;
+  int aw_ready_pct = 100;
   int valid_pct = 100;
   // wready stays low at this beat of a 41-beat burst until the next AXI reset, which clears it
   int w_hold_beat = -1;
@@ -304,7 +305,7 @@ module orford_tb_axi_memory #(
           end
         end
       end
-      axi_awready <= (aw_count + b_count < QUEUE_DEPTH - 1) && chance(ready_pct);
+      axi_awready <= (aw_count + b_count < QUEUE_DEPTH - 1) && chance(aw_ready_pct);
       w_holding = (aw_count > 0) && w_hold_beat >= 0 && aw_length[aw_head] == 8'd40 && w_beat == w_hold_beat;
       axi_wready <= (aw_count > 0) && !w_holding && chance(ready_pct);
 
