@@ -914,13 +914,17 @@ module orford_tb;
     memory.response_latency = plusarg_int("axi_response_latency", memory.response_latency);
     memory.ready_pct = plusarg_int("axi_ready_pct", memory.ready_pct);
     memory.aw_ready_pct = plusarg_int("aw_ready_pct", memory.ready_pct);
+    memory.w_ready_pct = plusarg_int("w_ready_pct", memory.ready_pct);
+    memory.writes_at_response = $test$plusargs("writes_at_response");
     memory.valid_pct = plusarg_int("axi_valid_pct", memory.valid_pct);
     clocks_on = 1'b1;
     $display("bench: test %s, case %s, seed %0d, clk %0d ps, mo_ready %0d%%, AXI read latency %0d, ready %0d%%",
              test_name, case_dir, seed, clk_high_ps + clk_low_ps, mo_ready_pct, memory.read_latency,
              memory.ready_pct);
-    if (memory.aw_ready_pct != memory.ready_pct)
-      $display("bench: AXI awready %0d%%", memory.aw_ready_pct);
+    if (memory.aw_ready_pct != memory.ready_pct || memory.w_ready_pct != memory.ready_pct)
+      $display("bench: AXI awready %0d%%, wready %0d%%", memory.aw_ready_pct, memory.w_ready_pct);
+    if (memory.writes_at_response)
+      $display("bench: AXI writes reach the memory with their response, 100 to 300 cycles after the last beat");
     if (field_offset != 40'd0)
       $display("bench: fields and memory window moved up by %h", field_offset);
   endtask

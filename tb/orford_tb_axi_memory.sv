@@ -51,7 +51,10 @@ module orford_tb_axi_memory #(
   int response_latency = 1;
   int ready_pct = 100;
   int aw_ready_pct = 100;
+  int w_ready_pct = 100;
   int valid_pct = 100;
+  // a write burst reaches the memory only when its response is given, 100 to 300 cycles after its last beat
+  logic writes_at_response = 1'b0;
   // wready stays low at this beat of a 41-beat burst until the next AXI reset, which clears it
   int w_hold_beat = -1;
   logic w_holding = 1'b0;
@@ -80,6 +83,15 @@ module orford_tb_axi_memory #(
   longint unsigned b_cycle [QUEUE_DEPTH];
   int b_head;
   int b_count;
+
+  // bursts held back until their response, and the burst that is taking its beats
+  localparam int HELD_BEATS = 64;
+  logic [39:0] held_address [QUEUE_DEPTH];
+  int held_beats [QUEUE_DEPTH];
+  logic [127:0] held_data [QUEUE_DEPTH][HELD_BEATS];
+  logic [15:0] held_strobes [QUEUE_DEPTH][HELD_BEATS];
+  logic [127:0] open_data [HELD_BEATS];
+  logic [15:0] open_strobes [HELD_BEATS];
 
   // previous cycle, for the stable payload rule
   logic ar_stalled;
@@ -163,6 +175,21 @@ module orford_tb_axi_memory #(
     end
     return mismatches;
   endfunction
+
+  task automatic store_beat(logic [39:0] address, logic [127:0] data, logic [15:0] strobes);
+    int index;
+    if (!in_window(address, 1))
+      return;
+    index = word_index(address);
+    for (int b = 0; b < 16; b++)
+      if (strobes[b])
+        words[index][b*8 +: 8] = data[b*8 +: 8];
+  endtask
+
+  task automatic store_held(int entry);
+    for (int i = 0; i < held_beats[entry]; i++)
+      store_beat(held_address[entry] + 40'(i * 16), held_data[entry][i], held_strobes[entry][i]);
+  endtask
 
   function automatic logic [127:0] read_word(logic [39:0] address);
     if (!in_window(address, 1))
@@ -278,7 +305,7 @@ module orford_tb_axi_memory #(
           fail("W beat without a burst");
         end else begin
           logic [39:0] address;
-          int index;
+          int entry;
           address = aw_address[aw_head] + 40'(w_beat * 16);
           if (axi_wlast !== (w_beat == int'(aw_length[aw_head])))
             fail($sformatf("WLAST %b at beat %0d of a %0d-beat burst at %h", axi_wlast, w_beat,
@@ -288,14 +315,26 @@ module orford_tb_axi_memory #(
             fail($sformatf("write beat with partial strobes %h at %h", axi_wstrb, address));
           if (axi_wstrb === 16'h0000 && aw_core_resets[aw_head] == core_resets)
             fail($sformatf("write beat without strobes at %h, and no core reset since its address", address));
-          if (in_window(address, 1)) begin
-            index = word_index(address);
-            for (int b = 0; b < 16; b++)
-              if (axi_wstrb[b])
-                words[index][b*8 +: 8] = axi_wdata[b*8 +: 8];
+          if (!writes_at_response) begin
+            store_beat(address, axi_wdata, axi_wstrb);
+          end else if (w_beat < HELD_BEATS) begin
+            open_data[w_beat] = axi_wdata;
+            open_strobes[w_beat] = axi_wstrb;
+          end else begin
+            fail($sformatf("write burst at %h longer than %0d beats", aw_address[aw_head], HELD_BEATS));
           end
           if (w_beat == int'(aw_length[aw_head]) || axi_wlast === 1'b1) begin
-            b_cycle[(b_head + b_count) % QUEUE_DEPTH] = cycle;
+            entry = (b_head + b_count) % QUEUE_DEPTH;
+            b_cycle[entry] = cycle;
+            if (writes_at_response) begin
+              b_cycle[entry] = cycle + longint'($urandom_range(300, 100)) - longint'(response_latency);
+              held_address[entry] = aw_address[aw_head];
+              held_beats[entry] = (w_beat + 1 < HELD_BEATS) ? w_beat + 1 : HELD_BEATS;
+              for (int i = 0; i < held_beats[entry]; i++) begin
+                held_data[entry][i] = open_data[i];
+                held_strobes[entry][i] = open_strobes[i];
+              end
+            end
             b_count = b_count + 1;
             aw_head = (aw_head + 1) % QUEUE_DEPTH;
             aw_count = aw_count - 1;
@@ -307,10 +346,12 @@ module orford_tb_axi_memory #(
       end
       axi_awready <= (aw_count + b_count < QUEUE_DEPTH - 1) && chance(aw_ready_pct);
       w_holding = (aw_count > 0) && w_hold_beat >= 0 && aw_length[aw_head] == 8'd40 && w_beat == w_hold_beat;
-      axi_wready <= (aw_count > 0) && !w_holding && chance(ready_pct);
+      axi_wready <= (aw_count > 0) && !w_holding && chance(w_ready_pct);
 
       // write response, in order
       if (axi_bvalid && axi_bready === 1'b1) begin
+        if (writes_at_response)
+          store_held(b_head);
         b_head = (b_head + 1) % QUEUE_DEPTH;
         b_count = b_count - 1;
       end
