@@ -8,9 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from orford_model import (  # noqa: E402
     AMVR_SHIFT, CTU_SIZE, KIND_AMVP_BI, KIND_AMVP_UNI, KIND_INTRA, KIND_MERGE, LIST_ENTRIES,
-    SLOT_BYTES, SLOT_WORDS, WORD_BYTES, CodingUnit, Memory, MotionDecoder, Picture, SliceConfig, config_beats,
-    decode_stream, encode_cu, make_record, pack_slot, slot_address, slot_masks, split_beats,
-    unsigned, zscan_position)
+    SLOT_BYTES, SLOT_WORDS, WORD_BYTES, CodingUnit, Memory, MotionDecoder, Picture, SliceConfig, clip3,
+    config_beats, decode_stream, encode_cu, make_record, pack_slot, signed, slot_address, slot_masks,
+    split_beats, unsigned, zscan_position)
 
 WINDOW_WORDS = 1 << 16
 STAMP = "// made by model/gen_cases.py"
@@ -1030,6 +1030,144 @@ def case_eco_levels(contexts, seed):
     return case
 
 
+def amvp_near_limit(builder, x, y, width, height, config, rng):
+    """AMVP uni syntax on L0 whose vector lands near +2^17 or -2^17 in each component, so that the
+    next CUs' predictors round across the limit."""
+    if rng.random() < 0.15:
+        return {"kind": KIND_MERGE, "merge_idx": rng.randrange(config.max_merge)}
+    # quarter precision stores the vectors, integer and four-sample precision round them as predictors.
+    # where A and B differ by 2^18 after rounding, the CU takes B
+    amvr = rng.choice((0, 0, 1, 2))
+    mvp = rng.randrange(2)
+    for option in (1, 2, 3):
+        predictors, sources = builder.decoder.amvp_list(x, y, width, height, 0, 0, AMVR_SHIFT[option])
+        if sources[:2] == ["A", "B"] and all(unsigned(predictors[0][c] - predictors[1][c], 18) == 0
+                                             for c in range(2)):
+            amvr = option
+            mvp = 1
+            break
+    shift = AMVR_SHIFT[amvr]
+    predictors, _ = builder.decoder.amvp_list(x, y, width, height, 0, 0, shift)
+    targets = (rng.choice((0, 0, 16, -16, 400)), rng.choice((131068, 131064, -131072, -131068)))
+    if rng.random() < 0.5:
+        targets = targets[::-1]
+    mvd = []
+    for c in range(2):
+        step = signed(unsigned(targets[c] - predictors[mvp][c], 18), 18) >> shift
+        mvd.append(clip3(-32768, 32767, step))
+    return {"kind": KIND_AMVP_UNI, "pred_list": 0, "ref": (0, 0), "mvp": (mvp, 0),
+            "mvd": (tuple(mvd), (0, 0)), "amvr": amvr}
+
+
+def amvp_syntax(amvr, mvp, mvd):
+    return fixed({"kind": KIND_AMVP_UNI, "pred_list": 0, "ref": (0, 0), "mvp": (mvp, 0),
+                  "mvd": (mvd, (0, 0)), "amvr": amvr})
+
+
+def plan_rounding(builder, row, col, config):
+    # the last CU keeps B1, (0,131068) rounded to (0,131072), beside A1 at (0,-131072)
+    return [(0, 0, 64, 64, amvp_syntax(0, 0, (100, 100))),
+            (64, 0, 64, 64, amvp_syntax(0, 0, (-100, 32667))),
+            (0, 64, 64, 64, amvp_syntax(0, 0, (0, 1))),
+            (64, 64, 64, 64, amvp_syntax(1, 1, (0, 0)))]
+
+
+ROUNDING_WEIGHTS = {128: 0.0, 64: 0.3, 32: 1.0, 16: 1.5, 8: 1.5}
+
+
+def plan_near_limit(builder, row, col, config):
+    cus = []
+    partition(builder.rng, col * CTU_SIZE, row * CTU_SIZE, CTU_SIZE, CTU_SIZE, config.pic_width,
+              config.pic_height, True, ROUNDING_WEIGHTS, cus)
+    return [(x, y, w, h, amvp_near_limit) for x, y, w, h in cus]
+
+
+def case_amvp_round(contexts, seed):
+    case = Case("amvp_round", contexts, seed)
+    rng = case.rng
+    lists = ([(4, 0)], [])
+    mix = {"merge": 1, "intra": 0, "uni": 1, "bi": 0}
+
+    # one P slice, temporal candidates off, merge level 0
+    directed = make_slice(8, 128, 128, lists, tmvp=0)
+    directed.col_base = case.fields.take(directed)
+    directed.cur_base = case.fields.take(directed)
+    synthetic_field(case.init, [make_slice(4, 128, 128, ([(0, 0)], []))], directed.col_base, rng)
+
+    # then random AMVP CUs whose neighbours lie near the limits
+    near = make_slice(12, 256, 256, ([(8, 0)], []), tmvp=0)
+    near.col_base = directed.col_base
+    near.cur_base = case.fields.take(near)
+
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
+    builder.broadcast(directed)
+    builder.picture([directed], plan_rounding)
+    last = builder.records[0][3]
+    if last.mv[0] != (0, -131072):
+        raise RuntimeError("the model gives %s for the last CU of the rounding case" % (last.mv[0],))
+    builder.picture([near], plan_near_limit)
+    case.run_phase(builder)
+    return case
+
+
+# 64x64 and larger, in decoding order
+LARGE_LAYOUTS = (
+    ((0, 0, 128, 128),),
+    ((0, 0, 128, 64), (0, 64, 128, 64)),
+    ((0, 0, 64, 128), (64, 0, 64, 128)),
+    ((0, 0, 64, 64), (64, 0, 64, 64), (0, 64, 64, 64), (64, 64, 64, 64)),
+    ((0, 0, 64, 128), (64, 0, 64, 64), (64, 64, 64, 64)),
+    ((0, 0, 128, 64), (0, 64, 64, 64), (64, 64, 64, 64)),
+)
+
+
+def large_chooser(builder, x, y, width, height, config, rng):
+    draw = rng.random()
+    if draw < 0.4:
+        return merge_from("Col")(builder, x, y, width, height, config, rng)
+    if draw < 0.7:
+        return amvp_temporal(builder, x, y, width, height, config, rng)
+    return random_syntax(rng, config, width, height, {"merge": 1, "intra": 0, "uni": 1, "bi": 2})
+
+
+def plan_large(builder, row, col, config):
+    x0 = col * CTU_SIZE
+    y0 = row * CTU_SIZE
+    layout = builder.rng.choice(LARGE_LAYOUTS)
+    return [(x0 + dx, y0 + dy, w, h, large_chooser) for dx, dy, w, h in layout
+            if y0 + dy < config.pic_height]
+
+
+def case_col_chain(contexts, seed):
+    case = Case("col_chain", contexts, seed)
+    rng = case.rng
+    mix = {"merge": 1, "intra": 0, "uni": 1, "bi": 1}
+
+    # two chains, of 128x128 and of 128x256 pictures, each picture's collocated field the
+    # previous picture's own; the first of a chain reads a field decoded before the case
+    pictures = []
+    poc = 100
+    for height, count in ((128, 12), (256, 10)):
+        col_base = case.fields.take(make_slice(poc, 128, height, ([], [])))
+        prior = make_slice(poc - 4, 128, height, ([(poc - 8, 0)], [(poc - 12, 0)]))
+        synthetic_field(case.init, [prior], col_base, rng, 1.0)
+        for _ in range(count):
+            lists = ([(poc - 4, 0), (poc - 8, 0)], [(poc - 4, 0), (poc - 12, 0)])
+            config = make_slice(poc, 128, height, lists, col=(0, 0))
+            config.col_base = col_base
+            config.cur_base = case.fields.take(config)
+            col_base = config.cur_base
+            pictures.append(config)
+            poc += 4
+
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
+    builder.broadcast(pictures[0])
+    for config in pictures:
+        builder.picture([config], plan_large)
+    case.run_phase(builder)
+    return case
+
+
 def copy_memory(memory):
     duplicate = Memory()
     duplicate.words = dict(memory.words)
@@ -1154,6 +1292,8 @@ CASES = {
     "latency": (case_latency, 17),
     "scaling": (case_scaling, 18),
     "eco_levels": (case_eco_levels, 19),
+    "amvp_round": (case_amvp_round, 20),
+    "col_chain": (case_col_chain, 21),
 }
 
 

@@ -214,6 +214,17 @@ class Predictors(unittest.TestCase):
         self.assertEqual(predictors, [(16, 0), (0, 0)])
         self.assertEqual(sources, ["A", "Zero"])
 
+    def test_amvp_keeps_b_that_rounds_to_the_other_limit(self):
+        # (0,131068) rounds to (0,131072) at integer precision, which differs from A's (0,-131072)
+        config = slice_config()
+        decoder, picture = decoder_with(config)
+        picture.write(0, 16, 16, 16, make_record(1, (0, -131072), 0))
+        picture.write(16, 0, 16, 16, make_record(1, (0, 131068), 0))
+        predictors, sources = decoder.amvp_list(16, 16, 16, 16, 0, 0, 4)
+        self.assertEqual(predictors, [(0, -131072), (0, 131072)])
+        self.assertEqual(sources, ["A", "B"])
+        self.assertEqual(add_mvd(predictors[1][1], 0, 4), -131072)
+
     def test_merge_history_pruning_covers_two_entries(self):
         config = slice_config()
         decoder, picture = decoder_with(config)
