@@ -695,10 +695,18 @@ module orford_tb;
     if (core_rst_n && axi_rst_n && cycle > 0 && away_from_edge(clk_high_ps, clk_high_ps + clk_low_ps))
       error($sformatf("cu_ready changed away from the clk edge at %0t", $realtime));
 
-  always @(axi_arvalid or axi_araddr or axi_arlen or axi_rready or axi_awvalid or axi_awaddr or axi_awlen or
-           axi_wvalid or axi_wdata or axi_wstrb or axi_wlast or axi_bready)
-    if (core_rst_n && axi_rst_n && axi_cycle > 0 && away_from_edge(axi_start_ps + AXI_PERIOD_PS / 2, AXI_PERIOD_PS))
-      error($sformatf("an AXI output changed away from the axi_clk edge at %0t", $realtime));
+  // the AXI outputs follow axi_clk alone while axi_rst_n is high, also through a core reset
+  logic [4:0] axi_handshakes_before = '0;
+
+  always @(axi_arvalid or axi_araddr or axi_arlen or axi_arsize or axi_arburst or axi_rready or axi_awvalid or
+           axi_awaddr or axi_awlen or axi_awsize or axi_awburst or axi_wvalid or axi_wdata or axi_wstrb or
+           axi_wlast or axi_bready) begin
+    if (axi_rst_n && axi_cycle > 0 && away_from_edge(axi_start_ps + AXI_PERIOD_PS / 2, AXI_PERIOD_PS))
+      error($sformatf("an AXI output changed away from the axi_clk edge at %0t%s, %s %b to %b", $realtime,
+                      core_rst_n ? "" : " in a core reset", "arvalid rready awvalid wvalid bready",
+                      axi_handshakes_before, {axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, axi_bready}));
+    axi_handshakes_before = {axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, axi_bready};
+  end
 
   // a core reset alone lets started bursts finish, with no data, and starts no new one
   localparam int CORE_RESET_GRACE = 8;
@@ -850,6 +858,8 @@ module orford_tb;
         case_name = "directed";
       if (test_name == "stalls")
         case_name = "directed";
+      if (test_name == "reset_edges")
+        case_name = "resets";
     end
     case_dir = {case_root, "/", case_name};
 
@@ -1526,6 +1536,48 @@ module orford_tb;
     report_stall_offsets();
   endtask
 
+  // a reset pin falls 300 ps after an axi_clk edge that set rvalid and bvalid
+  task automatic reset_between_axi_edges(logic core, int next_phase);
+    realtime asserted;
+    int waited;
+    for (waited = 0; waited < STALL_LIMIT; waited++) begin
+      @(posedge axi_clk);
+      #1ps;
+      if (axi_rvalid && axi_bvalid)
+        break;
+    end
+    if (waited >= STALL_LIMIT)
+      error("no cycle with both rvalid and bvalid high");
+    #299ps;
+    $display("bench: %0s asserted alone with rvalid %b rready %b bvalid %b bready %b", core ? "core" : "AXI",
+             axi_rvalid_pin, axi_rready, axi_bvalid_pin, axi_bready);
+    if (core)
+      core_rst_n = 1'b0;
+    else
+      axi_rst_n = 1'b0;
+    asserted = $realtime;
+    if (core) begin
+      @(negedge clk);
+      drive_on = 1'b0;
+      wait_clk(2);
+      start_phase(next_phase);
+    end
+    #(minimum_reset_ps() * 1ps - ($realtime - asserted));
+    release_resets();
+  endtask
+
+  task automatic run_reset_edges();
+    power_up();
+    start_phase(PHASE_FIRST);
+    wait_outputs(first_phase_items() * $urandom_range(40, 20) / 100);
+    reset_between_axi_edges(1'b1, PHASE_FIRST);
+    wait_outputs(first_phase_items() * $urandom_range(40, 20) / 100);
+    reset_between_axi_edges(1'b0, PHASE_FIRST);
+    wait_phase_done();
+    pulse_resets(1'b1, 1'b1, minimum_reset_ps(), PHASE_SECOND);
+    wait_phase_done();
+  endtask
+
   // verdict
   task automatic finish_run();
     for (int k = 0; k < CONTEXTS; k++)
@@ -1561,6 +1613,7 @@ module orford_tb;
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "resets": run_resets();
+      "reset_edges": run_reset_edges();
       "stalls": run_stalls();
       default: run_plain();
     endcase
