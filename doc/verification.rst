@@ -80,6 +80,70 @@ each of the base revision's five sets and exited 2::
   base rtl: FAIL, implicit net 'col_from_l0' at build/lint/demo/orford_context.sv:195:18, 1 in the set (build/lint/logs/base/rtl.log)
 
 
+Bench runs outside sign-off
+---------------------------
+
+The sign-off bench has its twelve runs, so further runs at the built
+``NUM_CONTEXTS`` go into ``make bench-extra``. It builds the same bench with
+``tb/orford_tb_fifo_edges.sv`` bound into every clock-crossing FIFO, which
+reaches inside the design and therefore stays out of ``design.json``. The
+probe fails a run when a FIFO half's ready, valid or active output changes
+anywhere but at a rising edge of its own clock while that half's own reset
+is high. ``make bench-extra`` is not among the CI steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Check
+     - Fault that fails it
+   * - ``+test=amvp_round``
+     - Every item of the ``amvp_round`` case against the model, among them
+       the four-CU picture whose last CU must give (0,-131072).
+     - an AMVP compare of predictors rounded to 18 bits, which drops B
+       where it differs from A by 2^18 (ITU-T H.266, clauses 8.5.2.8 and
+       8.5.2.14)
+   * - ``+test=col_chain +aw_ready_pct=5 +w_ready_pct=30``
+     - Motion and fields of the ``col_chain`` case, with AWREADY high in
+       5% of cycles and WREADY in 30%.
+     - a slot read before the engine's writes of that slot are issued
+   * - ``+test=col_chain +writes_at_response``
+     - The same case, with every write visible only at its B, 100 to 300
+       ``axi_clk`` cycles after its last W beat.
+     - a slot read before the writes of that slot are answered
+   * - ``+test=reset_edges``
+     - The ``resets`` case with ``core_rst_n`` asserted alone, then
+       ``axi_rst_n`` alone, 300 ps after an ``axi_clk`` edge at which
+       ``axi_rvalid`` and ``axi_bvalid`` are high, then both resets and
+       phase 2. The FIFO probe and the AXI port check judge the edges.
+     - a FIFO half reset at once by the other domain's reset, between
+       its own clock's edges (Orford specification, Resets)
+
+Every run of the sign-off bench also checks that no AXI output changes away
+from a rising edge of ``axi_clk`` while ``axi_rst_n`` is high, also during a
+core reset. On the RTL of commit 62899ef this fails ``reset_core``,
+``resets`` (both seeds) and ``stalls``, and the four runs above fail as
+follows:
+
+============================================== =======================================================
+Run                                            First error
+============================================== =======================================================
+``amvp_round``                                 item 3 at (64,64) gives (400,400) for (0,-131072)
+``col_chain`` (AWREADY 5%, WREADY 30%)         item 4, a bi-predicted 128x64 CU at (0,0), gives
+                                               L0 (-28,32) for (-96,60)
+``col_chain`` (writes at their response)       the same item, with the same vectors
+``reset_edges``                                ``axi_rready`` and ``axi_bready`` fall 300 ps after an
+                                               ``axi_clk`` edge in the core reset, and each FIFO's
+                                               AXI half changes in both resets
+============================================== =======================================================
+
+A copy of the RTL with trial mends of the three faults (a 19-bit compare of
+the rounded predictors, the other domain's reset taken through a register of
+each half's own clock, and slot reads held while the writer has a job or an
+unanswered burst) passed these four runs and the twelve of ``make bench``.
+
+
 Loop proof
 ----------
 
