@@ -81,6 +81,8 @@ module orford_tb_axi_memory #(
   int aw_count;
   int w_beat;
   longint unsigned b_cycle [QUEUE_DEPTH];
+  logic [39:0] b_address [QUEUE_DEPTH];
+  logic [7:0] b_length [QUEUE_DEPTH];
   int b_head;
   int b_count;
 
@@ -139,6 +141,32 @@ module orford_tb_axi_memory #(
       fail($sformatf("%s burst at %h of %0d beats crosses a 4 KiB boundary", channel, address, int'(length) + 1));
     if (!in_window(address, int'(length) + 1))
       fail($sformatf("%s burst at %h of %0d beats leaves the memory window", channel, address, int'(length) + 1));
+  endtask
+
+  function automatic logic overlaps(logic [39:0] first, logic [7:0] first_length, logic [39:0] second,
+                                    logic [7:0] second_length);
+    longint unsigned first_end;
+    longint unsigned second_end;
+    first_end = longint'(first) + (longint'(first_length) + 1) * 16;
+    second_end = longint'(second) + (longint'(second_length) + 1) * 16;
+    return longint'(first) < second_end && longint'(second) < first_end;
+  endfunction
+
+  // a read must not meet a write of the same words that has not had its response
+  task automatic check_read_after_write(logic [39:0] address, logic [7:0] length);
+    int entry;
+    for (int i = 0; i < aw_count; i++) begin
+      entry = (aw_head + i) % QUEUE_DEPTH;
+      if (overlaps(address, length, aw_address[entry], aw_length[entry]))
+        fail($sformatf("AR at %h meets the write burst at %h, which has not had its response", address,
+                       aw_address[entry]));
+    end
+    for (int i = 0; i < b_count; i++) begin
+      entry = (b_head + i) % QUEUE_DEPTH;
+      if (overlaps(address, length, b_address[entry], b_length[entry]))
+        fail($sformatf("AR at %h meets the write burst at %h, which has not had its response", address,
+                       b_address[entry]));
+    end
   endtask
 
   // called by the testbench top before anything else, so that no initial block order matters
@@ -252,6 +280,7 @@ module orford_tb_axi_memory #(
       // read address
       if (axi_arvalid === 1'b1 && axi_arready) begin
         check_address("AR", axi_araddr, axi_arlen, axi_arsize, axi_arburst);
+        check_read_after_write(axi_araddr, axi_arlen);
         ar_address[(ar_head + ar_count) % QUEUE_DEPTH] = axi_araddr;
         ar_length[(ar_head + ar_count) % QUEUE_DEPTH] = axi_arlen;
         ar_cycle[(ar_head + ar_count) % QUEUE_DEPTH] = cycle;
@@ -326,6 +355,8 @@ module orford_tb_axi_memory #(
           if (w_beat == int'(aw_length[aw_head]) || axi_wlast === 1'b1) begin
             entry = (b_head + b_count) % QUEUE_DEPTH;
             b_cycle[entry] = cycle;
+            b_address[entry] = aw_address[aw_head];
+            b_length[entry] = aw_length[aw_head];
             if (writes_at_response) begin
               b_cycle[entry] = cycle + longint'($urandom_range(300, 100)) - longint'(response_latency);
               held_address[entry] = aw_address[aw_head];
