@@ -122,17 +122,19 @@ is high. ``make bench-extra`` is not among the CI steps.
 
 Every run of the sign-off bench also checks that no AXI output changes away
 from a rising edge of ``axi_clk`` while ``axi_rst_n`` is high, also during a
-core reset. On the RTL of commit 62899ef this fails ``reset_core``,
-``resets`` (both seeds) and ``stalls``, and the four runs above fail as
-follows:
+core reset, and the AXI memory fails a run in which a read burst meets the
+words of a write burst that has not had its response. On the RTL of commit
+62899ef the first check fails ``reset_core``, ``resets`` (both seeds) and
+``stalls``, and the four runs above fail as follows:
 
 ============================================== =======================================================
 Run                                            First error
 ============================================== =======================================================
 ``amvp_round``                                 item 3 at (64,64) gives (400,400) for (0,-131072)
-``col_chain`` (AWREADY 5%, WREADY 30%)         item 4, a bi-predicted 128x64 CU at (0,0), gives
-                                               L0 (-28,32) for (-96,60)
-``col_chain`` (writes at their response)       the same item, with the same vectors
+``col_chain`` (AWREADY 5%, WREADY 30%)         ``AR at 0000001000 meets the write burst at
+                                               0000001000``, then item 4, a bi-predicted 128x64
+                                               CU at (0,0), gives L0 (-28,32) for (-96,60)
+``col_chain`` (writes at their response)       the same read and the same item
 ``reset_edges``                                ``axi_rready`` and ``axi_bready`` fall 300 ps after an
                                                ``axi_clk`` edge in the core reset, and each FIFO's
                                                AXI half changes in both resets
