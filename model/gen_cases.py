@@ -1035,8 +1035,8 @@ def amvp_near_limit(builder, x, y, width, height, config, rng):
     next CUs' predictors round across the limit."""
     if rng.random() < 0.15:
         return {"kind": KIND_MERGE, "merge_idx": rng.randrange(config.max_merge)}
-    # quarter precision stores the vectors, integer and four-sample precision round them as predictors.
-    # where A and B differ by 2^18 after rounding, the CU takes B
+    # quarter precision stores the vectors, and integer and four-sample precision round them as
+    # predictors. where A and B differ by 2^18 after rounding, the CU takes B
     amvr = rng.choice((0, 0, 1, 2))
     mvp = rng.randrange(2)
     for option in (1, 2, 3):
@@ -1143,8 +1143,8 @@ def case_col_chain(contexts, seed):
     rng = case.rng
     mix = {"merge": 1, "intra": 0, "uni": 1, "bi": 1}
 
-    # two chains, of 128x128 and of 128x256 pictures, each picture's collocated field the
-    # previous picture's own; the first of a chain reads a field decoded before the case
+    # two chains, of 128x128 and of 128x256 pictures, in which each picture's collocated field is
+    # the previous picture's own. the first of a chain reads a field decoded before the case
     pictures = []
     poc = 100
     for height, count in ((128, 12), (256, 10)):
