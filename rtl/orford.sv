@@ -87,6 +87,8 @@ module orford
   logic                win_wr_bank;
   logic [7:0]          win_wr_index;
   logic [81:0]         win_wr_record;
+  logic [27:0]         read_slot;
+  logic                read_slot_held;
 
   // temporal writer
   logic [N-1:0]        done_valid;
@@ -256,7 +258,9 @@ module orford
     .r_data(r_data),
     .r_resp(r_resp),
     .r_last(r_last),
-    .axi_restart(axi_restart)
+    .axi_restart(axi_restart),
+    .read_slot(read_slot),
+    .read_slot_held(read_slot_held)
   );
 
   orford_tmv_writer #(
@@ -285,7 +289,9 @@ module orford
     .b_valid(b_valid),
     .b_ready(b_ready),
     .b_resp(b_resp),
-    .axi_restart(axi_restart)
+    .axi_restart(axi_restart),
+    .read_slot(read_slot),
+    .read_slot_held(read_slot_held)
   );
 
   orford_axi_master u_axi_master (

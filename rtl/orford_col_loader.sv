@@ -27,7 +27,10 @@ module orford_col_loader #(
   input  logic [127:0]                  r_data,
   input  logic [1:0]                    r_resp,
   input  logic                          r_last,
-  input  logic                          axi_restart
+  input  logic                          axi_restart,
+
+  output logic [27:0]                   read_slot,
+  input  logic                          read_slot_held
 );
 
   localparam int QUEUE_LOG2 = 3;
@@ -169,8 +172,11 @@ module orford_col_loader #(
   end
 
   // header burst, then four quarter bursts
+  // a burst waits while the writer holds a write of the same slot. axi orders a read after a
+  // write only once the write has its response
   assign ar_valid = ar_held & rst_n;
-  assign issue = issue_busy & (~ar_held | ar_ready) & ~queue_full;
+  assign read_slot = req_slot[issue_context];
+  assign issue = issue_busy & (~ar_held | ar_ready) & ~queue_full & ~read_slot_held;
 
   always_comb begin
     case (ar_step)

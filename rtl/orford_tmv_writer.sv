@@ -27,7 +27,10 @@ module orford_tmv_writer #(
   input  logic                           b_valid,
   output logic                           b_ready,
   input  logic [1:0]                     b_resp,
-  input  logic                           axi_restart
+  input  logic                           axi_restart,
+
+  input  logic [27:0]                    read_slot,
+  output logic                           read_slot_held
 );
 
   localparam int CONTEXT_BITS = (NUM_CONTEXTS > 1) ? $clog2(NUM_CONTEXTS) : 1;
@@ -102,6 +105,7 @@ module orford_tmv_writer #(
   // bursts in the order their addresses and beats go out
   logic [2:0]                     job_kind [1 << JOB_LOG2];
   logic [27:0]                    job_slot [1 << JOB_LOG2];
+  logic [CONTEXT_BITS-1:0]        job_context [1 << JOB_LOG2];
   logic [JOB_LOG2:0]              job_head;
   logic [JOB_LOG2:0]              job_addr_next;
   logic [JOB_LOG2:0]              job_tail;
@@ -113,8 +117,20 @@ module orford_tmv_writer #(
   logic [27:0]                    push_slot;
   logic                           addr_pending;
   logic                           aw_push;
+  logic [3:0]                     aw_sequence;
+  logic [3:0]                     b_sequence;
   logic [3:0]                     writes_open;
   logic [JOB_LOG2:0]              drop_jobs;
+
+  // slots held against reads, two per context, from the claim to the last burst's response
+  logic [NUM_CONTEXTS-1:0][1:0]        held;
+  logic [NUM_CONTEXTS-1:0][1:0]        held_sent;
+  logic [NUM_CONTEXTS-1:0][1:0][27:0]  held_slot;
+  logic [NUM_CONTEXTS-1:0][1:0][3:0]   held_sequence;
+  logic [NUM_CONTEXTS-1:0]             held_claim;
+  logic [NUM_CONTEXTS-1:0]             held_final;
+  logic                                final_push;
+  logic [CONTEXT_BITS-1:0]             final_context;
 
   // packing
   logic                           record_valid;
@@ -150,7 +166,7 @@ module orford_tmv_writer #(
     claim = 1'b0;
     claim_context = '0;
     for (int k = NUM_CONTEXTS - 1; k >= 0; k--) begin
-      claimable[k] = done_valid[k] & ~header_busy & (quarters_left[k] == 3'd0);
+      claimable[k] = done_valid[k] & ~header_busy & (quarters_left[k] == 3'd0) & ~held[k][held_claim[k]];
       readable[k] = (quarters_left[k] != 3'd0);
       if (claimable[k]) begin
         claim = 1'b1;
@@ -437,6 +453,7 @@ module orford_tmv_writer #(
     if (job_push) begin
       job_kind[job_tail[JOB_LOG2-1:0]] <= push_kind;
       job_slot[job_tail[JOB_LOG2-1:0]] <= push_slot;
+      job_context[job_tail[JOB_LOG2-1:0]] <= start_context;
     end
     if (claim_start) begin
       job_kind[job_tail_next[JOB_LOG2-1:0]] <= 3'd0;
@@ -466,23 +483,85 @@ module orford_tmv_writer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_addr_next <= '0;
-      writes_open <= '0;
+      aw_sequence <= '0;
+      b_sequence <= '0;
       drop_jobs <= '0;
     end else if (axi_restart) begin
-      writes_open <= '0;
+      b_sequence <= aw_sequence;
       drop_jobs <= job_addr_next - job_head;
     end else begin
       if (aw_push) begin
         job_addr_next <= job_addr_next + 1'b1;
+        aw_sequence <= aw_sequence + 4'd1;
       end
-      writes_open <= writes_open + {3'd0, aw_push} - {3'd0, b_valid};
+      if (b_valid) begin
+        b_sequence <= b_sequence + 4'd1;
+      end
       if (beat_done && beat_last && drop_jobs != '0) begin
         drop_jobs <= drop_jobs - 1'b1;
       end
     end
   end
 
+  assign writes_open = aw_sequence - b_sequence;
   assign b_ready = rst_n;
+
+  // held slots
+  // responses return in address order and a slot's last quarter is its last burst, so the
+  // response numbered as that burst answers the whole slot
+  assign final_push = aw_push & (job_kind[job_addr_next[JOB_LOG2-1:0]] == 3'd3);
+  assign final_context = job_context[job_addr_next[JOB_LOG2-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      held_sent <= '0;
+      held_claim <= '0;
+      held_final <= '0;
+    end else begin
+      for (int k = 0; k < NUM_CONTEXTS; k++) begin
+        for (int e = 0; e < 2; e++) begin
+          if (axi_restart && held_sent[k][e]) begin
+            held[k][e] <= 1'b0;
+          end
+          if (b_valid && held_sent[k][e] && held_sequence[k][e] == b_sequence) begin
+            held[k][e] <= 1'b0;
+          end
+        end
+        if (done_ready[k]) begin
+          held[k][held_claim[k]] <= 1'b1;
+          held_sent[k][held_claim[k]] <= 1'b0;
+          held_claim[k] <= ~held_claim[k];
+        end
+        if (final_push && final_context == CONTEXT_BITS'(k)) begin
+          held_sent[k][held_final[k]] <= 1'b1;
+          held_final[k] <= ~held_final[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      if (done_ready[k]) begin
+        held_slot[k][held_claim[k]] <= done_addr[k][39:12];
+      end
+      if (final_push && final_context == CONTEXT_BITS'(k)) begin
+        held_sequence[k][held_final[k]] <= aw_sequence;
+      end
+    end
+  end
+
+  always_comb begin
+    read_slot_held = 1'b0;
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (held[k][e] && held_slot[k][e] == read_slot) begin
+          read_slot_held = 1'b1;
+        end
+      end
+    end
+  end
 
   // header beats come from the header register, quarter beats from the packer
   assign head_kind = job_kind[job_head[JOB_LOG2-1:0]];
