@@ -1019,6 +1019,12 @@ Arbitration and ordering
        takes finished CTUs lowest context first and sends each slot's header
        burst at once. The quarter bursts of different contexts are taken
        round-robin. Data beats follow the order of the addresses.
+   * - AXI, a slot read against a write of the same slot
+     - The read waits. The loader issues no burst of a slot while the writer
+       holds a write of that slot, from the claim of the CTU's descriptor
+       until the response of its last burst. A read therefore returns what
+       the engine wrote. Requests for other slots wait behind it, because the
+       loader finishes one request before it takes the next.
 
 AXI traffic
 -----------
@@ -1029,7 +1035,8 @@ takes a finished CTU, and the quarter bursts in order after it.
 
 A read beat whose ``axi_rresp`` has bit 1 set (SLVERR or DECERR) is taken as
 all zero, so the header entries and records that it carries read as zero and
-the records are not inter. Write responses are taken and not checked.
+the records are not inter. Write responses are counted, and their codes
+are not checked.
 
 The fabric bandwidth that each throughput figure assumes is derived in the
 Orford specification, section AXI bandwidth.

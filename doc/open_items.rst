@@ -88,7 +88,7 @@ Verification
   or picture; no argument rules the window out (the verification document,
   section Mutant survivors). Of the others, two are caught by bench checks
   added in r26 and three are argued equivalent, one of them
-  (``orford_tmv_writer.sv`` line 274) at one context only.
+  (``orford_tmv_writer.sv`` line 274 in r26, 290 now) at one context only.
 * ``make bench`` and ``make eco-bench`` run the bench in Verilator without
   assertions, so of the project's runs only the four-state ones
   (``bench-4state``, the loop traces) check the RTL's assertions.

@@ -627,6 +627,17 @@ its store in z-scan order, one quarter burst at a time, round-robin between
 contexts. The context counts the reads that it has served, and a write of the
 next CTU to an 8x8 top-left entry that has not been read yet waits.
 
+AXI orders no read after a write until the write's response has arrived. The
+writer therefore holds the slot address of each CTU that it has claimed until
+the response of the slot's last quarter burst, which is the slot's last burst
+and, since responses return in order, answers the whole slot. Each context
+has two such entries, and its next CTU is claimed only when one of them is
+free. The collocated loader issues no burst of a slot that the writer holds.
+A context reads only slots that it wrote itself in an earlier picture of the
+same size, and it applies a new picture's configuration only after the writer
+has claimed all its descriptors, so a slot is always claimed before it is
+read.
+
 AXI bandwidth
 ~~~~~~~~~~~~~
 

@@ -352,7 +352,7 @@ at line 534.
    * - ``orford_sram_lb_bank.sv`` line 34
      - ``bank_read[0]`` stuck at 1 in ``read_pending`` of bank 0
      - equivalent
-   * - ``orford_tmv_writer.sv`` line 274
+   * - ``orford_tmv_writer.sv`` line 290 (274 in r26)
      - reset condition inverted for ``second_issued``
      - equivalent at one context
    * - ``orford_motion_store.sv`` line 534 (579 since r26)
@@ -469,23 +469,23 @@ equivalent in the same module, and the base draw proved the stronger
 ``read_pending`` stuck at 1 (line 33, bank 3) equivalent.
 
 **second_issued of the temporal writer** (``orford_tmv_writer.sv`` line
-274). The mutant keeps ``second_issued`` at zero. At ``NUM_CONTEXTS`` = 1,
-the built configuration, the second job never starts, and ``second_issued``
+290, 274 in r26). The mutant keeps ``second_issued`` at zero. At
+``NUM_CONTEXTS`` = 1, the built configuration, the second job never starts, and ``second_issued``
 reaches no output while ``second_valid`` is low: ``second_wants`` is low
-(line 255), so ``issue_first`` and ``twr_rd_index`` follow the first job
-alone (lines 258 and 260), and the first job takes over the second's state
-only when ``second_valid`` is high (line 286). ``second_valid`` is set only by
-a start while the first job is incomplete (line 303, ``to_second`` at line
-167). A quarter start then needs a candidate, and ``candidate`` excludes the
-first job's context (line 172), which at one context is the only one. A
-claim needs ``done_valid`` (line 153), which the motion store holds low while
+(line 271), so ``issue_first`` and ``twr_rd_index`` follow the first job
+alone (lines 274 and 276), and the first job takes over the second's state
+only when ``second_valid`` is high (line 302). ``second_valid`` is set only by
+a start while the first job is incomplete (line 319, ``to_second`` at line
+183). A quarter start then needs a candidate, and ``candidate`` excludes the
+first job's context (line 188), which at one context is the only one. A
+claim needs ``done_valid`` (line 169), which the motion store holds low while
 ``reading`` (``orford_motion_store.sv`` line 597). ``reading`` is set when
 the writer claims a CTU and cleared by its 256th served read (lines 574 to
 583), and the store serves the writer's reads only while ``reading`` (line
 625). Every job reads a quarter of the last CTU claimed, so while a job is
 incomplete not all 256 reads of that CTU are served and no claim can start a
 second job. ``first_queued`` is set only when the first job takes over from
-the second (line 288), so it stays low and ``first_complete`` follows
+the second (line 304), so it stays low and ``first_complete`` follows
 ``first_issued[6]``. A copy of the RTL that reports ``second_valid`` high
 printed nothing in the twelve runs. With two or more contexts the second job
 runs, and the mutant would read its first record again and again, which the
