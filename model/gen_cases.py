@@ -347,8 +347,9 @@ class StreamBuilder:
             self.chunks.append({"context": context, "key": (index, row, col), "after": after,
                                 "items": items})
 
-    def schedule(self):
-        """Item order obeying the parser rule, round-robin over the contexts that may send."""
+    def schedule(self, held=None, held_items=0):
+        """Item order obeying the parser rule, round-robin over the contexts that may send. The
+        last held_items items of the chunk keyed held wait until every other item is sent."""
         queues = [[] for _ in range(self.contexts)]
         order = []
         for chunk in self.chunks:
@@ -365,6 +366,9 @@ class StreamBuilder:
                 if not queues[k]:
                     continue
                 chunk = queues[k][0]
+                if chunk["key"] == held and position[k] >= len(chunk["items"]) - held_items and \
+                        any(queues[j] for j in range(self.contexts) if j != k):
+                    continue
                 if position[k] > 0 or chunk["after"] is None or chunk["after"] in done:
                     break
             else:
@@ -448,8 +452,8 @@ class Case:
         self.checked_bases = None
         self.repeat_items = None
 
-    def run_phase(self, builder, gaps=0.0, single=False):
-        beats = pack_beats(builder.schedule(), self.rng, gaps, single)
+    def run_phase(self, builder, gaps=0.0, single=False, held=None, held_items=0):
+        beats = pack_beats(builder.schedule(held, held_items), self.rng, gaps, single)
         self.phases.append((builder, beats))
 
 
@@ -1030,6 +1034,99 @@ def case_eco_levels(contexts, seed):
     return case
 
 
+# cases of two to four contexts, which make cases leaves out
+
+def needs_four_contexts(name, contexts):
+    if contexts != 4:
+        raise ValueError("the %s case is made for four contexts, not %d" % (name, contexts))
+
+
+def amvp_chooser(builder, x, y, width, height, config, rng):
+    return random_syntax(rng, config, width, height, {"merge": 0, "intra": 0, "uni": 1, "bi": 1})
+
+
+def plan_whole_ctus(builder, row, col, config):
+    # every CU has motion of its own, and the last row of a picture of several rows takes B2,
+    # whose line-buffer entry row 0 of the next picture rewrites
+    chooser = amvp_chooser
+    if config.height_ctus > 1 and row == config.height_ctus - 1 and col > 0:
+        chooser = merge_from("B2")
+    return [(col * CTU_SIZE, row * CTU_SIZE, CTU_SIZE, CTU_SIZE, chooser)]
+
+
+def case_interlock_early(contexts, seed):
+    needs_four_contexts("interlock_early", contexts)
+    case = Case("interlock_early", contexts, seed)
+    rng = case.rng
+    mix = {"merge": 0, "intra": 0, "uni": 1, "bi": 1}
+    first = make_slice(8, 384, 512, ([(4, 0), (0, 0)], [(16, 0), (12, 0)]), tmvp=0)
+    second = make_slice(10, 384, 128, ([(8, 0), (4, 0)], [(16, 0), (12, 0)]), tmvp=0)
+    for config in (first, second):
+        config.cur_base = case.fields.take(config)
+
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
+    builder.broadcast(first)
+    builder.picture([first], plan_whole_ctus)
+    builder.picture([second], plan_whole_ctus)
+    case.run_phase(builder)
+    return case
+
+
+LARGE_WEIGHTS = {128: 2.0, 64: 1.0, 32: 0.2, 16: 0.05, 8: 0.02}
+
+
+def plan_large_then_small(builder, row, col, config):
+    if row == 3 and col >= 1:
+        return plan_small(builder, row, col, config)
+    cus = []
+    partition(builder.rng, col * CTU_SIZE, row * CTU_SIZE, CTU_SIZE, CTU_SIZE, config.pic_width,
+              config.pic_height, True, LARGE_WEIGHTS, cus)
+    return [(x, y, w, h, inter_chooser) for x, y, w, h in cus]
+
+
+def case_interlock_stop(contexts, seed):
+    needs_four_contexts("interlock_stop", contexts)
+    case = Case("interlock_stop", contexts, seed)
+    rng = case.rng
+    mix = {"merge": 5, "intra": 2, "uni": 3, "bi": 0}
+    lists = ([(4, 0), (0, 0)], [(16, 0), (12, 0)])
+    pictures = [make_slice(8, 384, 512, lists, tmvp=0), make_slice(10, 128, 128, lists, tmvp=0),
+                make_slice(12, 128, 384, lists, tmvp=0)]
+    for config in pictures:
+        config.cur_base = case.fields.take(config)
+
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
+    builder.broadcast(pictures[0])
+    for config in pictures:
+        builder.picture([config], plan_large_then_small)
+
+    # no later row waits on the first picture's last CTU, so half of it may follow the third
+    # picture (ordering rule 3)
+    case.run_phase(builder, held=(0, 3, 2), held_items=256)
+    return case
+
+
+RATE_COLUMNS = {4: 40, 2: 12}
+
+
+def case_rate(contexts, seed):
+    case = Case("rate", contexts, seed)
+    rng = case.rng
+    columns = RATE_COLUMNS.get(contexts, 12)
+    # one row for each context. The temporal MVP is off, because a collocated field of 40 x 4 CTUs
+    # beside the current one would not fit the memory window, and 8x4 and 4x8 CUs have no temporal
+    # candidate anyway
+    lists = ([(4, 0), (0, 0)], [(16, 0), (12, 0)])
+    config = make_slice(8, columns * CTU_SIZE, contexts * CTU_SIZE, lists, tmvp=0)
+    config.cur_base = case.fields.take(config)
+    mix = {"merge": 5, "intra": 2, "uni": 3, "bi": 0}
+    builder = StreamBuilder(contexts, copy_memory(case.init), rng, mix)
+    builder.broadcast(config)
+    builder.picture([config], plan_small)
+    case.run_phase(builder)
+    return case
+
+
 def copy_memory(memory):
     duplicate = Memory()
     duplicate.words = dict(memory.words)
@@ -1156,6 +1253,12 @@ CASES = {
     "eco_levels": (case_eco_levels, 19),
 }
 
+CONTEXT_CASES = {
+    "interlock_early": (case_interlock_early, 21),
+    "interlock_stop": (case_interlock_stop, 22),
+    "rate": (case_rate, 23),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
@@ -1163,8 +1266,11 @@ def main():
     parser.add_argument("--contexts", type=int, default=4)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
+    known = {**CASES, **CONTEXT_CASES}
     for name in args.cases:
-        make, seed = CASES[name]
+        if name not in known:
+            parser.error("no case %s (cases: %s)" % (name, ", ".join(known)))
+        make, seed = known[name]
         case = make(args.contexts, seed)
         beats, counts, misses = finish(case, os.path.join(args.out, name))
         print("%-10s beats %6d  items %s  random instead of directed %d" % (
