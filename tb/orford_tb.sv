@@ -872,6 +872,10 @@ module orford_tb;
         memory.read_latency = 1;
         memory.response_latency = 1;
       end
+      "rate": begin
+        memory.read_latency = 1;
+        memory.response_latency = 0;
+      end
       "directed": begin
         cu_gap_pct = 10;
         cu_gap_max = 16;
@@ -1174,6 +1178,130 @@ module orford_tb;
     power_up();
     start_phase(WHOLE_STREAM);
     wait_phase_done();
+  endtask
+
+  // the stated small-cu rate, measured while every context is busy. an item leaves 11 to 13 cycles after its beat,
+  // so each end of a span can move by that spread and each end of the window can cut one 2-cycle slot. one cycle
+  // a CTU is allowed for the holds that the near-full store banks 0 and 2 can cause
+  localparam int CTU_CYCLES = 1024;
+  localparam int LATENCY_SPREAD = 2;
+  localparam int CTU_ALLOWANCE = 1;
+
+  function automatic logic ends_ctu(int k, int index);
+    logic [127:0] next_item;
+    if (index + 1 >= expect_count[k])
+      return 1'b1;
+    next_item = expected[k * MAX_ITEMS + expect_first[k] + index + 1];
+    return next_item[58:49] == 10'd0;
+  endfunction
+
+  task automatic report_rate();
+    longint unsigned window_first;
+    longint unsigned window_last;
+    longint unsigned at;
+    longint unsigned end_first;
+    longint unsigned end_before;
+    longint unsigned longest;
+    longint unsigned longest_all;
+    real period;
+    real rate;
+    real ctu_low;
+    real ctu_high;
+    real cu_low;
+    real cu_high;
+    int busy;
+    int total;
+    int count;
+    int ends;
+    real window;
+    real least;
+
+    window_first = 0;
+    window_last = 64'hffff_ffff_ffff_ffff;
+    busy = 0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (expect_count[k] > 0) begin
+        busy++;
+        if (received_cycle[k * MAX_ITEMS] > window_first)
+          window_first = received_cycle[k * MAX_ITEMS];
+        if (received_cycle[k * MAX_ITEMS + expect_count[k] - 1] < window_last)
+          window_last = received_cycle[k * MAX_ITEMS + expect_count[k] - 1];
+      end
+    end
+    if (busy == 0 || window_last <= window_first + 2 * CTU_CYCLES) begin
+      error("no window of two CTUs with every context busy");
+      return;
+    end
+    window = real'(window_last - window_first);
+    least = (window - 2.0 * (2 + LATENCY_SPREAD)) / 2.0 * CTU_CYCLES / (CTU_CYCLES + CTU_ALLOWANCE);
+    $display("bench: window of %0.0f cycles from cycle %0d, %0d contexts busy, at least %0.1f cus a context",
+             window, window_first, busy, least);
+
+    total = 0;
+    longest_all = 0;
+    ctu_low = 1.0e9;
+    ctu_high = 0.0;
+    cu_low = 1.0e9;
+    cu_high = 0.0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      if (expect_count[k] == 0)
+        continue;
+      count = 0;
+      ends = 0;
+      end_first = 0;
+      end_before = 0;
+      longest = 0;
+      for (int i = 0; i < expect_count[k]; i++) begin
+        at = received_cycle[k * MAX_ITEMS + i];
+        if (at <= window_first || at > window_last)
+          continue;
+        count++;
+        if (ends_ctu(k, i)) begin
+          if (ends == 0)
+            end_first = at;
+          else if (at - end_before > longest)
+            longest = at - end_before;
+          end_before = at;
+          ends++;
+        end
+      end
+      total += count;
+      rate = count / window;
+      cu_low = (rate < cu_low) ? rate : cu_low;
+      cu_high = (rate > cu_high) ? rate : cu_high;
+      $display("FIGURE cu_per_cycle_context%0d %0.4f", k, rate);
+      if (count < least)
+        error($sformatf("context %0d gave %0d cus in %0.0f cycles, at least %0.1f expected", k, count, window, least));
+      if (ends < 2) begin
+        error($sformatf("context %0d ended %0d CTUs in the window, two needed", k, ends));
+        continue;
+      end
+      period = real'(end_before - end_first) / (ends - 1);
+      ctu_low = (period < ctu_low) ? period : ctu_low;
+      ctu_high = (period > ctu_high) ? period : ctu_high;
+      longest_all = (longest > longest_all) ? longest : longest_all;
+      $display("FIGURE ctu_cycles_context%0d %0.1f", k, period);
+      $display("FIGURE ctu_cycles_longest_context%0d %0d", k, longest);
+      if (end_before - end_first > longint'(ends - 1) * (CTU_CYCLES + CTU_ALLOWANCE) + 2 * LATENCY_SPREAD)
+        error($sformatf("context %0d ended %0d CTUs in %0d cycles, at most %0d expected", k, ends - 1,
+                        end_before - end_first, (ends - 1) * (CTU_CYCLES + CTU_ALLOWANCE) + 2 * LATENCY_SPREAD));
+      if (longest > CTU_CYCLES + CTU_ALLOWANCE + 2 * LATENCY_SPREAD)
+        error($sformatf("context %0d took %0d cycles for one CTU, at most %0d expected", k, longest,
+                        CTU_CYCLES + CTU_ALLOWANCE + 2 * LATENCY_SPREAD));
+    end
+    $display("FIGURE cu_per_cycle %0.4f", total / window);
+    $display("bench: rate %0.4f cus a cycle, %0.4f to %0.4f a context, ctus of %0.1f to %0.1f cycles, longest %0d",
+             total / window, cu_low, cu_high, ctu_low, ctu_high, longest_all);
+    if (total < busy * least)
+      error($sformatf("%0d cus in %0.0f cycles, %0.4f a cycle, at least %0.4f expected", total, window,
+                      total / window, busy * least / window));
+  endtask
+
+  task automatic run_rate();
+    power_up();
+    start_phase(WHOLE_STREAM);
+    wait_phase_done();
+    report_rate();
   endtask
 
   task automatic run_workload();
@@ -1553,6 +1681,7 @@ module orford_tb;
     max_cycles = plusarg_int("max_cycles", max_cycles);
     case (test_name)
       "workload": run_workload();
+      "rate": run_rate();
       "latency": run_latency();
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
