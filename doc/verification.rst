@@ -80,6 +80,78 @@ each of the base revision's five sets and exited 2::
   base rtl: FAIL, implicit net 'col_from_l0' at build/lint/demo/orford_context.sv:195:18, 1 in the set (build/lint/logs/base/rtl.log)
 
 
+Bench at two and four contexts
+------------------------------
+
+The design is built at one context, and the sign-off bench runs that build
+only. ``make bench-contexts`` builds the same bench at four and at two
+contexts in ``build/contexts`` and runs the cases that ``model/gen_cases.py``
+writes there for each count (listed in ``tests/cases/README.rst``). The
+sign-off bench may not override the design's parameters, and the simulator's
+``-G`` reaches only the bench's top, so each build reads a copy of
+``rtl/orford.sv`` whose ``NUM_CONTEXTS`` default is the count. Every run
+keeps the bench's watchdogs (``+max_cycles``, and 20,000 cycles without a
+transfer on any port) under a wall limit of ``CONTEXTS_WALL_S`` (120 s). The
+target prints one line a run and fails when any run fails. From a clean
+build folder it takes about two minutes at ``BENCH_JOBS=2``, most of it in
+the two builds.
+
+======== ================================ =========================================================
+Contexts Run                              Checks
+======== ================================ =========================================================
+4        ``interlock_early``,             every item and the memory against the model. P's last
+         ``AWREADY`` high in 5% of cycles row reads B2 from entries that Q's row 0 rewrites if it
+                                          starts early (Orford specification, section Start
+                                          interlock)
+4        ``interlock_stop``               every item and the memory, and that the engine never
+                                          stops (Orford interface, section Timing without a bound)
+4 and 2  ``rate``                         every item and the memory, and the small-CU rate below
+4        ``workload``, made for four      every item and the memory (``+test=function``), to show
+         contexts                         the build at work on a stream with the temporal MVP
+======== ================================ =========================================================
+
+The committed streams are made for one context and cannot run at more,
+because row r belongs to context r mod ``NUM_CONTEXTS`` (Orford interface,
+section Ordering rules). The one-context ``workload`` stream stops after its
+first CTU row on the four-context build.
+
+The rate run (``+test=rate``) has an AXI memory without wait states, R one
+cycle after AR and B at once, and ``mo_ready`` always high. Its window opens
+with the first item of the context that starts last and closes with the last
+item of the context that ends first, so the pipeline's fill and the
+wavefront's start lie outside it. Each context must take an 8x4 or 4x8 CU
+every two cycles and end a CTU of 512 such CUs every 1,024 cycles, so N
+contexts give N/2 CUs a cycle (Orford specification, sections Context
+pipeline and AXI bandwidth). The tolerances follow from the stage figures. An
+item leaves 11 to 13 cycles after its beat, so each end of a span between two
+CTU ends can move by 2 cycles, and each end of the window can also cut one
+2-cycle slot of a context's items. One cycle a CTU is allowed for the holds
+that the store's banks 0 and 2 can cause, which are nearly fully used at this
+rate (Orford specification, section CTU motion store). The one-context build
+stays within that allowance on a 12 x 1 stream of the same kind, with CTUs of
+1,024 or 1,025 cycles.
+
+=================================================== ==========================================
+Figure                                              Limit
+=================================================== ==========================================
+each CTU of a context in the window                 at most 1,024 + 1 + 4 = 1,029 cycles
+the n CTUs of a context in the window, on average   at most 1,025 + 4 / n cycles
+CUs of a context in a window of W cycles            at least (W - 8) / 2 x 1,024 / 1,025
+CUs of all N contexts in the window                 at least N times that
+=================================================== ==========================================
+
+At four contexts the window holds 33 or 34 CTUs of each context at the stated
+rate, and at two contexts 9 or 10. On the RTL at this revision
+``interlock_early`` gives the record that CTU 1 of Q wrote for P's CTU 11,
+``interlock_stop`` stops with D's rows held, and both rate runs fall short::
+
+  4 contexts, interlock_early    321 ms  BENCH FAIL interlock_early: 165 errors
+  4 contexts, interlock_stop    1251 ms  BENCH FAIL interlock_stop: 1 errors
+  4 contexts, rate              3494 ms  BENCH FAIL rate: 13 errors, 1.3983 cus a cycle, 0.3495 to 0.3496 a context, ctus of 1464.6 to 1468.4 cycles, longest 1497
+  2 contexts, rate               497 ms  BENCH FAIL rate: 7 errors, 0.9980 cus a cycle, 0.4989 to 0.4991 a context, ctus of 1026.0 to 1026.2 cycles, longest 1034
+  4 contexts, workload          1768 ms  BENCH PASS
+
+
 Loop proof
 ----------
 
