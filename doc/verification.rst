@@ -93,8 +93,8 @@ sign-off bench may not override the design's parameters, and the simulator's
 keeps the bench's watchdogs (``+max_cycles``, and 20,000 cycles without a
 transfer on any port) under a wall limit of ``CONTEXTS_WALL_S`` (120 s). The
 target prints one line a run and fails when any run fails. From a clean
-build folder it takes about two minutes at ``BENCH_JOBS=2``, most of it in
-the two builds.
+build folder it takes about two and a half minutes at ``BENCH_JOBS=2``, most
+of it in the two builds.
 
 ======== ================================ =========================================================
 Contexts Run                              Checks
