@@ -1,5 +1,5 @@
 diff --git a/rtl/proved/2/orford_final_motion.sv b/rtl/proved/2/orford_final_motion.sv
-index daa2576..7184874 100644
+index 7f80120..7a3ff68 100644
 --- a/rtl/proved/2/orford_final_motion.sv
 +++ b/rtl/proved/2/orford_final_motion.sv
 @@ -14,6 +14,7 @@ module orford_final_motion
@@ -60,7 +60,7 @@ index daa2576..7184874 100644
      end
    end
  
-@@ -626,6 +633,7 @@ module orford_final_motion
+@@ -628,6 +635,7 @@ module orford_final_motion
    always_ff @(posedge clk) begin
      if (start) begin
        l2_info <= t3_info;
@@ -69,7 +69,7 @@ index daa2576..7184874 100644
        l2_record <= picked[0];
        l2_first <= picked[1];
 diff --git a/rtl/proved/3/orford_final_motion.sv b/rtl/proved/3/orford_final_motion.sv
-index a0cb7d3..230adb7 100644
+index 396b917..8d6d8d7 100644
 --- a/rtl/proved/3/orford_final_motion.sv
 +++ b/rtl/proved/3/orford_final_motion.sv
 @@ -13,6 +13,7 @@ module orford_final_motion
@@ -130,7 +130,7 @@ index a0cb7d3..230adb7 100644
      end
    end
  
-@@ -626,6 +633,7 @@ module orford_final_motion
+@@ -628,6 +635,7 @@ module orford_final_motion
    always_ff @(posedge clk) begin
      if (start) begin
        l2_info <= t3_info;
@@ -139,7 +139,7 @@ index a0cb7d3..230adb7 100644
        l2_record <= picked[0];
        l2_first <= picked[1];
 diff --git a/rtl/proved/orford_final_motion.sv b/rtl/proved/orford_final_motion.sv
-index 6fbc85a..67f187c 100644
+index a555d01..c82f0d4 100644
 --- a/rtl/proved/orford_final_motion.sv
 +++ b/rtl/proved/orford_final_motion.sv
 @@ -10,6 +10,7 @@ module orford_final_motion
@@ -200,7 +200,7 @@ index 6fbc85a..67f187c 100644
      end
    end
  
-@@ -601,6 +608,7 @@ module orford_final_motion
+@@ -603,6 +610,7 @@ module orford_final_motion
    always_ff @(posedge clk) begin
      if (start) begin
        l2_info <= t3_info;

@@ -95,7 +95,7 @@ index 85f3164..a046d61 100644
          width_ctus <= 7'((item[CFG_WIDTH8_HI:CFG_WIDTH8_LO] + 10'd15) >> 4);
          height_ctus <= 7'((item[CFG_HEIGHT8_HI:CFG_HEIGHT8_LO] + 10'd15) >> 4);
 diff --git a/rtl/orford_final_motion.sv b/rtl/orford_final_motion.sv
-index a09b00b..ce275fe 100644
+index a3b38dc..5d42cf5 100644
 --- a/rtl/orford_final_motion.sv
 +++ b/rtl/orford_final_motion.sv
 @@ -10,6 +10,7 @@ module orford_final_motion
@@ -144,7 +144,7 @@ index a09b00b..ce275fe 100644
      .y(history_fold)
    );
  
-@@ -633,6 +638,7 @@ module orford_final_motion
+@@ -635,6 +640,7 @@ module orford_final_motion
    always_ff @(posedge clk) begin
      if (start) begin
        l2_info <= t3_info;

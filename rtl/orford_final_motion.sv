@@ -444,9 +444,11 @@ module orford_final_motion
     list_mv = list ? record[71:36] : record[35:0];
   endfunction
 
-  // AMVR rounding of one vector pair, toward zero at the half
-  function automatic logic [35:0] round_mv(input logic [35:0] mv, input logic [1:0] code);
-    logic [35:0] result;
+  // AMVR rounding of one vector pair, toward zero at the half. A component keeps its 19th
+  // bit, because +131072 and -131072 differ in the compare of A and B although the mvd add
+  // wraps them to one value.
+  function automatic logic [37:0] round_mv(input logic [35:0] mv, input logic [1:0] code);
+    logic [37:0] result;
     for (int c = 0; c < 2; c++) begin
       logic signed [17:0] value;
       logic signed [18:0] sum;
@@ -460,18 +462,18 @@ module orford_final_motion
       endcase
       sum = 19'(value) + $signed(offset) - 19'(value >= 0);
       case (code)
-        AMVR_QUARTER: result[18*c +: 18] = 18'((sum >>> 2) <<< 2);
-        AMVR_INTEGER: result[18*c +: 18] = 18'((sum >>> 4) <<< 4);
-        AMVR_FOUR: result[18*c +: 18] = 18'((sum >>> 6) <<< 6);
-        default: result[18*c +: 18] = 18'((sum >>> 3) <<< 3);
+        AMVR_QUARTER: result[19*c +: 19] = (sum >>> 2) <<< 2;
+        AMVR_INTEGER: result[19*c +: 19] = (sum >>> 4) <<< 4;
+        AMVR_FOUR: result[19*c +: 19] = (sum >>> 6) <<< 6;
+        default: result[19*c +: 19] = (sum >>> 3) <<< 3;
       endcase
     end
     round_mv = result;
   endfunction
 
   // each slot's vectors and the previous cu's, rounded in both lists
-  logic [4:0][1:0][35:0] rounded_slot;
-  logic [1:0][35:0]      rounded_fm;
+  logic [4:0][1:0][37:0] rounded_slot;
+  logic [1:0][37:0]      rounded_fm;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -521,8 +523,8 @@ module orford_final_motion
     logic            found_b;
     logic [35:0]     mv_a;
     logic [35:0]     mv_b;
-    logic [35:0]     rounded_a;
-    logic [35:0]     rounded_b;
+    logic [37:0]     rounded_a;
+    logic [37:0]     rounded_b;
     logic            rounded_equal;
 
     always_comb begin

@@ -35,8 +35,11 @@ module orford_amvp_list
     qualifies = (list ? record[81] : record[80]) && same_picture[list][index];
   endfunction
 
-  function automatic logic [35:0] round_mv(input logic [35:0] mv, input logic [1:0] code);
-    logic [35:0] result;
+  // AMVR rounding of one vector pair, toward zero at the half. A component keeps its 19th
+  // bit, because +131072 and -131072 differ in the compare of A and B although the mvd add
+  // wraps them to one value.
+  function automatic logic [37:0] round_mv(input logic [35:0] mv, input logic [1:0] code);
+    logic [37:0] result;
     for (int c = 0; c < 2; c++) begin
       logic signed [17:0] value;
       logic signed [18:0] sum;
@@ -50,10 +53,10 @@ module orford_amvp_list
       endcase
       sum = 19'(value) + $signed(offset) - 19'(value >= 0);
       case (code)
-        AMVR_QUARTER: result[18*c +: 18] = 18'((sum >>> 2) <<< 2);
-        AMVR_INTEGER: result[18*c +: 18] = 18'((sum >>> 4) <<< 4);
-        AMVR_FOUR: result[18*c +: 18] = 18'((sum >>> 6) <<< 6);
-        default: result[18*c +: 18] = 18'((sum >>> 3) <<< 3);
+        AMVR_QUARTER: result[19*c +: 19] = (sum >>> 2) <<< 2;
+        AMVR_INTEGER: result[19*c +: 19] = (sum >>> 4) <<< 4;
+        AMVR_FOUR: result[19*c +: 19] = (sum >>> 6) <<< 6;
+        default: result[19*c +: 19] = (sum >>> 3) <<< 3;
       endcase
     end
     round_mv = result;
@@ -92,8 +95,8 @@ module orford_amvp_list
     end
   end
 
-  logic [35:0] rounded_a;
-  logic [35:0] rounded_b;
+  logic [37:0] rounded_a;
+  logic [37:0] rounded_b;
   logic        keep_b;
 
   assign rounded_a = round_mv(mv_a, amvr);
