@@ -367,6 +367,7 @@ puts "scan stitch: [llength $gates] clock gates on scan_en, $ties tie cells remo
 # scan enable sinks, through the buffers and inverter pairs that placement
 # may already have put on the net
 set sinks {}
+set inverted_sinks {}
 set pending [list $enable_net 0]
 while {[llength $pending] > 0} {
   set pending [lassign $pending net inverted]
@@ -381,18 +382,39 @@ while {[llength $pending] > 0} {
         lappend pending $out [expr {$inverted ^ $inverting}]
       }
     } elseif {$inverted} {
-      utl::error FLW 15 "[$inst getName] ($master) takes scan_en inverted"
+      lappend inverted_sinks $iterm
     } else {
       lappend sinks $iterm
     }
   }
 }
-foreach iterm $sinks {
+foreach iterm [concat $sinks $inverted_sinks] {
   set net [$iterm getNet]
   $iterm disconnect
   if {$net ne $enable_net && [llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net
   }
+}
+
+# pins that synthesis gave the inverted enable share one inverter, a leaf of the tree
+if {[llength $inverted_sinks] > 0} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $inverted_sinks {
+    lassign [centre_of [$iterm getInst]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set count [llength $inverted_sinks]
+  set inverter [new_buffer [$db findMaster INVx2_ASAP7_75t_L] scan_enable_inverter \
+    [expr {$x / $count}] [expr {$y / $count}]]
+  set inverted_net [odb::dbNet_create $block scan_enable_inverted]
+  [$inverter findITerm Y] connect $inverted_net
+  foreach iterm $inverted_sinks {
+    $iterm connect $inverted_net
+  }
+  lappend sinks [$inverter findITerm A]
+  puts "scan stitch: $count pins take scan_en through one inverter"
 }
 
 # scan enable tree: groups by location, leaves of 32 pins, trunks of 16
