@@ -36,10 +36,8 @@ module orford_line_buffer #(
   logic [PORTS-1:0][10:0] port_addr;
 
   logic [N-1:0]           read_slot;
-  logic [PORTS-1:0]       port_owner;
   logic [PORTS-1:0]       port_grant;
 
-  logic [7:0]             bank_read;
   logic [7:0][7:0]        read_addr;
   logic [7:0]             write_want;
   logic [7:0][N-1:0]      write_pick;
@@ -53,14 +51,11 @@ module orford_line_buffer #(
     assign port_valid[2*k+1] = rd_valid[k][1];
     assign port_addr[2*k] = rd_addr[k][0];
     assign port_addr[2*k+1] = rd_addr[k][1];
-    assign port_owner[2*k] = read_slot[k];
-    assign port_owner[2*k+1] = read_slot[k];
     assign rd_grant[k][0] = port_grant[2*k];
     assign rd_grant[k][1] = port_grant[2*k+1];
   end
 
-  // read slots rotate over the contexts, so that a grant never depends on another context's
-  // request. the two ports of one context read neighbouring columns and never meet in a bank
+  // the read slot rotates over the contexts and gives the first choice of banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot <= N'(1);
@@ -108,27 +103,41 @@ module orford_line_buffer #(
 
   // reads ask in every cycle that their cu waits, so a queued write that a read kept out of its
   // bank takes that bank in the next cycle, ahead of the reads
-  logic [7:0] read_asked;
+  logic [7:0] bank_read;
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_grant
-    assign port_grant[p] = port_owner[p] & ~write_turn[port_addr[p][2:0]];
+  // the slot's context reads first, then the others in turn in the banks left over. the two ports
+  // of one context read neighbouring columns and never meet in a bank. a grant without a request
+  // is ignored by the context
+  always_comb begin
+    logic [7:0] taken;
+    taken = write_turn;
+    port_grant = '0;
+    bank_read = '0;
+    read_addr = '0;
+    for (int step = 0; step < N; step++) begin
+      for (int k = 0; k < N; k++) begin
+        if (read_slot[(k + N - step) % N]) begin
+          for (int j = 0; j < 2; j++) begin
+            port_grant[2*k+j] = ~taken[port_addr[2*k+j][2:0]];
+          end
+          for (int j = 0; j < 2; j++) begin
+            if (port_valid[2*k+j] && port_grant[2*k+j]) begin
+              bank_read[port_addr[2*k+j][2:0]] = 1'b1;
+              read_addr[port_addr[2*k+j][2:0]] = port_addr[2*k+j][10:3];
+            end
+          end
+          taken = taken | bank_read;
+        end
+      end
+    end
   end
 
   // bank arbitration: granted reads, else the first queued write. the write's address and data
-  // do not depend on the reads, and a write pops when no read of its bank was asked for or the
-  // bank is its turn
+  // do not depend on the reads, and it pops when no read takes its bank
   always_comb begin
-    read_asked = '0;
-    read_addr = '0;
     write_want = '0;
     write_pick = '0;
     for (int b = 0; b < 8; b++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (port_owner[p] && port_valid[p] && port_addr[p][2:0] == 3'(b)) begin
-          read_asked[b] = 1'b1;
-          read_addr[b] = port_addr[p][10:3];
-        end
-      end
       for (int k = 0; k < N; k++) begin
         if (!write_want[b] && head_valid[k] && head_addr[k][2:0] == 3'(b)) begin
           write_want[b] = 1'b1;
@@ -138,20 +147,9 @@ module orford_line_buffer #(
     end
   end
 
-  assign bank_read = read_asked & ~write_turn;
-
   always_comb begin
-    head_pop = '0;
     for (int k = 0; k < N; k++) begin
-      logic asked;
-      asked = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (port_owner[p] && port_valid[p] && port_addr[p][2:0] == head_addr[k][2:0]) begin
-          asked = 1'b1;
-        end
-      end
-      head_pop[k] = head_valid[k] && write_pick[head_addr[k][2:0]][k]
-                    && (!asked || write_turn[head_addr[k][2:0]]);
+      head_pop[k] = head_valid[k] && write_pick[head_addr[k][2:0]][k] && !bank_read[head_addr[k][2:0]];
     end
   end
 
