@@ -93,11 +93,12 @@ module orford
   logic [N-1:0]        done_ready;
   logic [N-1:0][39:0]  done_addr;
   logic [N-1:0][287:0] done_table;
-  logic [N-1:0]        twr_rd_valid;
-  logic [N-1:0]        twr_rd_ready;
-  logic [7:0]          twr_rd_index;
-  logic [N-1:0][81:0]  twr_rd_data;
-  logic [N-1:0]        twr_rd_data_valid;
+  logic [N-1:0]             twr_rd_valid;
+  logic [N-1:0]             twr_rd_pair;
+  logic [N-1:0][1:0]        twr_rd_ready;
+  logic [N-1:0][7:0]        twr_rd_index;
+  logic [N-1:0][1:0][81:0]  twr_rd_data;
+  logic [N-1:0][1:0]        twr_rd_data_valid;
 
   // axi master, core side
   logic         ar_valid;
@@ -203,8 +204,9 @@ module orford
       .done_addr(done_addr[k]),
       .done_table(done_table[k]),
       .twr_rd_valid(twr_rd_valid[k]),
+      .twr_rd_pair(twr_rd_pair[k]),
       .twr_rd_ready(twr_rd_ready[k]),
-      .twr_rd_index(twr_rd_index),
+      .twr_rd_index(twr_rd_index[k]),
       .twr_rd_data(twr_rd_data[k]),
       .twr_rd_data_valid(twr_rd_data_valid[k]),
       .wave_in_row(wave_in_row[k]),
@@ -269,6 +271,7 @@ module orford
     .done_addr(done_addr),
     .done_table(done_table),
     .twr_rd_valid(twr_rd_valid),
+    .twr_rd_pair(twr_rd_pair),
     .twr_rd_ready(twr_rd_ready),
     .twr_rd_index(twr_rd_index),
     .twr_rd_data(twr_rd_data),

@@ -43,10 +43,11 @@ module orford_context
   output logic [39:0]           done_addr,
   output logic [287:0]          done_table,
   input  logic                  twr_rd_valid,
-  output logic                  twr_rd_ready,
+  input  logic                  twr_rd_pair,
+  output logic [1:0]            twr_rd_ready,
   input  logic [7:0]            twr_rd_index,
-  output logic [81:0]           twr_rd_data,
-  output logic                  twr_rd_data_valid,
+  output logic [1:0][81:0]      twr_rd_data,
+  output logic [1:0]            twr_rd_data_valid,
 
   input  logic                  wave_in_row,
   input  logic                  wave_in_picture,
@@ -286,7 +287,9 @@ module orford_context
     .out_col_arrive(s_col_arrive)
   );
 
-  orford_motion_store u_motion_store (
+  orford_motion_store #(
+    .TWR_PAIRS(NUM_CONTEXTS > 2)
+  ) u_motion_store (
     .clk(clk),
     .rst_n(rst_n),
     .alloc(alloc),
@@ -326,6 +329,7 @@ module orford_context
     .done_addr(done_addr),
     .done_table(done_table),
     .twr_rd_valid(twr_rd_valid),
+    .twr_rd_pair(twr_rd_pair),
     .twr_rd_ready(twr_rd_ready),
     .twr_rd_index(twr_rd_index),
     .twr_rd_data(twr_rd_data),

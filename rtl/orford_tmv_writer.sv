@@ -9,11 +9,12 @@ module orford_tmv_writer #(
   input  logic [NUM_CONTEXTS-1:0][39:0]  done_addr,
   input  logic [NUM_CONTEXTS-1:0][287:0] done_table,
 
-  output logic [NUM_CONTEXTS-1:0]        twr_rd_valid,
-  input  logic [NUM_CONTEXTS-1:0]        twr_rd_ready,
-  output logic [7:0]                     twr_rd_index,
-  input  logic [NUM_CONTEXTS-1:0][81:0]  twr_rd_data,
-  input  logic [NUM_CONTEXTS-1:0]        twr_rd_data_valid,
+  output logic [NUM_CONTEXTS-1:0]             twr_rd_valid,
+  output logic [NUM_CONTEXTS-1:0]             twr_rd_pair,
+  input  logic [NUM_CONTEXTS-1:0][1:0]        twr_rd_ready,
+  output logic [NUM_CONTEXTS-1:0][7:0]        twr_rd_index,
+  input  logic [NUM_CONTEXTS-1:0][1:0][81:0]  twr_rd_data,
+  input  logic [NUM_CONTEXTS-1:0][1:0]        twr_rd_data_valid,
 
   output logic                           aw_valid,
   input  logic                           aw_ready,
@@ -36,6 +37,11 @@ module orford_tmv_writer #(
   localparam int QUEUE_DEPTH = 24;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam logic [2:0] JOB_HEADER = 3'd4;
+  localparam bit OWN_INDEX = NUM_CONTEXTS > 1;
+  localparam bit PAIRS = NUM_CONTEXTS > 2;
+  localparam int FLIGHT_BITS = PAIRS ? 3 : 2;
+  localparam int MERGED_BITS = 290;
+  localparam int SUM_BITS = PAIRS ? 9 : 8;
 
   // per-context descriptors
   logic [287:0]                   header_table;
@@ -78,6 +84,13 @@ module orford_tmv_writer #(
   logic                           issue_second;
   logic                           take_first;
   logic                           take_second;
+  logic                           first_pair;
+  logic                           second_pair;
+  logic                           pair_first;
+  logic                           pair_second;
+  logic [BEAT_LOG2+1:0]           credit_used;
+  logic                           credit_pair;
+  logic                           queue_room_pair;
   logic [1:0]                     start_quarter;
   logic [BEAT_LOG2:0]             in_flight;
   logic                           credit;
@@ -87,17 +100,20 @@ module orford_tmv_writer #(
   logic [QUEUE_BITS-1:0]          queue_head;
   logic [QUEUE_BITS-1:0]          queue_tail;
   logic [QUEUE_BITS:0]            queue_count;
-  logic [1:0]                     queue_in_flight;
+  logic [FLIGHT_BITS-1:0]         queue_in_flight;
   logic                           queue_room;
-  logic                           queue_take;
-  logic                           queue_push;
+  logic [1:0]                     queue_take;
+  logic [1:0]                     queue_push;
   logic                           queue_pop;
-  logic [81:0]                    queue_in;
-  logic [81:0]                    queue_out;
+  logic                           queue_pop_pair;
+  logic [1:0][81:0]               queue_in;
+  logic [1:0][81:0]               queue_out;
+  logic [QUEUE_BITS-1:0]          queue_head_next;
+  logic [QUEUE_BITS-1:0]          queue_tail_next;
   logic [NUM_CONTEXTS-1:0]        queued_d1;
   logic [NUM_CONTEXTS-1:0]        queued_d2;
-  logic                           direct_valid;
-  logic [81:0]                    direct_record;
+  logic [1:0]                     direct_valid;
+  logic [1:0][81:0]               direct_record;
 
   // bursts in the order their addresses and beats go out
   logic [2:0]                     job_kind [1 << JOB_LOG2];
@@ -118,12 +134,15 @@ module orford_tmv_writer #(
 
   // packing
   logic                           record_valid;
+  logic                           record_pair;
   logic [81:0]                    record;
+  logic [81:0]                    record_next;
   logic [125:0]                   pack;
   logic [5:0]                     pack_half_fill;
-  logic [209:0]                   pack_merged;
-  logic [7:0]                     pack_sum;
+  logic [MERGED_BITS-1:0]         pack_merged;
+  logic [SUM_BITS-1:0]            pack_sum;
   logic                           pack_emit;
+  logic                           pack_emit_two;
 
   logic [127:0]                   beat_store [1 << BEAT_LOG2];
   logic [BEAT_LOG2:0]             beat_head;
@@ -249,19 +268,38 @@ module orford_tmv_writer #(
 
   // record reads in z-scan order
   // the job that is behind reads first, so both jobs soon reach one index and share the cycle
-  assign credit = ({1'b0, in_flight} + {1'b0, beat_count}) < (BEAT_LOG2 + 2)'(1 << BEAT_LOG2);
+  assign credit_used = {1'b0, in_flight} + {1'b0, beat_count};
+  assign credit = credit_used < (BEAT_LOG2 + 2)'(1 << BEAT_LOG2);
   assign queue_room = (queue_count + (QUEUE_BITS + 1)'(queue_in_flight)) < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
   assign first_wants = first_valid & ~first_issued[6] & (first_queued ? queue_room : credit);
   assign second_wants = second_valid & ~second_issued[6] & ~first_queued & queue_room;
   assign same_index = {first_quarter, first_issued[5:0]} == {second_quarter, second_issued[5:0]};
   assign second_behind = {second_quarter, second_issued[5:0]} < {first_quarter, first_issued[5:0]};
-  assign issue_first = first_wants & (~second_wants | same_index | ~second_behind);
-  assign issue_second = second_wants & (~first_wants | same_index | second_behind);
-  assign twr_rd_index = (issue_second & ~issue_first) ? {second_quarter, second_issued[5:0]}
-                                                      : {first_quarter, first_issued[5:0]};
-  assign take_first = issue_first & twr_rd_ready[first_context];
-  assign take_second = issue_second & twr_rd_ready[second_context];
-  assign queue_take = (take_first & first_queued) | take_second;
+  assign issue_first = first_wants & (OWN_INDEX | ~second_wants | same_index | ~second_behind);
+  assign issue_second = second_wants & (OWN_INDEX | ~first_wants | same_index | second_behind);
+
+  // above two contexts a job reads two records at an even index when both banks are free
+  assign credit_pair = credit_used + (BEAT_LOG2 + 2)'(2) <= (BEAT_LOG2 + 2)'(1 << BEAT_LOG2);
+  assign queue_room_pair = (queue_count + (QUEUE_BITS + 1)'(queue_in_flight) + (QUEUE_BITS + 1)'(2))
+                           <= (QUEUE_BITS + 1)'(QUEUE_DEPTH);
+  assign first_pair = PAIRS & ~first_issued[0] & (first_queued ? queue_room_pair : credit_pair);
+  assign second_pair = PAIRS & ~second_issued[0] & queue_room_pair;
+
+  // with more than one context each store gets its own index, so both jobs read in every cycle
+  always_comb begin
+    for (int k = 0; k < NUM_CONTEXTS; k++) begin
+      twr_rd_index[k] = (issue_second & (OWN_INDEX ? second_context == CONTEXT_BITS'(k) : ~issue_first))
+                      ? {second_quarter, second_issued[5:0]} : {first_quarter, first_issued[5:0]};
+      twr_rd_pair[k] = (issue_first & (first_context == CONTEXT_BITS'(k)) & first_pair)
+                     | (issue_second & (second_context == CONTEXT_BITS'(k)) & second_pair);
+    end
+  end
+
+  assign take_first = issue_first & twr_rd_ready[first_context][0];
+  assign take_second = issue_second & twr_rd_ready[second_context][0];
+  assign pair_first = take_first & first_pair & twr_rd_ready[first_context][1];
+  assign pair_second = take_second & second_pair & twr_rd_ready[second_context][1];
+  assign queue_take = {(pair_first & first_queued) | pair_second, (take_first & first_queued) | take_second};
 
   always_comb begin
     for (int k = 0; k < NUM_CONTEXTS; k++) begin
@@ -288,7 +326,7 @@ module orford_tmv_writer #(
           first_queued <= (second_issued != '0) | take_second;
           first_context <= second_context;
           first_quarter <= second_quarter;
-          first_issued <= second_issued + 7'(take_second);
+          first_issued <= second_issued + 7'(take_second) + 7'(pair_second);
           second_valid <= 1'b0;
         end else begin
           first_valid <= start;
@@ -298,14 +336,14 @@ module orford_tmv_writer #(
           first_issued <= '0;
         end
       end else begin
-        first_issued <= first_issued + 7'(take_first);
+        first_issued <= first_issued + 7'(take_first) + 7'(pair_first);
         if (start) begin
           second_valid <= 1'b1;
           second_context <= chosen_context;
           second_quarter <= start_quarter;
           second_issued <= '0;
         end else begin
-          second_issued <= second_issued + 7'(take_second);
+          second_issued <= second_issued + 7'(take_second) + 7'(pair_second);
         end
       end
     end
@@ -326,18 +364,20 @@ module orford_tmv_writer #(
   end
 
   always_comb begin
-    direct_valid = 1'b0;
+    direct_valid = '0;
     direct_record = '0;
-    queue_push = 1'b0;
+    queue_push = '0;
     queue_in = '0;
     for (int k = 0; k < NUM_CONTEXTS; k++) begin
-      if (twr_rd_data_valid[k] && !queued_d2[k]) begin
-        direct_valid = 1'b1;
-        direct_record = direct_record | twr_rd_data[k];
-      end
-      if (twr_rd_data_valid[k] && queued_d2[k]) begin
-        queue_push = 1'b1;
-        queue_in = queue_in | twr_rd_data[k];
+      for (int j = 0; j < 2; j++) begin
+        if (twr_rd_data_valid[k][j] && !queued_d2[k] && (j == 0 || PAIRS)) begin
+          direct_valid[j] = 1'b1;
+          direct_record[j] = direct_record[j] | twr_rd_data[k][j];
+        end
+        if (twr_rd_data_valid[k][j] && queued_d2[k] && (j == 0 || PAIRS)) begin
+          queue_push[j] = 1'b1;
+          queue_in[j] = queue_in[j] | twr_rd_data[k][j];
+        end
       end
     end
   end
@@ -345,17 +385,27 @@ module orford_tmv_writer #(
   // the queue feeds the packer once the direct reads before it have landed
   assign queue_pop = first_valid & first_queued & (queue_count != '0) & (in_flight == '0)
                    & (beat_count != (BEAT_LOG2 + 1)'(1 << BEAT_LOG2));
-  assign record_valid = direct_valid | queue_pop;
+  assign queue_pop_pair = PAIRS & queue_pop & (queue_count > (QUEUE_BITS + 1)'(1))
+                        & (beat_count < (BEAT_LOG2 + 1)'((1 << BEAT_LOG2) - 1));
+  assign record_valid = direct_valid[0] | queue_pop;
+  assign record_pair = direct_valid[1] | queue_pop_pair;
+  assign queue_head_next = (queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
+  assign queue_tail_next = (queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
+
   always_comb begin
     queue_out = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_head == QUEUE_BITS'(i)) begin
-        queue_out = queue_record[i];
+        queue_out[0] = queue_record[i];
+      end
+      if (PAIRS && queue_head_next == QUEUE_BITS'(i)) begin
+        queue_out[1] = queue_record[i];
       end
     end
   end
 
-  assign record = queue_pop ? queue_out : direct_record;
+  assign record = queue_pop ? queue_out[0] : direct_record[0];
+  assign record_next = queue_pop_pair ? queue_out[1] : direct_record[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -365,28 +415,40 @@ module orford_tmv_writer #(
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      in_flight <= in_flight + {{BEAT_LOG2 {1'b0}}, take_first & ~first_queued} - {{BEAT_LOG2 {1'b0}}, direct_valid};
-      queue_in_flight <= queue_in_flight + 2'(queue_take) - 2'(queue_push);
-      if (queue_push) begin
-        queue_tail <= (queue_tail == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
+      in_flight <= in_flight + {{BEAT_LOG2 {1'b0}}, take_first & ~first_queued} + {{BEAT_LOG2 {1'b0}}, pair_first & ~first_queued}
+                 - {{BEAT_LOG2 {1'b0}}, direct_valid[0]} - {{BEAT_LOG2 {1'b0}}, direct_valid[1]};
+      queue_in_flight <= queue_in_flight + FLIGHT_BITS'(queue_take[0]) + FLIGHT_BITS'(queue_take[1])
+                       - FLIGHT_BITS'(queue_push[0]) - FLIGHT_BITS'(queue_push[1]);
+      if (queue_push[1]) begin
+        queue_tail <= (queue_tail_next == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_tail_next + 1'b1;
+      end else if (queue_push[0]) begin
+        queue_tail <= queue_tail_next;
       end
-      if (queue_pop) begin
-        queue_head <= (queue_head == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
+      if (queue_pop_pair) begin
+        queue_head <= (queue_head_next == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_head_next + 1'b1;
+      end else if (queue_pop) begin
+        queue_head <= queue_head_next;
       end
-      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push[0]) + (QUEUE_BITS + 1)'(queue_push[1])
+                   - (QUEUE_BITS + 1)'(queue_pop) - (QUEUE_BITS + 1)'(queue_pop_pair);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_record[queue_tail] <= queue_in;
+    if (queue_push[0]) begin
+      queue_record[queue_tail] <= queue_in[0];
+    end
+    if (queue_push[1]) begin
+      queue_record[queue_tail_next] <= queue_in[1];
     end
   end
 
-  // packing, record i at bit 82i
-  assign pack_merged = {84'd0, pack} | ({128'd0, record} << {pack_half_fill, 1'b0});
-  assign pack_sum = {1'b0, pack_half_fill, 1'b0} + 8'd82;
-  assign pack_emit = record_valid & pack_sum[7];
+  // packing, record i at bit 82i. two records can make two beats
+  assign pack_merged = MERGED_BITS'(pack) | (MERGED_BITS'(record) << {pack_half_fill, 1'b0})
+                     | (MERGED_BITS'(record_pair ? record_next : 82'd0) << (8'({pack_half_fill, 1'b0}) + 8'd82));
+  assign pack_sum = SUM_BITS'({1'b0, pack_half_fill, 1'b0}) + SUM_BITS'(82) + (record_pair ? SUM_BITS'(82) : '0);
+  assign pack_emit_two = PAIRS & record_valid & pack_sum[SUM_BITS-1];
+  assign pack_emit = record_valid & (pack_sum[7] | pack_emit_two);
 
   // the packing register must be clear above its fill, also after a reset in mid-quarter
   always_ff @(posedge clk) begin
@@ -395,7 +457,8 @@ module orford_tmv_writer #(
       pack <= '0;
     end else if (record_valid) begin
       pack_half_fill <= pack_sum[6:1];
-      pack <= pack_emit ? {44'd0, pack_merged[209:128]} : pack_merged[125:0];
+      pack <= pack_emit_two ? 126'(pack_merged[MERGED_BITS-1:256])
+            : pack_emit ? 126'(pack_merged[MERGED_BITS-1:128]) : pack_merged[125:0];
     end
   end
 
@@ -406,18 +469,22 @@ module orford_tmv_writer #(
       beat_count <= '0;
     end else begin
       if (pack_emit) begin
-        beat_tail <= beat_tail + 1'b1;
+        beat_tail <= beat_tail + 1'b1 + (BEAT_LOG2 + 1)'(pack_emit_two);
       end
       if (beat_pop) begin
         beat_head <= beat_head + 1'b1;
       end
-      beat_count <= beat_count + {{BEAT_LOG2 {1'b0}}, pack_emit} - {{BEAT_LOG2 {1'b0}}, beat_pop};
+      beat_count <= beat_count + {{BEAT_LOG2 {1'b0}}, pack_emit} + {{BEAT_LOG2 {1'b0}}, pack_emit_two}
+                  - {{BEAT_LOG2 {1'b0}}, beat_pop};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pack_emit) begin
       beat_store[beat_tail[BEAT_LOG2-1:0]] <= pack_merged[127:0];
+    end
+    if (pack_emit_two) begin
+      beat_store[BEAT_LOG2'(beat_tail[BEAT_LOG2-1:0] + 1'b1)] <= pack_merged[255:128];
     end
   end
 

@@ -1,6 +1,8 @@
 module orford_motion_store
   import orford_pkg::*;
-(
+#(
+  parameter bit TWR_PAIRS = 1'b0
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -49,10 +51,11 @@ module orford_motion_store
   output logic [39:0]           done_addr,
   output logic [287:0]          done_table,
   input  logic                  twr_rd_valid,
-  output logic                  twr_rd_ready,
+  input  logic                  twr_rd_pair,
+  output logic [1:0]            twr_rd_ready,
   input  logic [7:0]            twr_rd_index,
-  output logic [81:0]           twr_rd_data,
-  output logic                  twr_rd_data_valid,
+  output logic [1:0][81:0]      twr_rd_data,
+  output logic [1:0]            twr_rd_data_valid,
 
   // line buffer writes
   output logic                  lb_wr_valid,
@@ -143,9 +146,14 @@ module orford_motion_store
   logic [3:0]        yield;
 
   logic [1:0]        twr_bank;
+  logic [1:0]        pair_bank;
+  logic              pair_wanted;
   logic              twr_take;
+  logic              pair_take;
   logic              take_d1;
   logic              take_d2;
+  logic              pair_d1;
+  logic              pair_d2;
   logic [1:0]        twr_bank_d1;
   logic [1:0]        twr_bank_d2;
 
@@ -541,8 +549,8 @@ module orford_motion_store
         reading <= 1'b1;
         served <= '0;
       end else if (twr_take) begin
-        served <= served + 9'd1;
-        if (served == 9'd255) begin
+        served <= served + 9'd1 + 9'(pair_take);
+        if (served == 9'd255 || (pair_take && served == 9'd254)) begin
           reading <= 1'b0;
         end
       end
@@ -561,8 +569,11 @@ module orford_motion_store
   assign done_addr = {desc_slot[desc_head], 12'd0};
   assign done_table = slot_table;
 
-  // temporal writer reads the top-left unit of 8x8 block twr_rd_index, in banks 0 and 2
+  // temporal writer reads the top-left unit of 8x8 block twr_rd_index, in banks 0 and 2. A pair
+  // read also takes the next block, which lies at the same address of the other bank
   assign twr_bank = {twr_rd_index[0] ^ twr_rd_index[1], 1'b0};
+  assign pair_bank = {~twr_bank[1], 1'b0};
+  assign pair_wanted = TWR_PAIRS & twr_rd_pair;
 
   // a write lane that lost its bank to the writer wins it in the next cycle. the lane is still
   // open then, so the registered flag alone keeps the writer off the bank
@@ -580,33 +591,40 @@ module orford_motion_store
       yield <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        yield[b] <= open_bank[b] & twr_take & (twr_bank == 2'(b));
+        yield[b] <= open_bank[b] & ((twr_take & (twr_bank == 2'(b))) | (pair_take & (pair_bank == 2'(b))));
       end
     end
   end
 
-  assign twr_rd_ready = reading & ~read_ce[twr_bank] & ~yield[twr_bank];
-  assign twr_take = twr_rd_valid & twr_rd_ready;
+  assign twr_rd_ready[0] = reading & ~read_ce[twr_bank] & ~yield[twr_bank];
+  assign twr_rd_ready[1] = TWR_PAIRS & reading & ~read_ce[pair_bank] & ~yield[pair_bank];
+  assign twr_take = twr_rd_valid & twr_rd_ready[0];
+  assign pair_take = twr_take & pair_wanted & twr_rd_ready[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_d1 <= 1'b0;
       take_d2 <= 1'b0;
+      pair_d1 <= 1'b0;
+      pair_d2 <= 1'b0;
     end else begin
       take_d1 <= twr_take;
       take_d2 <= take_d1;
+      pair_d1 <= pair_take;
+      pair_d2 <= pair_d1;
     end
     twr_bank_d1 <= twr_bank;
     twr_bank_d2 <= twr_bank_d1;
   end
 
-  assign twr_rd_data_valid = take_d2;
-  assign twr_rd_data = bank_rdata[twr_bank_d2][81:0];
+  assign twr_rd_data_valid = {pair_d2, take_d2};
+  assign twr_rd_data[0] = bank_rdata[twr_bank_d2][81:0];
+  assign twr_rd_data[1] = bank_rdata[{~twr_bank_d2[1], 1'b0}][81:0];
 
   // banks: neighbour reads, then the temporal writer, then write-back
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_busy[b] = read_ce[b] | (twr_take & twr_bank == 2'(b));
+      bank_busy[b] = read_ce[b] | (twr_take & twr_bank == 2'(b)) | (pair_take & pair_bank == 2'(b));
     end
   end
 
@@ -618,7 +636,8 @@ module orford_motion_store
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic writer_here;
-      writer_here = twr_rd_valid && reading && !yield[b] && twr_bank == 2'(b);
+      writer_here = twr_rd_valid && reading && !yield[b]
+                    && (twr_bank == 2'(b) || (pair_wanted && twr_rd_ready[0] && pair_bank == 2'(b)));
       free_ce[b] = writer_here;
       free_we[b] = 1'b0;
       free_addr[b] = read_addr[b];
