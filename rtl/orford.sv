@@ -93,6 +93,7 @@ module orford
   logic [N-1:0]        done_ready;
   logic [N-1:0][39:0]  done_addr;
   logic [N-1:0][287:0] done_table;
+  logic [N-1:0][2:0]   done_quarters;
   logic [N-1:0]             twr_rd_valid;
   logic [N-1:0]             twr_rd_pair;
   logic [N-1:0][1:0]        twr_rd_ready;
@@ -203,6 +204,7 @@ module orford
       .done_ready(done_ready[k]),
       .done_addr(done_addr[k]),
       .done_table(done_table[k]),
+      .done_quarters(done_quarters[k]),
       .twr_rd_valid(twr_rd_valid[k]),
       .twr_rd_pair(twr_rd_pair[k]),
       .twr_rd_ready(twr_rd_ready[k]),
@@ -270,6 +272,7 @@ module orford
     .done_ready(done_ready),
     .done_addr(done_addr),
     .done_table(done_table),
+    .done_quarters(done_quarters),
     .twr_rd_valid(twr_rd_valid),
     .twr_rd_pair(twr_rd_pair),
     .twr_rd_ready(twr_rd_ready),

@@ -42,6 +42,7 @@ module orford_context
   input  logic                  done_ready,
   output logic [39:0]           done_addr,
   output logic [287:0]          done_table,
+  output logic [2:0]            done_quarters,
   input  logic                  twr_rd_valid,
   input  logic                  twr_rd_pair,
   output logic [1:0]            twr_rd_ready,
@@ -288,7 +289,8 @@ module orford_context
   );
 
   orford_motion_store #(
-    .TWR_PAIRS(NUM_CONTEXTS > 2)
+    .TWR_PAIRS(NUM_CONTEXTS > 2),
+    .EARLY_QUARTERS(NUM_CONTEXTS > 1)
   ) u_motion_store (
     .clk(clk),
     .rst_n(rst_n),
@@ -328,6 +330,7 @@ module orford_context
     .done_ready(done_ready),
     .done_addr(done_addr),
     .done_table(done_table),
+    .done_quarters(done_quarters),
     .twr_rd_valid(twr_rd_valid),
     .twr_rd_pair(twr_rd_pair),
     .twr_rd_ready(twr_rd_ready),

@@ -8,6 +8,7 @@ module orford_tmv_writer #(
   output logic [NUM_CONTEXTS-1:0]        done_ready,
   input  logic [NUM_CONTEXTS-1:0][39:0]  done_addr,
   input  logic [NUM_CONTEXTS-1:0][287:0] done_table,
+  input  logic [NUM_CONTEXTS-1:0][2:0]   done_quarters,
 
   output logic [NUM_CONTEXTS-1:0]             twr_rd_valid,
   output logic [NUM_CONTEXTS-1:0]             twr_rd_pair,
@@ -39,6 +40,7 @@ module orford_tmv_writer #(
   localparam logic [2:0] JOB_HEADER = 3'd4;
   localparam bit OWN_INDEX = NUM_CONTEXTS > 1;
   localparam bit PAIRS = NUM_CONTEXTS > 2;
+  localparam bit EARLY = NUM_CONTEXTS > 1;
   localparam int FLIGHT_BITS = PAIRS ? 3 : 2;
   localparam int MERGED_BITS = 290;
   localparam int SUM_BITS = PAIRS ? 9 : 8;
@@ -170,7 +172,8 @@ module orford_tmv_writer #(
     claim_context = '0;
     for (int k = NUM_CONTEXTS - 1; k >= 0; k--) begin
       claimable[k] = done_valid[k] & ~header_busy & (quarters_left[k] == 3'd0);
-      readable[k] = (quarters_left[k] != 3'd0);
+      readable[k] = (quarters_left[k] != 3'd0)
+                  & (!EARLY || 3'd4 - quarters_left[k] < done_quarters[k]);
       if (claimable[k]) begin
         claim = 1'b1;
         claim_context = CONTEXT_BITS'(k);

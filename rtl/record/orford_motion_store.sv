@@ -1,7 +1,8 @@
 module orford_motion_store
   import orford_pkg::*;
 #(
-  parameter bit TWR_PAIRS = 1'b0
+  parameter bit TWR_PAIRS = 1'b0,
+  parameter bit EARLY_QUARTERS = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -50,6 +51,7 @@ module orford_motion_store
   input  logic                  done_ready,
   output logic [39:0]           done_addr,
   output logic [287:0]          done_table,
+  output logic [2:0]            done_quarters,
   input  logic                  twr_rd_valid,
   input  logic                  twr_rd_pair,
   output logic [1:0]            twr_rd_ready,
@@ -94,6 +96,14 @@ module orford_motion_store
   logic [1:0][27:0]  desc_slot;
   logic              desc_pending;
   logic              desc_push;
+  logic              ctu_retire;
+  logic              early_push;
+  logic [3:0]        head_corners;
+  logic [3:0]        second_corners;
+  logic [3:0]        ctu_quarters;
+  logic              ctu_pushed;
+  logic [1:0]        desc_live;
+  logic              read_live;
   logic              desc_pop;
   logic              wave_pending;
   logic              wave_pending_last;
@@ -408,7 +418,7 @@ module orford_motion_store
                lane_y4[j][2], lane_x4[j][2], lane_y4[j][1], lane_x4[j][1]};
       // an 8x8 entry of the next ctu waits until the temporal writer has read the old one
       lane_open[j] = head_active & lane_valid[j] & ~lane_done[j]
-                   & ~(top_left & (desc_pending | (reading & 9'(zscan) >= served)));
+                   & ~(top_left & ((desc_pending & ~desc_live[desc_head]) | (reading & ~read_live & 9'(zscan) >= served)));
     end
   end
 
@@ -502,8 +512,64 @@ module orford_motion_store
   // retirement; the last cu of a ctu needs a free descriptor and no ctu still draining its line
   // buffer writes
   assign retire = head_active && walk_done && lb_done
-               && (!last_of_ctu[head] || (desc_count != 2'd2 && !wave_pending));
-  assign desc_push = retire & last_of_ctu[head];
+               && (!last_of_ctu[head] || (desc_count != 2'd2 && !wave_pending))
+               && (!early_push || desc_count != 2'd2);
+  assign ctu_retire = retire & last_of_ctu[head];
+  assign desc_push = (ctu_retire & ~(EARLY_QUARTERS & ctu_pushed)) | (retire & early_push);
+
+  // above one context a ctu's descriptor goes to the writer once its first quarter is complete,
+  // and the writer reads each later quarter once that one is, so the slot goes out while the ctu
+  // is written back. a quarter is complete when the cu that holds its bottom-right 4x4 unit
+  // retires, because a later cu in decoding order never covers a unit above and left of an
+  // earlier one. a quarter whose corner lies outside the picture completes with the ctu
+  function automatic logic [3:0] corners(input geometry_t view);
+    for (int q = 0; q < 4; q++) begin
+      corners[q] = view.x4 <= (q[0] ? 5'd31 : 5'd15) && view.right_x4 >= (q[0] ? 5'd31 : 5'd15)
+                && view.y4 <= (q[1] ? 5'd31 : 5'd15) && view.bottom_y4 >= (q[1] ? 5'd31 : 5'd15);
+    end
+  endfunction
+
+  assign head_corners = corners(head_view);
+  assign second_corners = corners(second_view);
+  assign early_push = EARLY_QUARTERS & ~ctu_pushed & ~last_of_ctu[head] & (ctu_quarters[0] | head_corners[0]);
+
+  if (EARLY_QUARTERS) begin : g_early
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ctu_quarters <= '0;
+        ctu_pushed <= 1'b0;
+        desc_live <= '0;
+        read_live <= 1'b0;
+      end else begin
+        if (ctu_retire) begin
+          ctu_quarters <= '0;
+          ctu_pushed <= 1'b0;
+          desc_live <= '0;
+          read_live <= 1'b0;
+        end else begin
+          if (retire) begin
+            ctu_quarters <= ctu_quarters | head_corners | (pair_retire ? second_corners : 4'd0);
+          end
+          if (desc_push) begin
+            ctu_pushed <= 1'b1;
+            desc_live[desc_tail] <= 1'b1;
+          end
+          if (desc_pop) begin
+            read_live <= desc_live[desc_head];
+          end
+        end
+      end
+    end
+
+    assign done_quarters = !read_live ? 3'd4 : !ctu_quarters[0] ? 3'd0 : !ctu_quarters[1] ? 3'd1
+                         : !ctu_quarters[2] ? 3'd2 : !ctu_quarters[3] ? 3'd3 : 3'd4;
+  end else begin : g_late
+    assign ctu_quarters = '0;
+    assign ctu_pushed = 1'b0;
+    assign desc_live = '0;
+    assign read_live = 1'b0;
+    assign done_quarters = 3'd4;
+  end
   assign desc_pop = done_valid & done_ready;
   assign desc_pending = desc_count != '0;
 
@@ -518,7 +584,7 @@ module orford_motion_store
     end else begin
       wave_out <= 1'b0;
       wave_out_last <= 1'b0;
-      if (desc_push) begin
+      if (ctu_retire) begin
         wave_pending <= 1'b1;
         wave_pending_last <= last_row[head];
         wave_wait <= lb_outstanding - 7'(lb_wr_done);
@@ -569,7 +635,7 @@ module orford_motion_store
   assign done_addr = {desc_slot[desc_head], 12'd0};
   assign done_table = slot_table;
 
-  // temporal writer reads the top-left unit of 8x8 block twr_rd_index, in banks 0 and 2. A pair
+  // temporal writer reads the top-left unit of 8x8 block twr_rd_index, in banks 0 and 2. a pair
   // read also takes the next block, which lies at the same address of the other bank
   assign twr_bank = {twr_rd_index[0] ^ twr_rd_index[1], 1'b0};
   assign pair_bank = {~twr_bank[1], 1'b0};
