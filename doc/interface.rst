@@ -955,10 +955,10 @@ estimation regions and History table.
 ``col_ref_idx`` is not kept, because ``col_field_base`` already names the
 collocated picture's field and the slot headers give td.
 
-A packet changes only the context's copy. The temporal writer takes a
-finished CTU's slot address and reference table from the configuration in
-force when the CTU's last CU is written back, and that configuration cannot
-change before the slot's header has been sent.
+A packet changes only the context's copy. The temporal writer takes a CTU's
+slot address and reference table from the configuration in force while the CTU
+is written back, and that configuration cannot change before the slot's header
+has been sent.
 
 Arbitration and ordering
 ------------------------
@@ -990,10 +990,11 @@ Arbitration and ordering
    * - line-buffer bank, several requests in one cycle
      - Reads come before writes, except that a write kept out of its bank
        by a read in one cycle takes the bank in the next, and a read of that
-       bank is then refused. Each cycle belongs to one context for reads, in
-       rotation, and that context's B0 and B1 never share a bank. A
-       context's stage 2 asks in every cycle its CU waits and lets the CU go
-       when both reads are granted. One queued write takes each bank that no
+       bank is then refused. The reads of one context, in rotation, take
+       their banks first, and the other contexts' reads follow in turn in the
+       banks left. A context's B0 and B1 never share a bank. A context's
+       stage 2 asks in every cycle its CU waits and lets the CU go when both
+       reads are granted. One queued write takes each bank that no
        read uses, lower context first.
    * - line buffer, a read against a write of the same entry
      - Cannot happen. A row reads the entries of CTU c only after the row
@@ -1016,16 +1017,18 @@ Arbitration and ordering
        bursts of one slot in order before it takes the next request.
    * - AXI write channel
      - The temporal writer alone issues on AW and W and receives on B. It
-       takes finished CTUs lowest context first and sends each slot's header
-       burst at once. The quarter bursts of different contexts are taken
-       round-robin. Data beats follow the order of the addresses.
+       takes CTUs lowest context first and sends each slot's header burst at
+       once. The quarter bursts of different contexts are taken round-robin.
+       Above one context a CTU is taken, and each quarter burst started, once
+       that part of the CTU is written back (Orford specification, section
+       Temporal field). Data beats follow the order of the addresses.
 
 AXI traffic
 -----------
 
 The loader reads a slot as its five bursts in the order of the slot table and
 keeps up to eight bursts in flight. The writer sends the header burst when it
-takes a finished CTU, and the quarter bursts in order after it.
+takes a CTU, and the quarter bursts in order after it.
 
 A read beat whose ``axi_rresp`` has bit 1 set (SLVERR or DECERR) is taken as
 all zero, so the header entries and records that it carries read as zero and

@@ -380,10 +380,11 @@ has written nothing, because the context never allocates a valid entry's slot,
 and the registers load on that assumption, which the motion store asserts.
 
 A CU whose bottom edge is the CTU's bottom edge also writes its bottom row into
-the line buffer, one record a cycle. The CU leaves the table when its writes
-are done. The last CU of a CTU also waits until its line-buffer writes have
-left the line buffer's write queue and the writer has taken the previous CTU's
-descriptor.
+the line buffer, one record a cycle. The CU leaves the table when its writes are
+done. The last CU of a CTU also waits until its line-buffer writes have left
+the line buffer's write queue. The CU that hands a CTU's descriptor to the
+writer (section End of a CTU) waits until the writer has taken the previous
+CTU's descriptor.
 
 End of a CTU
 ~~~~~~~~~~~~
@@ -393,8 +394,10 @@ CTU's last 4x4 unit inside the picture. For the CTU in column c and row r that
 unit is at x4 = min(32, 2 pic_width8 - 32c) - 1 and y4 = min(32, 2 pic_height8 -
 32r) - 1, so a CTU cut by the picture's right or bottom edge ends without
 waiting for the next CTU. When that CU leaves the CU table, the CTU counts as
-written back for the start interlock, and its descriptor (slot address and
-reference table) goes to the temporal writer.
+written back for the start interlock. At one context its descriptor (slot
+address and reference table) goes to the temporal writer then. Above one context
+the descriptor goes as soon as the CTU's first quarter is complete (section
+Temporal field).
 
 Wavefront
 ---------
@@ -444,13 +447,13 @@ a short drain at every slice start. The context reduces each list entry to its
 bits. A list part uses the ``slice_poc`` already in force, so the slice packet
 must come first.
 
-The descriptor of a finished CTU (its slot address in the current field and
-the slice's 288-bit reference table) is formed from the configuration in force
-when its last CU leaves the CU table. That configuration cannot change before
-the writer has sent the slot's header, and the writer keeps the slot address
-for the quarter bursts. A packet for the next slice or picture therefore never
-redirects a CTU's bursts or changes its header. The collocated loader takes its
-field base from the requesting context's copy at the time of the request.
+The descriptor of a CTU (its slot address in the current field and the slice's
+288-bit reference table) is formed from the configuration in force while the CTU
+is written back. That configuration cannot change before the writer has sent the
+slot's header, and the writer keeps the slot address for the quarter bursts. A
+packet for the next slice or picture therefore never redirects a CTU's bursts or
+changes its header. The collocated loader takes its field base from the
+requesting context's copy at the time of the request.
 
 Memories
 --------
@@ -532,7 +535,9 @@ small-CU rate the temporal writer reads 128 entries of each of these banks per
 CTU of 512 CUs, a quarter of a read per CU. With the seven accesses of the table
 spread evenly, banks 0 and 2 would then be fully used. The margin comes from
 neighbours that are forwarded or unavailable and so are not read, and a
-write-back that falls behind is absorbed by the CU table.
+write-back that falls behind is absorbed by the CU table. The top-left units of
+8x8 units 2i and 2i+1 in z-scan order lie at one address of banks 0 and 2, so
+above two contexts the writer reads both in one cycle when both banks are free.
 
 Line buffer
 ~~~~~~~~~~~
@@ -547,16 +552,16 @@ the start interlock keeps a read from meeting the write of the same entry,
 because a row reads the entries of CTU c only after the row above has written
 back CTU c, and column 0 of CTU c+1 only after it has written back CTU c+1.
 Within a context only B2 can find its entry already rewritten by the current
-row, and the corner register below covers that case. Reads go by time slot.
-The read slot rotates over the contexts one cycle each, and the two reads of a
-context (B0 and B1) are neighbouring columns, so they never meet in a bank. A
-grant therefore never depends on another context's request. Stage 2 asks for
-its reads from registers in every cycle that a CU waits there, because a read
-has no side effect, and the CU leaves in a cycle where both are granted. A
-queued write takes a bank that no read uses in that cycle, lower context
-first. A write that a read kept out of its bank takes that bank in the next
-cycle ahead of any read, so reads never starve the writes that the interlock
-waits on.
+row, and the corner register below covers that case. A read slot rotates over
+the contexts one cycle each. The reads of the slot's context take their banks
+first, and the reads of the other contexts follow in turn, each granted if no
+earlier read has taken its bank. The two reads of a context (B0 and B1) are
+neighbouring columns, so they never meet in a bank. Stage 2 asks for its reads
+from registers in every cycle that a CU waits there, because a read has no side
+effect, and the CU leaves in a cycle where both are granted. A queued write
+takes a bank that no read uses in that cycle, lower context first. A write that
+a read kept out of its bank takes that bank in the next cycle ahead of any read,
+so reads never starve the writes that the interlock waits on.
 
 Above-left registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -622,10 +627,23 @@ block's reference list and long-term marking from its own slice. The records
 are the 82-bit temporal records of the CTU's 256 8x8 units in z-scan order.
 The exact layout is in the Orford interface document.
 
-The temporal writer reads a finished CTU's 8x8 records from banks 0 and 2 of
-its store in z-scan order, one quarter burst at a time, round-robin between
-contexts. The context counts the reads that it has served, and a write of the
-next CTU to an 8x8 top-left entry that has not been read yet waits.
+The temporal writer reads a CTU's 8x8 records from banks 0 and 2 of its store in
+z-scan order, one quarter burst at a time, round-robin between contexts. The
+context counts the reads that it has served, and a write of the next CTU to an
+8x8 top-left entry that has not been read yet waits. Two quarters are read at a
+time, one into the packer and the next into a queue of 24 records. Above one
+context each store gets its own read index, so both are read in every cycle.
+
+At one context the writer takes a CTU when its last CU leaves the CU table.
+Above one context it takes a CTU once the first quarter (8x8 units 0 to 63 in
+z-scan order) is complete, and it starts each later quarter once that one is
+complete, so a slot is written while its CTU is written back. A quarter is
+complete when the CU that covers its bottom-right 4x4 unit leaves the CU table.
+No CU later in decoding order covers a unit above and left of a unit that an
+earlier CU covers, so every unit of the quarter has been written by then. A
+quarter whose bottom-right unit lies outside the picture completes when the CTU
+ends. The CTU's own writes do not wait on the reads of its slot, because the
+writer reads a quarter only after the last write into it.
 
 AXI bandwidth
 ~~~~~~~~~~~~~
@@ -640,7 +658,12 @@ which is 868 ns at 1.18 GHz. Four contexts then need 4 x 167 = 668 beats per
 868 ns on each channel. At 800 MHz a channel moves 694 beats in that time, so
 the small-CU rate needs 96% of each channel's 800 M beats/s. These CUs have no
 temporal candidate, so the reads need not arrive in time. The writes must keep
-pace, or the next CTU's write-back waits on the writer.
+pace, or the next CTU's write-back waits on the writer. Contexts that are fed
+evenly finish their CTUs within a few cycles of each other, because each row
+starts two CTUs behind the row above. Writing each quarter as soon as it is
+complete (section Temporal field) spreads the four slots over the time in which
+the CTUs are written back. Slots written one after the other at the end of the
+CTUs would hold the last context for about three slots.
 
 Larger CUs finish a CTU in as little as 512 cycles, which would need nearly
 twice each channel's capacity. The engine is then AXI-bound. Four contexts'
