@@ -563,6 +563,12 @@ module orford_motion_store
 
     assign done_quarters = !read_live ? 3'd4 : !ctu_quarters[0] ? 3'd0 : !ctu_quarters[1] ? 3'd1
                          : !ctu_quarters[2] ? 3'd2 : !ctu_quarters[3] ? 3'd3 : 3'd4;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(twr_take && read_live && !ctu_quarters[twr_rd_index[7:6]]));
+      end
+    end
   end else begin : g_late
     assign ctu_quarters = '0;
     assign ctu_pushed = 1'b0;
