@@ -275,7 +275,8 @@ cycle count starts with the edge that takes the ``cu_data`` beat.
        record, its list and the reciprocal of td into t1, distScaleFactor
        into t2, and each MV scaled, rounded and clipped into t3. Neighbours
        that were pending on a recent CU are resolved from the six newest
-       final records while the CU waits in t3.
+       final records while the CU waits in t3. A CU without a temporal
+       candidate skips t1 and t2 where they are empty ahead of it.
    * - 9
      - loop L1
      - Forwarding of the previous CU's record, history update, pruning
@@ -312,18 +313,47 @@ cycle. Stage 2 keeps at most three CUs between itself and the loop.
 Syntax-to-motion latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A CU whose reads take one round in stage 2 reaches the ``mo_data`` register 11
-cycles after its beat is taken. Each further read round adds a cycle, so a CU
-without contention takes at most 13 cycles, one under the limit of 14. Holds in stage 2,
-stalls from ``out_ready`` and the wait behind an earlier item of the same
-context come on top.
+Cycles are counted as in the stage table, with the edge that takes the beat as
+cycle 1. A CU whose reads take one round in stage 2 is in the ``mo_data``
+register in cycle 11 when it has a temporal candidate. A CU without one skips
+the scaling stages that are empty ahead of it. It goes from g straight to t3
+when t1 and t2 are empty, and from t1 to t3 when t2 is empty, so it is in
+``mo_data`` in cycle 9, 10 or 11.
 
-The latency without contention does not depend on where the CU's picture lies
-in the stream. Row 0 of a later picture waits only until the previous
-picture's last row has written back the CTUs that it needs (section Start
-interlock). Once that row has, the interlock adds no cycle, and a CU takes as
-many cycles as a CU of the same kind at the same place in the first picture
-after a reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - CU, one read round
+     - t1 and t2 empty
+     - a CU in t2 only
+     - a CU in t1
+   * - with a temporal candidate
+     - 11
+     - 11
+     - 11
+   * - without one
+     - 9
+     - 10
+     - 11
+
+Each further read round adds a cycle, so a CU without contention is in
+``mo_data`` by cycle 13, one under the limit of 14, at every ``NUM_CONTEXTS``.
+Holds in stage 2, stalls from ``out_ready`` and the wait behind an earlier item
+of the same context come on top.
+
+Above one context a line-buffer read that meets another context's read of the
+same bank waits for the read slot of its own context (section Line buffer),
+which comes round within ``NUM_CONTEXTS`` - 1 cycles. With that contention the
+bound is 14, 15 and 16 cycles at two, three and four contexts.
+
+Row 0 of a later picture waits only until the previous picture's last row has
+written back the CTUs that it needs (section Start interlock). Once that row
+has, the interlock adds no cycle. At one context a CU therefore takes as many
+cycles as a CU of the same kind at the same place in the first picture after a
+reset. Above one context the line-buffer wait depends on the cycle in which the
+CU reaches stage 2, so the same CU can take up to ``NUM_CONTEXTS`` - 1 cycles
+more in one picture than in another.
 
 The loop
 ~~~~~~~~
