@@ -127,7 +127,7 @@ module orford
   logic [N-1:0] wave_out;
   logic [N-1:0] wave_out_last;
   logic [N-1:0] wave_in_row;
-  logic         wave_in_picture;
+  logic [N-1:0] wave_in_picture;
 
   assign scan_out = '0;
 
@@ -157,8 +157,9 @@ module orford
     .q_data(q_data)
   );
 
-  // a finished row releases the next row of its picture, or row 0 of the next picture when it is the last row
-  assign wave_in_picture = |(wave_out & wave_out_last);
+  // a finished row releases the next row of its picture, or row 0 of the next picture when it is the last row.
+  // last rows are announced per context, so that row 0 counts only the context of the previous last row
+  assign wave_in_picture = wave_out & wave_out_last;
 
   for (genvar k = 0; k < N; k++) begin : g_context
     localparam int PREVIOUS = (k + N - 1) % N;

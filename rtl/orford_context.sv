@@ -49,7 +49,7 @@ module orford_context
   output logic                  twr_rd_data_valid,
 
   input  logic                  wave_in_row,
-  input  logic                  wave_in_picture,
+  input  logic [NUM_CONTEXTS-1:0] wave_in_picture,
   output logic                  wave_out,
   output logic                  wave_out_last
 );

@@ -64,7 +64,7 @@ module orford_neighbor_fetch
 
   // wavefront
   input  logic                  wave_in_row,
-  input  logic                  wave_in_picture,
+  input  logic [NUM_CONTEXTS-1:0] wave_in_picture,
 
   // to the next stage
   output logic                  out_valid,
@@ -112,7 +112,7 @@ module orford_neighbor_fetch
 
   // wavefront credits
   logic signed [8:0] row_credits;
-  logic signed [8:0] pic_credits;
+  logic         picture_ok;
   logic         started;
   logic         have_previous;
   logic [6:0]   previous_width;
@@ -680,7 +680,7 @@ module orford_neighbor_fetch
   // a release is taken off the credits a cycle late, and no cu passes the interlock in that cycle
   assign interlock_ok = !(first || s_top_right)
                         || (!released_row && !released_picture
-                            && (s_row_zero ? (!have_previous || pic_credits >= s_need_picture)
+                            && (s_row_zero ? (!have_previous || picture_ok)
                                            : row_credits >= s_need_row));
   assign release_row = exit_now && s_top_right && ctu_last_col && !s_row_zero;
   assign release_picture = exit_now && s_top_right && ctu_last_col && s_row_zero && have_previous;
@@ -688,15 +688,52 @@ module orford_neighbor_fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_credits <= '0;
-      pic_credits <= '0;
       released_row <= 1'b0;
       released_picture <= 1'b0;
     end else begin
       row_credits <= row_credits + 9'(wave_in_row) - (released_row ? 9'(width_ctus) : 9'sd0);
-      pic_credits <= pic_credits + 9'(wave_in_picture) - (released_picture ? 9'(previous_width) : 9'sd0);
       released_row <= release_row;
       released_picture <= release_picture;
     end
+  end
+
+  // row 0 credits, a counter for the last rows of each context, in context 0 only. a context
+  // writes back its rows in picture order, so the counter of the previous picture's last row
+  // reaches its need only after what older pictures owe, and no other picture counts toward it
+  if (CONTEXT_ID == 0) begin : g_picture_credits
+    localparam int SOURCE_BITS = N > 1 ? $clog2(N) : 1;
+
+    logic signed [8:0]      pic_credits [N];
+    logic [SOURCE_BITS-1:0] previous_source;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < N; k++) begin
+        if (!rst_n) begin
+          pic_credits[k] <= '0;
+        end else begin
+          pic_credits[k] <= pic_credits[k] + 9'(wave_in_picture[k])
+                            - (released_picture && previous_source == SOURCE_BITS'(k) ? 9'(previous_width) : 9'sd0);
+        end
+      end
+    end
+
+    // row r is held by context r mod N, and the height is still the previous picture's as the
+    // new one starts
+    if (N == 1) begin : g_one_source
+      assign previous_source = '0;
+    end else begin : g_sources
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          previous_source <= '0;
+        end else if (picture_start) begin
+          previous_source <= SOURCE_BITS'((height_ctus - 7'd1) % 7'(N));
+        end
+      end
+    end
+
+    assign picture_ok = pic_credits[previous_source] >= s_need_picture;
+  end else begin : g_no_picture_credits
+    assign picture_ok = 1'b1;
   end
 
   always_comb begin
