@@ -421,6 +421,14 @@ write its bottom records into the shared line buffer while the last row of the
 previous picture still has to read them. The first picture after a core reset
 does not wait.
 
+Only the write-backs of the previous picture's last row count toward this wait,
+each once, and those of an older or a newer picture never do. Context 0 keeps a
+count of the last-row write-backs of each context and waits on that of context
+(H-1) mod ``NUM_CONTEXTS``, where H is the previous picture's height in CTUs.
+A context writes back its rows in picture order, so the count covers a CTU of
+the previous picture only once the last rows of older pictures on that context
+have finished. Write-backs that arrive before row 0 starts are counted.
+
 Parser rule
 ~~~~~~~~~~~
 
