@@ -17,14 +17,15 @@ The test command, which CI runs, is::
 
 It runs the lint for implicit nets, the sign-off command's lock, design and
 bench checks, mutants and coverage, the model's own tests, ``make
-loop-equiv`` and ``make loop-trace``, synthesis, the floorplan and
+loop-equiv`` and ``make loop-trace``, ``make bench-extra`` and ``make
+bench-contexts``, synthesis, the floorplan and
 placement, the placed-slack check against ``signoff/pending``, the check of
 the kept points in the placed design (``check-kept-points``), the early
 sign-off run and the floorplan check on the placed DEF, the flow through
 routing to GDS, the routed-design check, the equivalence proof of the final
 netlist, the scan shift simulation and the project's own layout checks.
 
-These 18 steps run in five lanes at once (``make -j 5`` in ``mk/ci.mk``).
+These 20 steps run in five lanes at once (``make -j 5`` in ``mk/ci.mk``).
 The steps of a lane run in turn, and the placed and routed lanes start when
 ``place`` and ``final`` have passed. Each step runs at the thread count that
 ``CI_THREADS`` gives it, so that the lanes never ask for more than the build
@@ -38,7 +39,8 @@ Placed       lint, check-placed-slack,                    1, 1, 1,      523
              check-kept-points, early, check-floorplan    2, 1
 Routed       equiv, scan-sim, checks                      4             389
 Sign-off     mutants, coverage, lock-design-bench         4             569
-Loop         loop-equiv, loop-trace, model-test           1             589
+Loop         loop-equiv, loop-trace, model-test,          1, 1, 1,      589 + about
+             bench-extra, bench-contexts                  4, 4          200
 ============ ============================================ ============= ============
 
 The times are estimates, the sums of single steps; ``check-kept-points``
@@ -89,7 +91,7 @@ The sign-off bench has its twelve runs, so further runs at the built
 reaches inside the design and therefore stays out of ``design.json``. The
 probe fails a run when a FIFO half's ready, valid or active output changes
 anywhere but at a rising edge of its own clock while that half's own reset
-is high. ``make bench-extra`` is not among the CI steps.
+is high. CI runs ``make bench-extra``.
 
 .. list-table::
    :header-rows: 1

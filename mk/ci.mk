@@ -1,6 +1,6 @@
 CI_DIR := $(BUILD)/ci
-CI_STEPS ?= lint lock-design-bench mutants coverage model-test loop-equiv loop-trace synth place check-placed-slack check-kept-points early \
-  check-floorplan final check-routed equiv scan-sim checks
+CI_STEPS ?= lint lock-design-bench mutants coverage model-test bench-extra bench-contexts loop-equiv loop-trace synth place \
+  check-placed-slack check-kept-points early check-floorplan final check-routed equiv scan-sim checks
 
 .PHONY: ci ci-lock-design-bench ci-mutants ci-coverage check-placed-slack check-kept-points
 
@@ -55,6 +55,8 @@ CI_AFTER_coverage := mutants
 CI_AFTER_lock-design-bench := coverage
 CI_AFTER_loop-trace := loop-equiv
 CI_AFTER_model-test := loop-trace
+CI_AFTER_bench-extra := model-test
+CI_AFTER_bench-contexts := bench-extra
 
 ci_target = $(if $(filter lock-design-bench mutants coverage,$(1)),ci-$(1),$(1))
 
