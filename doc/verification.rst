@@ -125,27 +125,11 @@ is high. CI runs ``make bench-extra``.
 Every run of the sign-off bench also checks that no AXI output changes away
 from a rising edge of ``axi_clk`` while ``axi_rst_n`` is high, also during a
 core reset, and the AXI memory fails a run in which a read burst meets the
-words of a write burst that has not had its response. On the RTL of commit
-62899ef the first check fails ``reset_core``, ``resets`` (both seeds) and
-``stalls``, and the four runs above fail as follows:
+words of a write burst that has not had its response. Each of the four runs
+above, and the edge check in ``reset_core``, ``resets`` and ``stalls``, was
+seen failing on the RTL before the mend of its fault (run r28).
 
-Run                                            First error
-============================================== =======================================================
-``amvp_round``                                 item 3 at (64,64) gives (400,400) for (0,-131072)
-``col_chain`` (AWREADY 5%, WREADY 30%)         ``AR at 0000001000 meets the write burst at
-                                               0000001000``, then item 4, a bi-predicted 128x64
-                                               CU at (0,0), gives L0 (-28,32) for (-96,60)
-``col_chain`` (writes at their response)       the same read and the same item
-``reset_edges``                                ``axi_rready`` and ``axi_bready`` fall 300 ps after an
-                                               ``axi_clk`` edge in the core reset, and each FIFO's
-                                               AXI half changes in both resets
-============================================== =======================================================
 
-A copy of the RTL with trial mends of the three faults (a 19-bit compare of
-the rounded predictors, the other domain's reset taken through a register of
-each half's own clock, and slot reads held while the writer has a job or an
-unanswered burst) passed these four runs and the twelve of ``make bench``.
-=======
 Bench at two and four contexts
 ------------------------------
 
@@ -207,15 +191,8 @@ CUs of all N contexts in the window                 at least N times that
 =================================================== ==========================================
 
 At four contexts the window holds 33 or 34 CTUs of each context at the stated
-rate, and at two contexts 9 or 10. On the RTL at this revision
-``interlock_early`` gives the record that CTU 1 of Q wrote for P's CTU 11,
-``interlock_stop`` stops with D's rows held, and both rate runs fall short::
-
-  4 contexts, interlock_early    321 ms  BENCH FAIL interlock_early: 165 errors
-  4 contexts, interlock_stop    1251 ms  BENCH FAIL interlock_stop: 1 errors
-  4 contexts, rate              3494 ms  BENCH FAIL rate: 13 errors, 1.3983 cus a cycle, 0.3495 to 0.3496 a context, ctus of 1464.6 to 1468.4 cycles, longest 1497
-  2 contexts, rate               497 ms  BENCH FAIL rate: 7 errors, 0.9980 cus a cycle, 0.4989 to 0.4991 a context, ctus of 1026.0 to 1026.2 cycles, longest 1034
-  4 contexts, workload          1768 ms  BENCH PASS
+rate, and at two contexts 9 or 10. Every run was seen failing on the RTL
+before the mends of the start interlock and of the rate (run r28).
 
 
 Loop proof
