@@ -96,6 +96,20 @@ class Base:
             net = self.net.pins[inst]['A']
         fail(f'net {net}: no {" or ".join(families)} within 16 buffers')
 
+    def behind_inverter(self, net):
+        """whether the net is an inverter's output through buffers only"""
+        for _ in range(8):
+            if net not in self.net.driver:
+                return False
+            inst = self.net.driver[net][0]
+            kind = family(self.cell(inst))
+            if kind == 'INV':
+                return True
+            if not (kind == 'BUF' or kind.startswith('HB')):
+                return False
+            net = self.net.pins[inst]['A']
+        return False
+
     def loads(self, net):
         return self.net.loads.get(net, [])
 
@@ -132,7 +146,9 @@ class Base:
     def max_merge_terms(self):
         """load, hold and reset nets of max_merge[0], which resets to 0 as merge_level does.
         Its D is expected as AO32, with load & item & not-reset on one side and value & hold on
-        the other: either side may be the three-input one, whose two pins then share a net."""
+        the other: either side may be the three-input one, whose two pins then share a net. The
+        AND2 on the load side pairs the item with not-reset, or load with not-reset beside the
+        item."""
         reg = self.register(f'{CONFIG}.max_merge[0]')
         gate = self.driver(self.pin(reg, 'D'), ['AO32'])
         pins = self.inputs(gate)
@@ -154,6 +170,13 @@ class Base:
                 others = [net for net in self.inputs(term).values() if self.value_of(net) != (item, True)]
                 if len(others) == 1:
                     found.append((load, holds[0], term, others[0]))
+                # or the item alone on one pin and load & not-reset in the AND2 on the other, where
+                # only the not-reset input comes from an inverter through buffers
+                elif self.value_of(load) == (item, True) and len(others) == 2:
+                    resets = [net for net in others if self.behind_inverter(net)]
+                    if len(resets) == 1:
+                        load_net = [net for net in others if net != resets[0]][0]
+                        found.append((load_net, holds[0], term, resets[0]))
         if len(found) != 1:
             fail(f'{gate} ({self.cell(gate)}) at the D of {reg}: {len(found)} ways to read it as the register\'s '
                  f'value and hold on one side and a load with {item} and one reset term through an AND2 on '
