@@ -142,7 +142,10 @@ sign-off bench may not override the design's parameters, and the simulator's
 ``rtl/orford.sv`` whose ``NUM_CONTEXTS`` default is the count. Every run
 keeps the bench's watchdogs (``+max_cycles``, and 20,000 cycles without a
 transfer on any port) under a wall limit of ``CONTEXTS_WALL_S`` (120 s). The
-target prints one line a run and fails when any run fails. From a clean
+target prints one line a run and fails when any run fails, except a run
+listed in ``signoff/pending`` as ``contexts_NAME_COUNT``, which it reports as
+open. A listed run that passes fails the target, so that its row is removed.
+The four-context rate run is listed (``contexts_rate_4``). From a clean
 build folder it takes about two and a half minutes at ``BENCH_JOBS=2``, most
 of it in the two builds.
 

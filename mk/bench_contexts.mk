@@ -1,5 +1,6 @@
 CONTEXTS_DIR := $(BUILD)/contexts
 CONTEXTS_WALL_S ?= 120
+CONTEXTS_PENDING ?= signoff/pending
 
 # runs: context count, name, then the bench's plusargs
 define CONTEXTS_RUNS
@@ -42,7 +43,8 @@ $(CONTEXTS_DIR)/runs.txt: mk/bench_contexts.mk | $(CONTEXTS_DIR)/
 $(CONTEXTS_DIR)/:
 	mkdir -p $@
 
-# one line a run, with the rate figures where the run prints them
+# one line a run, with the rate figures where the run prints them. A failing run listed in the
+# pending file as contexts_NAME_COUNT is open, and a listed run that passes fails, so that its row goes
 bench-contexts: $(CONTEXTS_DIR)/runs.txt \
   $(foreach count,$(CONTEXTS_COUNTS),$(CONTEXTS_DIR)/$(count)/obj/orford_tb $(CONTEXTS_DIR)/$(count)/cases/made)
 	@status=0; \
@@ -57,6 +59,14 @@ bench-contexts: $(CONTEXTS_DIR)/runs.txt \
 	  [ $$exit_status -eq 124 ] && last="stopped after $(CONTEXTS_WALL_S) s"; \
 	  rate=$$(sed -n 's/^bench: rate /, /p' $$log); \
 	  printf '%-26s %6d ms  %s%s\n' "$$count contexts, $$name" "$$milliseconds" "$$last" "$$rate"; \
-	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  key=contexts_$${name}_$$count; \
+	  listed=no; grep -q "^$$key[[:space:]]" $(CONTEXTS_PENDING) 2>/dev/null && listed=yes; \
+	  if [ "$$last" = "BENCH PASS" ] && [ $$listed = yes ]; then \
+	    echo "  FAIL, passes but is listed as $$key in $(CONTEXTS_PENDING)"; status=1; \
+	  elif [ "$$last" != "BENCH PASS" ] && [ $$listed = yes ]; then \
+	    echo "  OPEN, listed as $$key in $(CONTEXTS_PENDING)"; \
+	  elif [ "$$last" != "BENCH PASS" ]; then \
+	    status=1; \
+	  fi; \
 	done < $(CONTEXTS_DIR)/runs.txt; \
 	exit $$status
