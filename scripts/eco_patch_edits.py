@@ -508,11 +508,12 @@ def main():
     lines.append('')
 
     # the old availability is the late input, so it meets the region term at one strong gate
-    # beside the register
+    # beside the register. The gates are new cells, because a spare would lie where its cluster
+    # does and hang the late net's wire to it
     lines.append('# merge cus lose the neighbours inside their region')
     for index in range(5):
         lines.append(f'new_gate eco_keep_buffer{index} BUFx4_ASAP7_75t_SL {{A eco_keep{index} Y eco_keep_far{index}}}')
-    lines.append('use_cluster spare_context0')
+    lines.append('use_cluster none')
     posavail = [base.register(f'{NF}.s_posavail[{index}]') for index in range(5)]
     for index, register in enumerate(posavail):
         lines.append(f'new_gate eco_posavail_and{index} AND2x2_ASAP7_75t_SL '
