@@ -198,26 +198,25 @@ Clocks
    * - ``clk``
      - 0.847 ns
      - the decoder core clock
-     - 227 to 321 ps at SS, 138 to 202 ps at FF (r25, both revisions)
+     - 224 to 307 ps at SS, 136 to 191 ps at FF (r27, both revisions)
    * - ``axi_clk``
      - 1.25 ns
      - the clock of the AXI fabric on the north edge
-     - 180 to 207 ps at SS, 116 to 133 ps at FF (r25, base); 181 to 207 ps
-       and 117 to 133 ps (r25, ECO)
+     - 200 to 225 ps at SS, 128 to 143 ps at FF (r27, base); 200 to 225 ps
+       and 128 to 144 ps (r27, ECO)
 
 The two clocks are asynchronous to each other, and every crossing lies
 inside the block's AXI FIFOs, so the top needs no exception between them.
 In scan shift both clocks run at 10 ns. The insertion delays are the models'
 clock tree paths at the smallest input slew, read by
-``scripts/clock_table.py`` from the views of release 1.0's layouts (r25),
-which replace the figures of r18's views (259 to 327 ps for ``clk`` at SS).
-The layouts of release 1.1 (r26) have other clock trees, and their views
-were not built in r26; the table follows with the release run. Port budgets
+``scripts/clock_table.py`` from the views of release 1.1's layouts (r27),
+which replace the figures of release 1.0's views (227 to 321 ps for ``clk``
+at SS, r25). Port budgets
 count from the mean clock arrival at the port registers, so a top that
 balances its clocks to the block must take these delays into account.
 
 ``scripts/clock_table.py`` prints this table from one revision's views, for
-example ``python3 scripts/clock_table.py build/handoff/base --run r25 --def
+example ``python3 scripts/clock_table.py build/handoff/base --run r27 --def
 build/flow/final.def``. It reads the periods from the SDC files and the
 insertion delays from each model's clock pin at the smallest input slew,
 from the lower of the rising and falling ``min_clock_tree_path`` to the
@@ -294,12 +293,12 @@ to M9 over the whole outline, so the top connects to the block only on the
 M9 pin shapes. The block's grid stacks from the M1 and M2 rails straight up
 to M9 (``flow/pdn.tcl``).
 
-The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r25
-measured 1.16% on ``VDD`` and 1.11% on ``VSS`` in both revisions, with ideal
-sources on the 26 VDD and 28 VSS M9 pin shapes, so the block takes 39% of
-the limit and leaves 1.84% (11.6 mV) for the top's grid down to these pins.
-The power of the workload run was 144.0 mW for the base and 144.1 mW for
-the ECO (r25; r18 read 144.3 mW).
+The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r27
+measured 0.89% on ``VDD`` and 1.11% on ``VSS`` in both revisions, with ideal
+sources on the 26 VDD and 28 VSS M9 pin shapes, so the block takes at most
+37% of the limit and leaves 1.89% (11.9 mV) for the top's grid down to these
+pins. The power of the workload run was 145.2 mW in both revisions (r27;
+r25 read 144.0 and 144.1 mW).
 
 The SRAM power in that analysis is an estimate, not characterized data:
 
@@ -382,29 +381,22 @@ logic.
 Sign-off status
 ---------------
 
-Both revisions are signed off and form release 1.0: ``make signoff`` on a
-clean clone of commit af22ea4 (run r25) built the base, built the ECO on
-that base, and ended SIGNOFF PASS for both (28 checks for the base, 29 for
-the ECO). Its own routed check failed on both revisions because of a fault
-in the check, mended in commit d1a6145 and passed since on the same layouts
-(``runs/r25_release.rst``). The hand-off views of both revisions are built
-on r24's build, whose layouts equal r25's bit for bit, and pass their check
-(``make handoff``).
+Both revisions are signed off and form release 1.1: ``make signoff`` on a
+clean clone of commit 62899ef (run r27) built the base, built the ECO on
+that base, passed both revisions' own checks and ended SIGNOFF PASS for
+both (28 checks for the base, 29 for the ECO, ``runs/r27_release.rst``).
+Release 1.0 (run r25, commit af22ea4) is replaced by it. The RTL at the head
+of the repository mends five faults at the ports and is laid out again in
+run r28, but it is not released, so the views to integrate are those of
+release 1.1.
 
-Release 1.1 is in preparation and is not signed off. Its base and ECO were
-rebuilt in run r26 (a motion store whose write-back walk keeps its place
-in registers, a flat netlist whose names hold no divider, a smaller east
-region and an ECO of 64 cells on the new base); their sign-off runs in the
-working build had passed every check that they finished, with setup at
-+26.3 ps (base) and +22.1 ps (ECO) and hold at +3.8 ps at FF, when they were
-stopped (``runs/r26_release_candidate.rst``). Until the release run of 1.1,
-the views to integrate are those of release 1.0.
-
-The base of r25 is not r18's: it reads the history fold through one kept
-AND gate so that the ECO can reach it by one pin, and its function and
-cycle behaviour are unchanged (``doc/specification.rst``, section ECO
-readiness). The ECO adds 32 cells, moves none, leaves the clock tree, pins,
-pin order and outline unchanged, and is proved equal to the changed RTL.
+Since release 1.0 the motion store keeps its write-back walk in registers,
+synthesis writes a flat netlist whose names hold no divider, the east region
+is a strip and the ECO adds 64 cells on the new base. The base reads the
+history fold through one kept AND gate so that the ECO can reach it by one
+pin (``doc/specification.rst``, section ECO readiness). The ECO moves no
+cell, leaves the clock tree, pins, pin order and outline unchanged, and is
+proved equal to the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -415,56 +407,57 @@ pin order and outline unchanged, and is proved equal to the changed RTL.
      - Run
      - ECO revision
    * - setup, functional mode
-     - met, +23.3 ps at SS, +102.2 ps at TT, +137.8 ps at FF
-     - r25
-     - met, +23.3 ps at SS, +102.7 ps at TT, +137.0 ps at FF
+     - met, +26.3 ps at SS, +98.8 ps at TT, +135.3 ps at FF
+     - r27
+     - met, +22.1 ps at SS, +99.6 ps at TT, +134.0 ps at FF
    * - hold, both modes
-     - met, +4.2 ps at FF, +13.3 ps at TT, +17.2 ps at SS
-     - r25
-     - met, +4.2 ps at FF, +13.3 ps at TT, +17.2 ps at SS
+     - met, +3.8 ps at FF, +15.0 ps at TT, +23.0 ps at SS
+     - r27
+     - met, +3.8 ps at FF, +15.0 ps at TT, +22.8 ps at SS
    * - other timing checks (clocks, electrical, sdc, constrained,
        exceptions, corners, parasitics)
      - passed
-     - r25
+     - r27
      - passed
    * - equivalence and RTL
-     - passed; the rtl check rests 154 of 57,607 compare points on random
+     - passed; the rtl check rests 158 of 57,661 compare points on random
        cycles
-     - r25
-     - passed; 147 of 57,637 on random cycles
+     - r27
+     - passed; 153 of 57,691 on random cycles
    * - DRC
      - passed on 105 of 522 windows
-     - r25
+     - r27
      - passed on 105 of 522 windows
    * - LVS
      - passed
-     - r25
+     - r27
      - passed
    * - static IR drop
-     - passed, 1.16% on ``VDD``, 1.11% on ``VSS``
-     - r25
-     - passed, 1.16% and 1.11%
+     - passed, 0.89% on ``VDD``, 1.11% on ``VSS``
+     - r27
+     - passed, 0.89% and 1.11%
    * - power (SRAM power an estimate)
-     - 144.0 mW
-     - r25
-     - 144.1 mW
+     - 145.2 mW
+     - r27
+     - 145.2 mW
    * - bench, coverage, mutants
-     - passed, 6 mutant survivors
-     - r25
-     - passed, 5 mutant survivors
+     - passed, 2 mutant survivors
+     - r27
+     - passed, 4 mutant survivors
    * - gate-level bench
      - passed, 12 runs on both netlists
-     - r25
+     - r27
      - passed, 12 runs on both netlists, ``eco_levels`` among them
    * - frozen (clock tree, pins, pin order, outline)
      - not applicable
-     - r25
+     - r27
      - passed, 10 new registers on existing leaves
    * - cells added and moved (at most 150 and 600)
      - not applicable
-     - r25
-     - 32 added, 0 moved, 108 spares used
+     - r27
+     - 64 added, 0 moved, 84 spares used
    * - hand-off views and their check
-     - built and passed (``make handoff``)
-     - r24
-     - built and passed (``make handoff``)
+     - built and read, every figure within 0.82 ps of sign-off's
+       (``make handoff``)
+     - r27
+     - built and read, every figure within 0.47 ps of sign-off's
