@@ -96,6 +96,31 @@ The drc check ran the default draw of 105 windows in each revision and
 passed, with 92,023 markers in the 18 stock classes of the base; the four
 further draws of each revision were not run.
 
+Hand-off views
+--------------
+
+``make handoff`` on the release build built both revisions' views and read
+them as a timer at the top does, against the sign-off reports of the same
+layouts, and passed. Every routed net was annotated, and every figure lay
+within the 3 ps tolerance:
+
+======= ===== ===== ============ ============ ============ ============
+Corner  Mode  Check Base, views  Base, diff   ECO, views   ECO, diff
+======= ===== ===== ============ ============ ============ ============
+SS      func  setup +26.26 ps    0.00         +22.11 ps    0.00
+SS      func  hold  +22.95 ps    0.00         +22.84 ps    0.00
+SS      shift setup +257.59 ps   0.00         +257.59 ps   0.00
+FF      func  setup +134.47 ps   -0.82        +134.47 ps   +0.47
+FF      func  hold  +3.78 ps     0.00         +3.78 ps     0.00
+FF      shift setup +516.30 ps   0.00         +516.30 ps   0.00
+======= ===== ===== ============ ============ ============ ============
+
+``scripts/clock_table.py`` read the clock insertion delays of the
+integration guide from these views: ``clk`` 224 to 307 ps at SS and 136 to
+191 ps at FF in both revisions, ``axi_clk`` 200 to 225 ps at SS and 128 to
+143 ps (ECO 144 ps) at FF. ``make picture`` of the release build gave the
+committed ``doc/layout.png`` byte for byte.
+
 Excerpts
 --------
 
