@@ -9,20 +9,28 @@ README points here, and the items of the project's own checks also stand in
 Release
 -------
 
-* Release 1.1 has no run of ``make signoff`` from a clean checkout yet, and
-  no signed-off layout. r26 ran both revisions' own checks and both whole
-  sign-off runs in the working build, side by side at ``-j 5`` (not the
-  release target's order); every check that they finished passed, but
-  mutants, gatesim and drc had not ended when the session stopped. The
-  release target's new order was tried with stand-in commands only, so its
-  memory peak and wall time are estimates.
-* ``make handoff`` and its reading of the views were not run on r26's
-  layouts, so the release 1.1 views, their reading against sign-off and the
-  clock table of the integration guide wait for the release run.
-* The drc check's further draws: one of the base's (seed 11, 105 windows,
-  passed, no marker outside the stock classes) of the four that each
-  revision needs. A draw took 47 minutes at three jobs beside the other runs
-  (3.6 GB).
+* The RTL at the head of main mends five faults at the ports (r28) and is
+  not released. Its base was laid out again and the ECO made on it in
+  r28, and its own checks and sign-off runs ran in the working build, but
+  no ``make signoff`` from a clean checkout has been run on it. The
+  sign-off runs were stopped unfinished (each after 24 checks, none failed,
+  with gatesim, mutants and drc unfinished).
+* The ECO equivalence link from the routed ECO netlist to the ECO's
+  synthesized netlist got no answer within 30 minutes on r28's ECO, at two
+  and at four threads, with no relation found between the registers. The
+  link from that synthesized netlist to the RTL passed. A try of the routed
+  ECO netlist straight against the RTL (``make eco-equiv-direct``) got no
+  answer either. The sign-off run's equiv
+  check, which compares the same two netlists, and its rtl check passed on
+  that ECO. On release 1.1's ECO (r27) both links passed. The cause was not
+  found.
+* The drc check's further draws: of the four that each revision needs, one
+  of r26's base ran (seed 11, 105 windows, passed, no marker outside the
+  stock classes), none of the ECO's and none of r28's layouts. A draw took
+  47 minutes at three jobs beside other runs (3.6 GB).
+* The release run's memory figure: r27 peaked at 39.8 GiB of 47.2 GiB with
+  r28's runs beside it, so the release run alone was not measured. Its
+  largest process took 14.7 GiB.
 
 ECO revision
 ------------
@@ -38,9 +46,6 @@ ECO revision
   would need four times the spares and tap buffers (about 250 added cells by
   r26's 64, over the limit of 150 unless the taps come from spares), an
   estimate with no layout behind it.
-* The ECO's own checks ran on the ECO before the merge level's tap buffers
-  (r26, 62 cells); on the ECO as kept (64 cells) only the ECO script's
-  timing and the sign-off run's checks up to equiv ran.
 * The gate-level bench on both netlists rests on the sign-off command's
   gatesim check. The project's simulator, run on a routed netlist, stopped on
   outputs changing away from their clock edge (r24), so no project target
@@ -48,8 +53,10 @@ ECO revision
 * The ECO's spare clusters and edit rules were placed and tried on one base
   layout at a time. r26 showed that a new placement of the same RTL can move
   the queue head and the stage-2 registers 130 um apart, which the cluster
-  rule of r24 did not survive; the rule of r26 (a cluster halfway, new tap
-  buffers) has been tried on r26's layout only.
+  rule of r24 did not survive. The rule of r26 (a cluster halfway, new tap
+  buffers) was tried on r26's layout and on r28's, where the region test's
+  gates at ``s_posavail`` had to become new cells beside their registers
+  (the ECO script's setup went from -6.3 to +1.8 ps).
 
 Timing and floorplan
 --------------------
@@ -59,21 +66,44 @@ Timing and floorplan
   changes made for it and the cause of the remaining paths stand in the row
   ``placed_setup_slack`` of ``signoff/pending``. The placed figure swings
   widely with changes that touch none of its paths (-35.7 to -157.5 ps in
-  r26's builds), so one run's figure is no stable measure.
-* Hold at sign-off is the thinnest margin of both revisions: +3.8 ps at FF in
-  functional mode (r26; r25 read +4.2 ps).
+  r26's builds), so one run's figure is no stable measure. r28's placement
+  of the mended RTL reads -53.9 ps, -1.39 ns over 135 endpoints, led by
+  ``mo_ready`` into the motion store's room register.
+* r28's routed base has little setup margin: +0.9 ps at the flow's routed
+  timing (r26 +21.6 ps), and its ECO +1.8 ps at the ECO script's timing.
+* Hold at sign-off is the thinnest margin of both revisions of release 1.1:
+  +3.8 ps at FF in functional mode (r27; r25 read +4.2 ps).
 * The design has 22 macros against the plan's 40, because it is built at one
   context (r05).
 * The starting utilization is 64.31% against the outline's 62% +-2, because
   the base netlist grew 1.2% since the outline was fixed at RTL freeze
-  (r26; r24 read 63.89%). The outline is locked, so the row
+  (r26 and r27; r24 read 63.89%). The outline is locked, so the row
   ``start_utilization`` of ``signoff/pending`` holds it.
-* The global route of r26 overflows 285 tracks (r24 174) before detailed
-  routing, which ends clean.
+* The global route of r26 overflows 285 tracks (r24 174, r28 116) before
+  detailed routing, which ends clean.
 
 Verification
 ------------
 
+* Four contexts give 1.9698 CUs a cycle on the rate run of ``make
+  bench-contexts`` against the two that requirement 1 asks for (CTUs of
+  1,039.6 to 1,039.8 cycles a context, r28). One and two contexts meet
+  their figures. The cause and the changes tried stand in the row
+  ``contexts_rate_4`` of ``signoff/pending``. The rate run has the temporal
+  MVP off, because a collocated field of 160 CTUs would not fit the bench's
+  memory window.
+* The row-0 interlock counts two last-row announcements of one cycle
+  separately by its structure, but no stream run so far had two in one
+  cycle.
+* A collocated slot is held against reads from the claim of its CTU's
+  descriptor. Descriptors still queued in the motion store before the claim
+  are not compared, which is safe because a context reads only slots that it
+  wrote in an earlier picture and applies a new picture only after its
+  descriptors are claimed (Orford specification, section Temporal field).
+* After a core reset alone, a write beat loaded in the first three
+  ``axi_clk`` edges keeps its data until ``axi_wready``. The bench allows
+  such a beat 8 ``axi_clk`` cycles, which a fabric that holds ``axi_wready``
+  low for more than about five cycles could exceed; no seed has.
 * The final motion's loop proof rests on hand-written refinement maps and
   invariants (``MODULE.map`` beside each link's golden side, r20). They are
   proved with the ports, never assumed. The motion store's link (r26) also

@@ -389,6 +389,10 @@ windows, while each extra job adds a simulation and a DRC window to the
 memory peak, so more jobs would gain little. The release run should thus
 take about 10 minutes for the layouts, 52 for the own checks (the ECO's, r25)
 and 70 to 85 for each sign-off run, or about 3.5 to 4 hours in all.
+Release 1.1's run (r27), the first in this order, took 6 minutes for the
+layouts, 28 for the own checks and 87 for each sign-off run, 3 h 28 min in
+all, with other runs beside it. Its largest process took 14.7 GiB, and the
+machine's peak of 39.8 GiB included those other runs.
 The wall limits make every part end, so a hung part costs at most 3 hours.
 
 Results

@@ -57,6 +57,15 @@ r26b   16036a7    placement    -62.5      -0.48        -10.9     n/a        n/a 
 r26c   dca84bb    placement    -62.6      -0.49        -10.8     n/a        n/a   79,408       r26_release_candidate.rst
 r26d   dca84bb    routed       +21.6      0            +4.7      285 trk    0     79,408       r26_release_candidate.rst
 r26e   8e59473    ECO routed   +5.8       0            +4.7      n/a        0     +64 cells    r26_release_candidate.rst
+r27a   62899ef    sign-off     +26.3      0            +3.8      n/a        0     79,386       r27_release.rst
+r27b   62899ef    ECO sign-off +22.1      0            +3.8      n/a        0     +64 cells    r27_release.rst
+r28a   d9da4bb    placement    -53.9      -1.39        -16.0     n/a        n/a   78,715       r28_port_defects.rst
+r28b   d9da4bb    routed       +0.9       0            +5.0      116 trk    0     78,715       r28_port_defects.rst
+r28c   0a350d7    ECO routed   +1.8       0            +5.0      n/a        0     +72 cells    r28_port_defects.rst
+r28d   d9da4bb    sign-off,    +9.7       0            +5.3      n/a        n/a   78,715       r28_port_defects.rst
+                  stopped
+r28e   0a350d7    ECO sign-off +10.9      0            +5.3      n/a        n/a   +72 cells    r28_port_defects.rst
+                  stopped
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -110,5 +119,11 @@ build: r26a the edge walk registers' first form alone, which also kept
 floorplan's own repair, before the kept point was marked ahead of it), r26b
 and r26c the placed base of the flow as kept, r26d its routed report and
 r26e the ECO script's timing of the ECO on it. The sign-off runs of r26
-stand in its record; release 1.1 has no ``make signoff`` from a clean
-checkout yet.
+stand in its record.
+
+r27 is the release run of 1.1, ``make signoff`` on a clean clone: r27a and
+r27b are the two sign-off runs. The r28 rows are the base laid out again
+from the RTL that mends the port defects, in the working copy's build: r28a
+the placed base, r28b the flow's routed report, r28c the ECO script's
+timing of the ECO on it, and r28d and r28e the two sign-off runs, stopped
+before their verdicts with every finished check passed.

@@ -1,5 +1,5 @@
 r27: make signoff of release 1.1 from a clean checkout
-=====================================================
+======================================================
 
 ``make signoff`` ran on a clean clone of commit 62899ef, with its build
 folder linked to an empty folder under /var/cache, from 01:08 to 04:36 UTC
