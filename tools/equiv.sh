@@ -13,6 +13,9 @@ done
 root=$(pwd -P)
 
 threads=${EQUIV_THREADS:-8}
+# free: registers may be merged, copied or moved (mode reset); paired: register by register from
+# the first cycle (eqcheck's strict claim), for two netlists whose registers carry the same names
+registers=${EQUIV_REGISTERS:-free}
 wall=${EQUIV_WALL_S:-1800}
 lib_dir=${EQUIV_LIB_DIR:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 libs=()
@@ -57,6 +60,19 @@ done
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 lib_list="[${lib_list%, }]"
+case $registers in
+  free)
+    claim="mode: reset
+reset: {core_rst_n: 0, axi_rst_n: 0}
+reset_cycles: 20
+unset_registers: chosen_after_reset
+golden_x: dont_care" ;;
+  paired)
+    claim="registers: paired" ;;
+  *)
+    echo "equivalence: FAIL, EQUIV_REGISTERS is $registers, not free or paired"
+    exit 1 ;;
+esac
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -64,11 +80,7 @@ input_paths:
 verilog_design1_top: 'orford'
 verilog_design2_top: 'orford'
 liberty_files: $lib_list
-mode: reset
-reset: {core_rst_n: 0, axi_rst_n: 0}
-reset_cycles: 20
-unset_registers: chosen_after_reset
-golden_x: dont_care
+$claim
 coarse_cells: true
 clock: ['clk', 'axi_clk']
 control_rule: off
@@ -90,12 +102,12 @@ where=$work
 grep -o 'Verdict: .*' eqcheck.log | tail -1 | cut -c1-160 || true
 case $status:$verdict in
   0:EQUIVALENT)
-    echo "equivalence: PASS, netlist equal to the RTL ($where)"
+    echo "equivalence: PASS, netlist equal to the reference, registers $registers ($where)"
     exit 0 ;;
   0:*)
     echo "equivalence: FAIL, eqcheck ended 0 without an EQUIVALENT report ($where)" ;;
   1:*)
-    echo "equivalence: FAIL, the netlist differs from the RTL ($where)" ;;
+    echo "equivalence: FAIL, the netlist differs from the reference ($where)" ;;
   2:*)
     echo "equivalence: FAIL, no answer within the ${wall} s budget, which counts as a failure ($where)" ;;
   124:* | 137:*)

@@ -4,6 +4,7 @@ SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 EQUIV_THREADS ?= $(PNR_THREADS)
 EQUIV_WALL_S ?= 1800
+EQUIV_REGISTERS ?= free
 SIM_THREADS ?= 4
 
 # $(call synthesize,FILE_LIST,SDC,NETLIST,REPORT_DIR)
@@ -23,7 +24,7 @@ four_state_sim = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-
 gate_sim = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
 # $(call prove_equal,NETLIST,WORK_DIR,FILE_LIST,HINTS_DIRS), scan_en held low, hint folders joined by colons
-prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(1) $(2) $(3) $(4)
+prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_REGISTERS=$(EQUIV_REGISTERS) tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # $(call synthesize_patch,TOP,SOURCE,SDC,NETLIST), a small combinational patch in the slow LVT cells,
 # with the weak xp cells left out because the patch drives wires across the block
