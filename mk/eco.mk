@@ -102,6 +102,9 @@ ECO_EQUIV_NETLIST_HINTS ?= $(ECO_DIR)/synth/reports/stages
 
 eco-equiv: eco-equiv-netlists eco-equiv-synth
 
+# Both netlists carry the resynthesis's register names, so this link compares them register by
+# register
+eco-equiv-netlists: EQUIV_REGISTERS = paired
 eco-equiv-netlists: $(ECO_DIR)/eco_final.v $(ECO_DIR)/synth/orford.v
 	mkdir -p $(ECO_EQUIV_DIR)/netlists
 	realpath $(ECO_DIR)/synth/orford.v > $(ECO_EQUIV_DIR)/netlists/files.f
