@@ -281,6 +281,12 @@ Target                          Golden and candidate                    Hints
 ``make eco-equiv-direct``       changed RTL, ECO netlist                both syntheses' stages
 =============================== ======================================= ============================
 
+The first link compares registers pair by pair from the first cycle, since
+both netlists carry the resynthesis's register names. The other two let registers be merged or moved
+and compare after the reset, as ``make equiv`` does. The first link failed
+(exit 1) on a copy of r28's ECO netlist with one AND2 gate turned into an
+OR2.
+
 ``make eco-equiv`` runs the first two. ``make eco-kept-modules`` checks that
 the temporal scaler and the window's dividers, which synthesis builds alone,
 are the same in the base netlist and the resynthesis: every cell under their
