@@ -1,8 +1,8 @@
 diff --git a/rtl/orford_context.sv b/rtl/orford_context.sv
-index e91fba5..af418f2 100644
+index fcaa071..b5b1f69 100644
 --- a/rtl/orford_context.sv
 +++ b/rtl/orford_context.sv
-@@ -64,6 +64,7 @@ module orford_context
+@@ -72,6 +72,7 @@ module orford_context
    logic                   col_from_l0;
    logic                   tmvp_enable;
    logic [2:0]             max_merge;
@@ -10,7 +10,7 @@ index e91fba5..af418f2 100644
    logic [27:0]            cur_base;
    logic [27:0]            col_base;
    logic [1:0][14:0][15:0] poc16;
-@@ -81,6 +82,7 @@ module orford_context
+@@ -89,6 +90,7 @@ module orford_context
    logic            s_busy;
    logic            s_exit;
    cu_info_t        s_info;
@@ -18,7 +18,7 @@ index e91fba5..af418f2 100644
    logic [4:0]      s_posavail;
    logic [4:0][2:0] s_source;
    logic [4:0][2:0] s_tag;
-@@ -123,6 +125,7 @@ module orford_context
+@@ -134,6 +136,7 @@ module orford_context
  
    // flight and scaling stages
    typedef struct packed {
@@ -26,7 +26,7 @@ index e91fba5..af418f2 100644
      cu_info_t        info;
      logic [4:0]      posavail;
      logic [4:0][2:0] source;
-@@ -196,6 +199,7 @@ module orford_context
+@@ -207,6 +210,7 @@ module orford_context
      .col_from_l0(col_from_l0),
      .tmvp_enable(tmvp_enable),
      .max_merge(max_merge),
@@ -34,7 +34,7 @@ index e91fba5..af418f2 100644
      .cur_base(cur_base),
      .col_base(col_base),
      .poc16(poc16),
-@@ -240,6 +244,7 @@ module orford_context
+@@ -252,6 +256,7 @@ module orford_context
      .height_ctus(height_ctus),
      .tmvp_enable(tmvp_enable),
      .col_base(col_base),
@@ -42,7 +42,7 @@ index e91fba5..af418f2 100644
      .entry_valid(entry_valid),
      .entry_parity(entry_parity),
      .entry_edges_done(entry_edges_done),
-@@ -275,6 +280,7 @@ module orford_context
+@@ -287,6 +292,7 @@ module orford_context
      .wave_in_picture(wave_in_picture),
      .out_valid(s_exit),
      .out_info(s_info),
@@ -50,7 +50,7 @@ index e91fba5..af418f2 100644
      .out_posavail(s_posavail),
      .out_source(s_source),
      .out_tag(s_tag),
-@@ -373,6 +379,7 @@ module orford_context
+@@ -394,6 +400,7 @@ module orford_context
    endfunction
  
    always_comb begin
@@ -58,7 +58,7 @@ index e91fba5..af418f2 100644
      s_cu.info = s_info;
      s_cu.posavail = s_posavail;
      s_cu.source = s_source;
-@@ -529,6 +536,7 @@ module orford_context
+@@ -568,6 +575,7 @@ module orford_context
      .in_valid(t2_valid | present_t1 | present_g),
      .in_ready(fm_in_ready),
      .in_info(fm_cu.info),
@@ -153,18 +153,18 @@ index a3b38dc..5d42cf5 100644
        l2_record <= picked[0];
        l2_first <= picked[1];
 diff --git a/rtl/orford_neighbor_fetch.sv b/rtl/orford_neighbor_fetch.sv
-index ebc78ca..b579a0f 100644
+index 1499bbe..7f0f038 100644
 --- a/rtl/orford_neighbor_fetch.sv
 +++ b/rtl/orford_neighbor_fetch.sv
-@@ -22,6 +22,7 @@ module orford_neighbor_fetch
+@@ -23,6 +23,7 @@ module orford_neighbor_fetch
    input  logic [6:0]            height_ctus,
    input  logic                  tmvp_enable,
    input  logic [27:0]           col_base,
 +  input  logic [2:0]            merge_level,
  
    // cu table
-   input  logic [7:0]            entry_valid,
-@@ -69,6 +70,7 @@ module orford_neighbor_fetch
+   input  logic [(1<<ENTRY_BITS)-1:0]       entry_valid,
+@@ -70,6 +71,7 @@ module orford_neighbor_fetch
    // to the next stage
    output logic                  out_valid,
    output cu_info_t              out_info,
@@ -172,7 +172,7 @@ index ebc78ca..b579a0f 100644
    output logic [4:0]            out_posavail,
    output logic [4:0][2:0]       out_source,
    output logic [4:0][2:0]       out_tag,
-@@ -140,6 +142,7 @@ module orford_neighbor_fetch
+@@ -144,6 +146,7 @@ module orford_neighbor_fetch
    // decoded when the cu is taken from the queue
    logic [5:0]      s_yh;
    logic [4:0]      s_posavail;
@@ -180,7 +180,7 @@ index ebc78ca..b579a0f 100644
    logic [4:0]      s_store_type;
    logic [4:0][1:0] s_bank;
    logic [4:0][7:0] s_addr;
-@@ -521,6 +524,38 @@ module orford_neighbor_fetch
+@@ -526,6 +529,38 @@ module orford_neighbor_fetch
      end
    end
  
@@ -219,7 +219,7 @@ index ebc78ca..b579a0f 100644
    // where each neighbour is read
    always_comb begin
      n_sx[SLOT_A0] = in_x4 - 5'd1;
-@@ -630,7 +665,8 @@ module orford_neighbor_fetch
+@@ -635,7 +670,8 @@ module orford_neighbor_fetch
    always_ff @(posedge clk) begin
      if (accept) begin
        s_yh <= in_yh;

@@ -56,6 +56,12 @@ module orford_context
   output logic                  wave_out_last
 );
 
+  // above two contexts the cu table has sixteen entries, so that the write-back can fall behind
+  // while the temporal writer reads this context's banks 0 and 2 for a quarter burst
+  localparam int ENTRY_BITS = NUM_CONTEXTS > 2 ? 4 : 3;
+  localparam int ENTRIES = 1 << ENTRY_BITS;
+  localparam bit OWN_RECORDS = ENTRY_BITS > 3;
+
   // configuration
   logic                   config_apply;
   logic [10:0]            first_ctu_addr;
@@ -86,6 +92,9 @@ module orford_context
   logic [4:0]      s_posavail;
   logic [4:0][2:0] s_source;
   logic [4:0][2:0] s_tag;
+  logic [4:0][ENTRY_BITS-1:0] s_entry;
+  logic [4:0][ENTRY_BITS-1:0] kept_entry;
+  logic [4:0][87:0] kept_record;
   logic [4:0][1:0] s_arrive;
   logic [4:0]      s_lb;
   logic [4:0][1:0] s_bank;
@@ -99,16 +108,16 @@ module orford_context
   logic            alloc_last_row;
   logic [5:0]      alloc_ctu_col;
   logic [10:0]     alloc_ctu_addr;
-  logic [2:0]      alloc_tag;
-  logic            table_full;
-  logic [7:0]      entry_valid;
-  logic [7:0]      entry_parity;
-  logic [7:0]      entry_edges_done;
-  logic [7:0][4:0] entry_x4;
-  logic [7:0][4:0] entry_y4;
-  logic [7:0][2:0] entry_log2w;
-  logic [7:0][2:0] entry_log2h;
-  logic [3:0]      fm_unretired;
+  logic [ENTRY_BITS-1:0]   alloc_tag;
+  logic                    table_full;
+  logic [ENTRIES-1:0]      entry_valid;
+  logic [ENTRIES-1:0]      entry_parity;
+  logic [ENTRIES-1:0]      entry_edges_done;
+  logic [ENTRIES-1:0][4:0] entry_x4;
+  logic [ENTRIES-1:0][4:0] entry_y4;
+  logic [ENTRIES-1:0][2:0] entry_log2w;
+  logic [ENTRIES-1:0][2:0] entry_log2h;
+  logic [ENTRY_BITS:0]     fm_unretired;
   logic            loop_room;
   logic            store_idle;
 
@@ -225,7 +234,8 @@ module orford_context
   // stage 2
   orford_neighbor_fetch #(
     .CONTEXT_ID(CONTEXT_ID),
-    .NUM_CONTEXTS(NUM_CONTEXTS)
+    .NUM_CONTEXTS(NUM_CONTEXTS),
+    .ENTRY_BITS(ENTRY_BITS)
   ) u_neighbor_fetch (
     .clk(clk),
     .rst_n(rst_n),
@@ -280,6 +290,7 @@ module orford_context
     .out_posavail(s_posavail),
     .out_source(s_source),
     .out_tag(s_tag),
+    .out_entry(s_entry),
     .out_arrive(s_arrive),
     .out_lb(s_lb),
     .out_bank(s_bank),
@@ -290,7 +301,8 @@ module orford_context
 
   orford_motion_store #(
     .TWR_PAIRS(NUM_CONTEXTS > 2),
-    .EARLY_QUARTERS(NUM_CONTEXTS > 1)
+    .EARLY_QUARTERS(NUM_CONTEXTS > 1),
+    .ENTRY_BITS(ENTRY_BITS)
   ) u_motion_store (
     .clk(clk),
     .rst_n(rst_n),
@@ -321,6 +333,8 @@ module orford_context
     .recent_valid(recent_valid),
     .recent_tag(recent_tag),
     .recent_record(recent_record),
+    .kept_entry(kept_entry),
+    .kept_record(kept_record),
     .read_ce(store_read_ce),
     .read_addr(store_read_addr),
     .read_data(store_rdata),
@@ -417,6 +431,9 @@ module orford_context
         SOURCE_CORNER: t1_in_record[i] = corner;
         default: t1_in_record[i] = '0;
       endcase
+      if (OWN_RECORDS && g_cu.source[i] == SOURCE_KEPT) begin
+        t1_in_record[i] = kept_record[i];
+      end
     end
     for (int c = 0; c < 2; c++) begin
       t1_in_col[c] = !g_cu.col_read[c] ? 112'd0 : g_cu.col_arrive[c] == 2'd2 ? win_rdata[g_cu.col_bank[c]] : early_col[c];
@@ -477,6 +494,21 @@ module orford_context
       t2_cu <= t1_cu;
       t2_record <= t1_record;
     end
+  end
+
+  // a kept record is taken from the store when the cu reaches the gather stage
+  if (OWN_RECORDS) begin : g_kept
+    logic [4:0][ENTRY_BITS-1:0] f_entry;
+    logic [4:0][ENTRY_BITS-1:0] g_entry;
+
+    always_ff @(posedge clk) begin
+      f_entry <= s_entry;
+      g_entry <= f_entry;
+    end
+
+    assign kept_entry = g_entry;
+  end else begin : g_read
+    assign kept_entry = '0;
   end
 
   // above-left of a cu on the ctu's top row: the B1 record of the previous such cu

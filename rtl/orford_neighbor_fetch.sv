@@ -2,7 +2,8 @@ module orford_neighbor_fetch
   import orford_pkg::*;
 #(
   parameter int CONTEXT_ID = 0,
-  parameter int NUM_CONTEXTS = 4
+  parameter int NUM_CONTEXTS = 4,
+  parameter int ENTRY_BITS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -24,14 +25,14 @@ module orford_neighbor_fetch
   input  logic [27:0]           col_base,
 
   // cu table
-  input  logic [7:0]            entry_valid,
-  input  logic [7:0]            entry_parity,
-  input  logic [7:0]            entry_edges_done,
-  input  logic [7:0][4:0]       entry_x4,
-  input  logic [7:0][4:0]       entry_y4,
-  input  logic [7:0][2:0]       entry_log2w,
-  input  logic [7:0][2:0]       entry_log2h,
-  input  logic [2:0]            alloc_tag,
+  input  logic [(1<<ENTRY_BITS)-1:0]       entry_valid,
+  input  logic [(1<<ENTRY_BITS)-1:0]       entry_parity,
+  input  logic [(1<<ENTRY_BITS)-1:0]       entry_edges_done,
+  input  logic [(1<<ENTRY_BITS)-1:0][4:0]  entry_x4,
+  input  logic [(1<<ENTRY_BITS)-1:0][4:0]  entry_y4,
+  input  logic [(1<<ENTRY_BITS)-1:0][2:0]  entry_log2w,
+  input  logic [(1<<ENTRY_BITS)-1:0][2:0]  entry_log2h,
+  input  logic [ENTRY_BITS-1:0]            alloc_tag,
   output logic                  alloc,
   output logic                  alloc_last_of_ctu,
   output logic                  alloc_last_row,
@@ -72,6 +73,7 @@ module orford_neighbor_fetch
   output logic [4:0]            out_posavail,
   output logic [4:0][2:0]       out_source,
   output logic [4:0][2:0]       out_tag,
+  output logic [4:0][ENTRY_BITS-1:0] out_entry,
   output logic [4:0][1:0]       out_arrive,
   output logic [4:0]            out_lb,
   output logic [4:0][1:0]       out_bank,
@@ -81,6 +83,8 @@ module orford_neighbor_fetch
 );
 
   localparam int N = NUM_CONTEXTS;
+  localparam int ENTRIES = 1 << ENTRY_BITS;
+  localparam bit OWN_RECORDS = ENTRY_BITS > 3;
 
   logic         s_valid;
   logic [127:0] s_item;
@@ -143,12 +147,12 @@ module orford_neighbor_fetch
   logic [4:0]      s_store_type;
   logic [4:0][1:0] s_bank;
   logic [4:0][7:0] s_addr;
-  logic [4:0][7:0] s_match;
-  logic [7:0]      recent;
-  logic [7:0]      s_same_parity;
+  logic [4:0][ENTRIES-1:0] s_match;
+  logic [ENTRIES-1:0]      recent;
+  logic [ENTRIES-1:0]      s_same_parity;
   logic [4:0][4:0] s_same_bank;
   logic [4:0][3:0] s_bank_hot;
-  logic [7:0]      s_alloc_hot;
+  logic [ENTRIES-1:0]      s_alloc_hot;
   logic [1:0]      s_lb_read;
   logic [1:0][10:0] s_lb_addr;
   logic            s_column_data;
@@ -167,6 +171,7 @@ module orford_neighbor_fetch
   logic [4:0]      is_lb;
   logic [4:0][2:0] live_source;
   logic [4:0][2:0] live_tag;
+  logic [4:0][ENTRY_BITS-1:0] live_entry;
   logic [4:0][2:0] held_source;
   logic [4:0][2:0] held_tag;
   logic [4:0][2:0] source;
@@ -497,9 +502,9 @@ module orford_neighbor_fetch
   logic [4:0]      n_want_previous;
   logic [4:0][1:0] n_bank;
   logic [4:0][7:0] n_addr;
-  logic [4:0][7:0] n_match;
-  logic [2:0]      n_alloc_tag;
-  logic [7:0]      n_same_parity;
+  logic [4:0][ENTRIES-1:0] n_match;
+  logic [ENTRY_BITS-1:0]   n_alloc_tag;
+  logic [ENTRIES-1:0]      n_same_parity;
 
   always_comb begin
     n_posavail[SLOT_A1] = in_x4 == '0 ? n_left_ok : 1'b1;
@@ -555,10 +560,10 @@ module orford_neighbor_fetch
 
   // cu table entries that cover each neighbour; the entry written by the cu leaving now is
   // matched against that cu. validity is applied in stage 2, as entries only retire meanwhile
-  assign n_alloc_tag = exit_now ? alloc_tag + 3'd1 : alloc_tag;
+  assign n_alloc_tag = exit_now ? alloc_tag + ENTRY_BITS'(1) : alloc_tag;
 
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       n_same_parity[e] = entry_parity[e] == n_parity;
     end
     if (exit_now) begin
@@ -567,11 +572,11 @@ module orford_neighbor_fetch
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_decode
-    logic [7:0] table_match;
-    logic       leaving_match;
+    logic [ENTRIES-1:0] table_match;
+    logic               leaving_match;
 
     always_comb begin
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         table_match[e] = entry_parity[e] == (n_parity ^ n_want_previous[i])
                          && covers(n_sx[i], n_sy[i], entry_x4[e], entry_y4[e], entry_log2w[e], entry_log2h[e]);
       end
@@ -635,7 +640,7 @@ module orford_neighbor_fetch
       s_bank <= n_bank;
       s_addr <= n_addr;
       s_same_parity <= n_same_parity;
-      s_alloc_hot <= 8'd1 << n_alloc_tag;
+      s_alloc_hot <= ENTRIES'(1) << n_alloc_tag;
       for (int i = 0; i < 5; i++) begin
         s_match[i] <= n_match[i];
         for (int j = 0; j < 5; j++) begin
@@ -745,19 +750,20 @@ module orford_neighbor_fetch
   // an entry among the newest records is forwarded from the loop. the allocation pointer moves
   // only when a cu leaves, so the set is kept in a register that follows it
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (!rst_n) begin
-        recent[e] <= (3'(3'd0 - 3'(e)) <= 3'(RECENT_RECORDS));
+        recent[e] <= (ENTRY_BITS'(ENTRY_BITS'(1'b0) - ENTRY_BITS'(e)) <= ENTRY_BITS'(RECENT_RECORDS));
       end else if (exit_now) begin
-        recent[e] <= (3'(alloc_tag + 3'd1 - 3'(e)) <= 3'(RECENT_RECORDS));
+        recent[e] <= (ENTRY_BITS'(alloc_tag + ENTRY_BITS'(1) - ENTRY_BITS'(e)) <= ENTRY_BITS'(RECENT_RECORDS));
       end
     end
   end
 
-  // store neighbours still in the cu table are forwarded when recent, else read once written
+  // store neighbours still in the cu table are forwarded when recent, else read once written,
+  // or taken from the store's kept record where the store keeps one
   for (genvar i = 0; i < 5; i++) begin : g_slot
-    logic [7:0] match;
-    logic [2:0] match_tag;
+    logic [ENTRIES-1:0]    match;
+    logic [ENTRY_BITS-1:0] match_tag;
     logic       matched;
     logic       pending;
     logic       written;
@@ -771,22 +777,25 @@ module orford_neighbor_fetch
 
     always_comb begin
       match_tag = '0;
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (match[e]) begin
-          match_tag = 3'(e);
+          match_tag = ENTRY_BITS'(e);
         end
       end
     end
 
     always_comb begin
       live_source[i] = SOURCE_NONE;
-      live_tag[i] = match_tag;
+      live_tag[i] = 3'(match_tag);
+      live_entry[i] = match_tag;
       if (s_posavail[i]) begin
         if (s_store_type[i]) begin
-          if (!matched || written) begin
+          if (!matched || (written && !OWN_RECORDS)) begin
             live_source[i] = SOURCE_READ;
           end else if (pending) begin
             live_source[i] = SOURCE_PENDING;
+          end else if (OWN_RECORDS) begin
+            live_source[i] = SOURCE_KEPT;
           end
         end else if (is_lb[i]) begin
           live_source[i] = SOURCE_READ;
@@ -798,14 +807,30 @@ module orford_neighbor_fetch
       end
     end
 
-    assign hold[i] = s_posavail[i] && s_store_type[i] && waiting;
-    assign live_read[i] = s_posavail[i] && s_store_type[i] && (!matched || written);
+    assign hold[i] = s_posavail[i] && s_store_type[i] && waiting && !OWN_RECORDS;
+    assign live_read[i] = s_posavail[i] && s_store_type[i] && (!matched || (written && !OWN_RECORDS));
   end
 
   // the cu table may change while a cu is in its later rounds, so those rounds keep the choices
   // made in the first
   assign source = first_round ? live_source : held_source;
   assign tag = first_round ? live_tag : held_tag;
+
+  // the older entries of a deeper table have finished their loop, so the entry travels with the
+  // cu and the record is taken from the store at the gather stage
+  if (OWN_RECORDS) begin : g_kept
+    logic [4:0][ENTRY_BITS-1:0] held_entry;
+
+    always_ff @(posedge clk) begin
+      if (first_round) begin
+        held_entry <= live_entry;
+      end
+    end
+
+    assign out_entry = first_round ? live_entry : held_entry;
+  end else begin : g_read
+    assign out_entry = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (first_round) begin
@@ -870,7 +895,7 @@ module orford_neighbor_fetch
 
   always_comb begin
     parity_ok = 1'b1;
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (first && entry_valid[e] && s_same_parity[e]) begin
         parity_ok = 1'b0;
       end
@@ -975,7 +1000,7 @@ module orford_neighbor_fetch
     out_info.y4 = y4;
     out_info.log2w = log2w;
     out_info.log2h = log2h;
-    out_info.tag = alloc_tag;
+    out_info.tag = 3'(alloc_tag);
     out_info.clear_history = first && ctu_clear;
     out_info.parity = parity;
     out_info.temporal = s_temporal;

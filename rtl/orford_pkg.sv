@@ -225,6 +225,7 @@ package orford_pkg;
   localparam logic [2:0] SOURCE_PENDING = 3'd2;
   localparam logic [2:0] SOURCE_DATA = 3'd3;
   localparam logic [2:0] SOURCE_CORNER = 3'd4;
+  localparam logic [2:0] SOURCE_KEPT = 3'd5;
 
   // spatial slots
   localparam int SLOT_A0 = 0;

@@ -2,7 +2,8 @@ module orford_motion_store
   import orford_pkg::*;
 #(
   parameter bit TWR_PAIRS = 1'b0,
-  parameter bit EARLY_QUARTERS = 1'b0
+  parameter bit EARLY_QUARTERS = 1'b0,
+  parameter int ENTRY_BITS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,17 +19,17 @@ module orford_motion_store
   input  logic                  alloc_last_row,
   input  logic [5:0]            alloc_ctu_col,
   input  logic [10:0]           alloc_ctu_addr,
-  output logic [2:0]            alloc_tag,
-  output logic                  table_full,
+  output logic [ENTRY_BITS-1:0]            alloc_tag,
+  output logic                             table_full,
 
-  output logic [7:0]            entry_valid,
-  output logic [7:0]            entry_parity,
-  output logic [7:0]            entry_edges_done,
-  output logic [7:0][4:0]       entry_x4,
-  output logic [7:0][4:0]       entry_y4,
-  output logic [7:0][2:0]       entry_log2w,
-  output logic [7:0][2:0]       entry_log2h,
-  output logic [3:0]            fm_unretired,
+  output logic [(1<<ENTRY_BITS)-1:0]       entry_valid,
+  output logic [(1<<ENTRY_BITS)-1:0]       entry_parity,
+  output logic [(1<<ENTRY_BITS)-1:0]       entry_edges_done,
+  output logic [(1<<ENTRY_BITS)-1:0][4:0]  entry_x4,
+  output logic [(1<<ENTRY_BITS)-1:0][4:0]  entry_y4,
+  output logic [(1<<ENTRY_BITS)-1:0][2:0]  entry_log2w,
+  output logic [(1<<ENTRY_BITS)-1:0][2:0]  entry_log2h,
+  output logic [ENTRY_BITS:0]              fm_unretired,
   output logic                  loop_room,
   output logic                  idle,
 
@@ -38,6 +39,8 @@ module orford_motion_store
   input  logic [RECENT_RECORDS-1:0]       recent_valid,
   input  logic [RECENT_RECORDS-1:0][2:0]  recent_tag,
   input  logic [RECENT_RECORDS-1:0][87:0] recent_record,
+  input  logic [4:0][ENTRY_BITS-1:0]      kept_entry,
+  output logic [4:0][87:0]                kept_record,
 
   // neighbour reads, ahead of everything else
   input  logic [3:0]            read_ce,
@@ -70,17 +73,22 @@ module orford_motion_store
   output logic                  wave_out_last
 );
 
+  localparam int ENTRIES = 1 << ENTRY_BITS;
+  localparam int UNRETIRED_BITS = ENTRY_BITS + 1;
+  localparam bit OWN_RECORDS = ENTRY_BITS > 3;
+
   localparam logic [1:0] PHASE_EDGE = 2'd0;
   localparam logic [1:0] PHASE_INNER = 2'd1;
   localparam logic [1:0] PHASE_DONE = 2'd2;
 
-  logic [7:0]        fm_done;
-  logic [7:0]        last_of_ctu;
-  logic [7:0]        last_row;
-  logic [7:0][5:0]   ctu_col;
-  logic [7:0][10:0]  ctu_addr;
-  logic [2:0]        head;
-  logic [2:0]        alloc_pointer;
+  logic [ENTRIES-1:0]        fm_done;
+  logic [ENTRY_BITS-1:0]     fm_entry;
+  logic [ENTRIES-1:0]        last_of_ctu;
+  logic [ENTRIES-1:0]        last_row;
+  logic [ENTRIES-1:0][5:0]   ctu_col;
+  logic [ENTRIES-1:0][10:0]  ctu_addr;
+  logic [ENTRY_BITS-1:0]     head;
+  logic [ENTRY_BITS-1:0]     alloc_pointer;
 
   logic [1:0]        phase;
   logic [5:0]        edge_index;
@@ -132,7 +140,7 @@ module orford_motion_store
   logic [87:0]       head_record;
 
   // next entry, written beside a small head
-  logic [2:0]        second;
+  logic [ENTRY_BITS-1:0] second;
   logic              pair;
   logic [87:0]       second_record;
   logic [4:0]        second_x;
@@ -208,7 +216,7 @@ module orford_motion_store
     geometry.two_unit = 4'(log2w) + 4'(log2h) <= 4'd1 && !geometry.bottom_row && !last_of_ctu;
   endfunction
 
-  geometry_t [7:0] entry_geometry;
+  geometry_t [ENTRIES-1:0] entry_geometry;
   geometry_t       head_view;
   geometry_t       second_view;
   geometry_t       alloc_view;
@@ -221,25 +229,25 @@ module orford_motion_store
   // which is harmless because cus finish their loop in table order and that entry has not.
   logic second_finished;
 
-  assign second_finished = entry_valid[head + 3'd1] & fm_done[head + 3'd1];
+  assign second_finished = entry_valid[head + ENTRY_BITS'(1)] & fm_done[head + ENTRY_BITS'(1)];
 
   always_ff @(posedge clk) begin
     if (!head_active || retire) begin
       if (!head_active) begin
         head_view <= entry_geometry[head];
       end else if (pair_retire) begin
-        head_view <= entry_geometry[head + 3'd2];
+        head_view <= entry_geometry[head + ENTRY_BITS'(2)];
       end else begin
-        head_view <= entry_geometry[head + 3'd1];
+        head_view <= entry_geometry[head + ENTRY_BITS'(1)];
       end
     end
     if (!second_finished || retire) begin
       if (!second_finished) begin
-        second_view <= entry_geometry[head + 3'd1];
+        second_view <= entry_geometry[head + ENTRY_BITS'(1)];
       end else if (pair_retire) begin
-        second_view <= entry_geometry[head + 3'd3];
+        second_view <= entry_geometry[head + ENTRY_BITS'(3)];
       end else begin
-        second_view <= entry_geometry[head + 3'd2];
+        second_view <= entry_geometry[head + ENTRY_BITS'(2)];
       end
     end
   end
@@ -260,20 +268,20 @@ module orford_motion_store
         entry_valid[alloc_pointer] <= 1'b1;
         fm_done[alloc_pointer] <= 1'b0;
         entry_edges_done[alloc_pointer] <= 1'b0;
-        alloc_pointer <= alloc_pointer + 3'd1;
+        alloc_pointer <= alloc_pointer + ENTRY_BITS'(1);
       end
       if (fm_write) begin
-        fm_done[fm_tag] <= 1'b1;
+        fm_done[fm_entry] <= 1'b1;
       end
       if (head_active && phase == PHASE_EDGE && group_complete && 7'(edge_index) + 7'd4 >= 7'(edge_length)) begin
         entry_edges_done[head] <= 1'b1;
       end
       if (retire) begin
         entry_valid[head] <= 1'b0;
-        head <= head + 3'd1;
+        head <= head + ENTRY_BITS'(1);
         if (pair_retire) begin
           entry_valid[second] <= 1'b0;
-          head <= head + 3'd2;
+          head <= head + ENTRY_BITS'(2);
         end
       end
     end
@@ -298,15 +306,15 @@ module orford_motion_store
   // start sees a register rather than a sum over the table. fm_write follows mo_ready late in
   // the cycle, so it only picks between the two counts.
   // retire is late as well, so the sums are made from the register alone and retire picks
-  logic [3:0] unretired_kept;
-  logic [3:0] unretired_added;
-  logic [3:0] unretired_less_one;
-  logic [3:0] unretired_less_two;
-  logic [3:0] unretired_more_one;
+  logic [UNRETIRED_BITS-1:0] unretired_kept;
+  logic [UNRETIRED_BITS-1:0] unretired_added;
+  logic [UNRETIRED_BITS-1:0] unretired_less_one;
+  logic [UNRETIRED_BITS-1:0] unretired_less_two;
+  logic [UNRETIRED_BITS-1:0] unretired_more_one;
 
-  assign unretired_less_one = fm_unretired - 4'd1;
-  assign unretired_less_two = fm_unretired - 4'd2;
-  assign unretired_more_one = fm_unretired + 4'd1;
+  assign unretired_less_one = fm_unretired - UNRETIRED_BITS'(1);
+  assign unretired_less_two = fm_unretired - UNRETIRED_BITS'(2);
+  assign unretired_more_one = fm_unretired + UNRETIRED_BITS'(1);
   assign unretired_kept = !retire ? fm_unretired : pair_retire ? unretired_less_two : unretired_less_one;
   assign unretired_added = !retire ? unretired_more_one : pair_retire ? unretired_less_one : fm_unretired;
 
@@ -320,37 +328,83 @@ module orford_motion_store
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (fm_unretired == 4'($countones(entry_valid & fm_done)));
+      assert (fm_unretired == UNRETIRED_BITS'($countones(entry_valid & fm_done)));
       assert (!head_active || head_view == entry_geometry[head]);
       assert (!pair || second_view == entry_geometry[second]);
     end
   end
 
-  assign loop_room = fm_unretired < 4'(RECENT_RECORDS);
+  // a store that keeps its own records never holds the loop
+  assign loop_room = OWN_RECORDS | (fm_unretired < UNRETIRED_BITS'(RECENT_RECORDS));
 
   assign idle = entry_valid == '0 && desc_count == '0 && !wave_pending;
 
-  // record of the head entry, still among the newest records
+  // record of the head entry, still among the newest records, or kept by the store
+  logic [87:0] head_kept;
+  logic [87:0] second_kept;
+
   always_comb begin
     head_record = '0;
     for (int r = 0; r < RECENT_RECORDS; r++) begin
-      if (recent_valid[r] && recent_tag[r] == head) begin
+      if (recent_valid[r] && recent_tag[r] == 3'(head)) begin
         head_record = recent_record[r];
       end
+    end
+    if (OWN_RECORDS) begin
+      head_record = head_kept;
     end
   end
 
   always_comb begin
     second_record = '0;
     for (int r = 0; r < RECENT_RECORDS; r++) begin
-      if (recent_valid[r] && recent_tag[r] == second) begin
+      if (recent_valid[r] && recent_tag[r] == 3'(second)) begin
         second_record = recent_record[r];
       end
     end
+    if (OWN_RECORDS) begin
+      second_record = second_kept;
+    end
+  end
+
+  // a deeper table outlives the newest records, so each entry keeps its record, which the loop's
+  // write shows as the newest record a cycle later
+  if (OWN_RECORDS) begin : g_records
+    logic [ENTRIES-1:0][87:0] entry_record;
+    logic [ENTRY_BITS-1:0]    finish_pointer;
+    logic                     record_due;
+    logic [ENTRY_BITS-1:0]    record_entry;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        finish_pointer <= '0;
+        record_due <= 1'b0;
+      end else begin
+        finish_pointer <= finish_pointer + ENTRY_BITS'(fm_write);
+        record_due <= fm_write;
+      end
+      record_entry <= finish_pointer;
+      if (record_due) begin
+        entry_record[record_entry] <= recent_record[0];
+      end
+    end
+
+    assign fm_entry = finish_pointer;
+
+    for (genvar i = 0; i < 5; i++) begin : g_kept
+      assign kept_record[i] = entry_record[kept_entry[i]];
+    end
+    assign head_kept = record_due && record_entry == head ? recent_record[0] : entry_record[head];
+    assign second_kept = record_due && record_entry == second ? recent_record[0] : entry_record[second];
+  end else begin : g_newest
+    assign fm_entry = fm_tag;
+    assign kept_record = '0;
+    assign head_kept = '0;
+    assign second_kept = '0;
   end
 
   assign head_active = entry_valid[head] & fm_done[head];
-  assign second = head + 3'd1;
+  assign second = head + ENTRY_BITS'(1);
   assign pair = head_active & entry_valid[second] & fm_done[second] & head_view.two_unit & second_view.two_unit;
   assign second_x = second_view.x4;
   assign second_y = second_view.y4;
