@@ -981,8 +981,9 @@ Arbitration and ordering
    * - store, a neighbour read against a CU whose records are not written
      - If the CU is one of the six newest in the CU table, its final record
        is forwarded. Otherwise stage 2 holds until that CU's right column and
-       bottom row are written. A read never returns a stale record of the
-       current CTU.
+       bottom row are written. Above two contexts the older CU's record is
+       taken from the copy that the store keeps, and stage 2 does not hold.
+       A read never returns a stale record of the current CTU.
    * - store bank, several accesses in one cycle
      - Neighbour reads first, then the temporal writer's read, then the
        write-back. A write that loses is made in a later cycle.

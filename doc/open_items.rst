@@ -85,13 +85,15 @@ Timing and floorplan
 Verification
 ------------
 
-* Four contexts give 1.9698 CUs a cycle on the rate run of ``make
-  bench-contexts`` against the two that requirement 1 asks for (CTUs of
-  1,039.6 to 1,039.8 cycles a context, r28). One and two contexts meet
-  their figures. The cause and the changes tried stand in the row
-  ``contexts_rate_4`` of ``signoff/pending``. The rate run has the temporal
-  MVP off, because a collocated field of 160 CTUs would not fit the bench's
-  memory window.
+* Four contexts meet the small-CU rate on the rate run of ``make
+  bench-contexts`` (1.9999 CUs a cycle, r29) with a sixteen-entry CU table,
+  of which that run uses up to 15. A stream whose CUs read banks 0 and 2 of
+  the store more often could fill the table, and the context would then lose
+  cycles again. The rate run has the temporal MVP off, because a collocated
+  field of 160 CTUs would not fit the bench's memory window.
+* Three contexts, which also build the sixteen-entry table, have no run in
+  ``make bench-contexts``; one run of the rate case and four function cases
+  outside it passed (r29).
 * The row-0 interlock counts two last-row announcements of one cycle
   separately by its structure, but no stream run so far had two in one
   cycle.

@@ -270,13 +270,13 @@ cycle count starts with the edge that takes the ``cu_data`` beat.
      - Read data in the wrapper registers.
    * - 6, 7, 8
      - t1, t2, t3
-     - Read data, corner and column registers merged into the CU's five
-       neighbour slots in t1. Temporal scaling in three steps: the collocated
-       record, its list and the reciprocal of td into t1, distScaleFactor
-       into t2, and each MV scaled, rounded and clipped into t3. Neighbours
-       that were pending on a recent CU are resolved from the six newest
-       final records while the CU waits in t3. A CU without a temporal
-       candidate skips t1 and t2 where they are empty ahead of it.
+     - Read data, kept records, corner and column registers merged into the
+       CU's five neighbour slots in t1. Temporal scaling in three steps: the
+       collocated record, its list and the reciprocal of td into t1,
+       distScaleFactor into t2, and each MV scaled, rounded and clipped into
+       t3. Neighbours that were pending on a recent CU are resolved from the
+       six newest final records while the CU waits in t3. A CU without a
+       temporal candidate skips t1 and t2 where they are empty ahead of it.
    * - 9
      - loop L1
      - Forwarding of the previous CU's record, history update, pruning
@@ -375,16 +375,22 @@ same-picture compares and the temporal candidate arrive registered in t3.
 CU table and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A CU that leaves stage 2 takes an entry of an eight-entry CU table, which
-holds its position and size until its records are written. Stage 2 compares
-each store neighbour with the table:
+A CU that leaves stage 2 takes an entry of the CU table, which holds its
+position and size until its records are written. The table has eight entries
+at one and two contexts and sixteen above two contexts (section Write-back).
+Stage 2 compares each store neighbour with the table:
 
 * a neighbour that lies in no table entry is read from the store
 * a neighbour in one of the six newest entries is marked pending and takes
   that CU's final record, either in t3 from the six newest final records or,
   for CU n itself, on the loop
 * a neighbour in an older entry is read once that CU's right column and
-  bottom row are written, and stage 2 holds until then
+  bottom row are written, and stage 2 holds until then. Above two contexts
+  it takes the record that the store keeps for that entry instead, in stage
+  g, and stage 2 neither reads it nor holds.
+
+An older entry has always finished its loop, because at most four CUs lie
+between stage 2 and the end of the loop, three in flight and one in L2.
 
 Pending neighbours cover the case that the store read cannot. For example,
 8x4 CUs at (0,0), (0,4), (8,0), (8,4), (0,8), (0,12) and (8,8) in samples make
@@ -403,6 +409,27 @@ the oldest entry is a CU of two units, the next CU of two units can write in
 the same cycle on the two lanes left free, where their banks allow it. Other
 units are never read, so they are not written. Neighbour reads have the banks
 first, then the temporal writer's reads, then the write-back.
+
+At one and two contexts the write-back takes each CU's record from the six
+newest final records, so the loop starts a CU only while fewer than six
+finished CUs wait to be written back. Above two contexts the store keeps the
+final record of each entry itself, loaded from the newest record one cycle
+after the loop's write, and the loop never waits for the write-back. The
+table's sixteen entries then bound how far the write-back can fall behind.
+
+That size follows from the temporal writer. Above two contexts it reads a
+context's quarter at the pace of the W channel, 64 records in 41 beats at
+0.68 beats a ``clk`` cycle, so for about 60 cycles it takes banks 0 and 2 of
+that store in about half the cycles each. Neighbour reads, which come first,
+use each of these banks in 0.29 of the cycles at the small-CU rate (1.15 reads
+of banks 0 and 2 a CU, counted on the four-context rate run), and the
+write-back needs one unit of bank 0 or 2 for each CU of two units, 0.25 a bank
+and cycle. During the burst the two banks are therefore over-subscribed by
+about 7%, and between bursts they are about half free, which is when the
+write-back catches up. On the four-context rate run up to 12 finished CUs
+wait and up to 15 entries are in use. The deeper table costs about 2,300
+flops a context: eight more entries, the kept records and the entry numbers
+that travel with a CU from stage 2 to stage g.
 
 The walk's place on the edge is held as the oldest entry's distance to the end
 of the edge and to the corner (its edge length and its height less the units
@@ -579,9 +606,10 @@ small-CU rate the temporal writer reads 128 entries of each of these banks per
 CTU of 512 CUs, a quarter of a read per CU. With the seven accesses of the table
 spread evenly, banks 0 and 2 would then be fully used. The margin comes from
 neighbours that are forwarded or unavailable and so are not read, and a
-write-back that falls behind is absorbed by the CU table. The top-left units of
-8x8 units 2i and 2i+1 in z-scan order lie at one address of banks 0 and 2, so
-above two contexts the writer reads both in one cycle when both banks are free.
+write-back that falls behind is absorbed by the CU table, whose size above two
+contexts is derived in section Write-back. The top-left units of 8x8 units 2i
+and 2i+1 in z-scan order lie at one address of banks 0 and 2, so above two
+contexts the writer reads both in one cycle when both banks are free.
 
 Line buffer
 ~~~~~~~~~~~
@@ -1028,8 +1056,9 @@ this state was written at the write itself.
   count plus ``fm_written``, which is a register kept beside the count. The
   loop's start reads a room register that holds the count's compare with
   six, for which ``fm_write`` selects between the compares of the next count
-  and of the next count plus one, a four-bit sum that wraps as the count
-  does.
+  and of the next count plus one, a sum as wide as the count that wraps as
+  the count does. Above two contexts the store keeps its own records, and
+  the loop's start does not wait for room.
 * **History table.** It is updated when the next CU enters the loop, and
   that entry depends only on registers (t3 valid, L2 valid and the count
   above). ``mo_ready`` does not reach it.

@@ -145,9 +145,8 @@ transfer on any port) under a wall limit of ``CONTEXTS_WALL_S`` (120 s). The
 target prints one line a run and fails when any run fails, except a run
 listed in ``signoff/pending`` as ``contexts_NAME_COUNT``, which it reports as
 open. A listed run that passes fails the target, so that its row is removed.
-The four-context rate run is listed (``contexts_rate_4``). From a clean
-build folder it takes about two and a half minutes at ``BENCH_JOBS=2``, most
-of it in the two builds.
+From a clean build folder it takes about two and a half minutes at
+``BENCH_JOBS=2``, most of it in the two builds.
 
 ======== ================================ =========================================================
 Contexts Run                              Checks
