@@ -66,6 +66,7 @@ r28d   d9da4bb    sign-off,    +9.7       0            +5.3      n/a        n/a 
                   stopped
 r28e   0a350d7    ECO sign-off +10.9      0            +5.3      n/a        n/a   +72 cells    r28_port_defects.rst
                   stopped
+r29    f0978f4    synthesis    -200.0     -119.4       n/a       n/a        n/a   78,715       r29_four_context_rate.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -127,3 +128,7 @@ from the RTL that mends the port defects, in the working copy's build: r28a
 the placed base, r28b the flow's routed report, r28c the ECO script's
 timing of the ECO on it, and r28d and r28e the two sign-off runs, stopped
 before their verdicts with every finished check passed.
+
+r29 is the four-context rate mend. Its row is the synthesis at one context,
+whose netlist is byte-identical to that of main at 00f4646; the run itself
+was decided by the bench at four contexts.
