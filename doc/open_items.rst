@@ -89,8 +89,13 @@ Verification
   bench-contexts`` (1.9999 CUs a cycle, r29) with a sixteen-entry CU table,
   of which that run uses up to 15. A stream whose CUs read banks 0 and 2 of
   the store more often could fill the table, and the context would then lose
-  cycles again. The rate run has the temporal MVP off, because a collocated
-  field of 160 CTUs would not fit the bench's memory window.
+  cycles again. Three more streams of the same kind (seeds 11 to 13 of the
+  rate case) give 1.9989 to 1.9995 CUs a cycle, but seed 13 has one CTU of
+  1,032 cycles against the run's 1,029. What those streams still lose (5 to
+  25 cycles a context in the window) follows line-buffer read waits of CUs
+  on a CTU's top row and CUs of two read rounds. The rate run has the
+  temporal MVP off, because a collocated field of 160 CTUs would not fit the
+  bench's memory window.
 * Three contexts, which also build the sixteen-entry table, have no run in
   ``make bench-contexts``; one run of the rate case and four function cases
   outside it passed (r29).

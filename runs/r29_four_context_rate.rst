@@ -94,10 +94,21 @@ Three contexts, which build the sixteen-entry table too, ran once outside
 contexts gave 1.4998 CUs a cycle (CTUs of 1,024.0 to 1,024.3 cycles), and
 ``mixed``, ``directed``, ``scaling`` and ``workload`` passed.
 
+Three more streams of the rate case's kind, made by the case's generator
+with seeds 11, 12 and 13, gave 1.9989, 1.9993 and 1.9995 CUs a cycle at four
+contexts, above the run's limit, but seed 13 fails the run on one CTU of
+1,032 cycles against 1,029. Their table peaks at 15 entries, and the
+cycles that they still lose (5 to 25 a context in the window) follow
+line-buffer read waits of CUs on a CTU's top row and CUs of two read rounds.
+Eight-item intake queues at four contexts moved the long CTU from seed 13 to
+seed 12 (1,031 cycles) and took the committed case to 1.9997, so they were
+not kept.
+
 Not checked
 -----------
 
 Three contexts have no run in ``make bench-contexts``. No design above one
 context was synthesized, so the table's cost at four contexts (about 2,300
 flops a context) is counted from the RTL. The four-context rate run uses 15
-of the 16 entries.
+of the 16 entries. Sign-off's coverage and mutant checks were not run on
+the branch.
