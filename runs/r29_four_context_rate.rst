@@ -88,6 +88,9 @@ the loop's writes come in table order and never in two cycles running,
 failed on a copy whose finish pointer stopped at entry 9. In the rate run
 a context takes 155 to 429 neighbours from kept records, and 112 to 254 in
 ``mixed``.
+The ECO revision (``make eco-rtl``) built at four contexts passed the
+same four ``bench-contexts`` runs with assertions, its rate run at 1.9999
+CUs a cycle.
 
 Three contexts, which build the sixteen-entry table too, ran once outside
 ``make bench-contexts``, with assertions: the rate case made for three
