@@ -96,9 +96,6 @@ Verification
   on a CTU's top row and CUs of two read rounds. The rate run has the
   temporal MVP off, because a collocated field of 160 CTUs would not fit the
   bench's memory window.
-* Three contexts, which also build the sixteen-entry table, have no run in
-  ``make bench-contexts``; one run of the rate case and four function cases
-  outside it passed (r29).
 * The row-0 interlock counts two last-row announcements of one cycle
   separately by its structure, but no stream run so far had two in one
   cycle.

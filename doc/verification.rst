@@ -130,11 +130,11 @@ above, and the edge check in ``reset_core``, ``resets`` and ``stalls``, was
 seen failing on the RTL before the mend of its fault (run r28).
 
 
-Bench at two and four contexts
-------------------------------
+Bench at two to four contexts
+-----------------------------
 
 The design is built at one context, and the sign-off bench runs that build
-only. ``make bench-contexts`` builds the same bench at four and at two
+only. ``make bench-contexts`` builds the same bench at four, three and two
 contexts in ``build/contexts`` and runs the cases that ``model/gen_cases.py``
 writes there for each count (listed in ``tests/cases/README.rst``). The
 sign-off bench may not override the design's parameters, and the simulator's
@@ -145,8 +145,7 @@ transfer on any port) under a wall limit of ``CONTEXTS_WALL_S`` (120 s). The
 target prints one line a run and fails when any run fails, except a run
 listed in ``signoff/pending`` as ``contexts_NAME_COUNT``, which it reports as
 open. A listed run that passes fails the target, so that its row is removed.
-From a clean build folder it takes about two and a half minutes at
-``BENCH_JOBS=2``, most of it in the two builds.
+Most of its time goes into the three builds.
 
 ======== ================================ =========================================================
 Contexts Run                              Checks
@@ -157,9 +156,9 @@ Contexts Run                              Checks
                                           interlock)
 4        ``interlock_stop``               every item and the memory, and that the engine never
                                           stops (Orford interface, section Timing without a bound)
-4 and 2  ``rate``                         every item and the memory, and the small-CU rate below
-4        ``workload``, made for four      every item and the memory (``+test=function``), to show
-         contexts                         the build at work on a stream with the temporal MVP
+4, 3, 2  ``rate``                         every item and the memory, and the small-CU rate below
+4 and 3  ``workload``, made for the       every item and the memory (``+test=function``), to show
+         context count                    the build at work on a stream with the temporal MVP
 ======== ================================ =========================================================
 
 The committed streams are made for one context and cannot run at more,
