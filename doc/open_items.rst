@@ -91,7 +91,9 @@ Verification
   the store more often could fill the table, and the context would then lose
   cycles again. Three more streams of the same kind (seeds 11 to 13 of the
   rate case) give 1.9989 to 1.9995 CUs a cycle, but seed 13 has one CTU of
-  1,032 cycles against the run's 1,029. What those streams still lose (5 to
+  1,032 cycles against the run's 1,029. That stream is run by ``make
+  bench-contexts`` as ``rate_seed13``, a listed miss (row
+  ``contexts_rate_seed13_4`` of ``signoff/pending``). What those streams still lose (5 to
   25 cycles a context in the window) follows line-buffer read waits of CUs
   on a CTU's top row and CUs of two read rounds. The rate run has the
   temporal MVP off, because a collocated field of 160 CTUs would not fit the

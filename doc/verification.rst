@@ -157,6 +157,8 @@ Contexts Run                              Checks
 4        ``interlock_stop``               every item and the memory, and that the engine never
                                           stops (Orford interface, section Timing without a bound)
 4, 3, 2  ``rate``                         every item and the memory, and the small-CU rate below
+4        ``rate_seed13``, the rate case's as ``rate``; a listed miss (one CTU of 1,032 cycles)
+         stream made with seed 13
 4 and 3  ``workload``, made for the       every item and the memory (``+test=function``), to show
          context count                    the build at work on a stream with the temporal MVP
 ======== ================================ =========================================================

@@ -7,6 +7,7 @@ define CONTEXTS_RUNS
 4 interlock_early +test=interlock_early +aw_ready_pct=5 +max_cycles=200000
 4 interlock_stop +test=interlock_stop +max_cycles=200000
 4 rate +test=rate +max_cycles=200000
+4 rate_seed13 +test=rate +case=rate_seed13 +max_cycles=200000
 3 rate +test=rate +max_cycles=150000
 2 rate +test=rate +max_cycles=100000
 4 workload +test=function +case=workload +max_cycles=200000
@@ -15,7 +16,7 @@ endef
 
 # streams written for each context count
 CONTEXTS_COUNTS := 4 3 2
-CONTEXTS_CASES_4 := interlock_early interlock_stop rate workload
+CONTEXTS_CASES_4 := interlock_early interlock_stop rate rate_seed13 workload
 CONTEXTS_CASES_3 := rate workload
 CONTEXTS_CASES_2 := rate
 

@@ -1397,6 +1397,7 @@ CONTEXT_CASES = {
     "interlock_early": (case_interlock_early, 21),
     "interlock_stop": (case_interlock_stop, 22),
     "rate": (case_rate, 23),
+    "rate_seed13": (case_rate, 13),
 }
 
 
