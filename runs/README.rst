@@ -67,6 +67,8 @@ r28d   d9da4bb    sign-off,    +9.7       0            +5.3      n/a        n/a 
 r28e   0a350d7    ECO sign-off +10.9      0            +5.3      n/a        n/a   +72 cells    r28_port_defects.rst
                   stopped
 r29    f0978f4    synthesis    -200.0     -119.4       n/a       n/a        n/a   78,715       r29_four_context_rate.rst
+r30a   610896f    sign-off     +9.7       0            +5.3      n/a        0     78,693       r30_release.rst
+r30b   610896f    ECO sign-off +10.9      0            +5.3      n/a        0     +72 cells    r30_release.rst
 ====== ========== ============ ========== ============ ========= ========== ===== ============ ==========================
 
 In r11 the routed row takes setup and hold from sign-off and the overflow
@@ -132,3 +134,6 @@ before their verdicts with every finished check passed.
 r29 is the four-context rate mend. Its row is the synthesis at one context,
 whose netlist is byte-identical to that of main at 00f4646; the run itself
 was decided by the bench at four contexts.
+
+r30 is the release run of 1.2, ``make signoff`` on a clean clone of
+610896f: r30a and r30b are the two sign-off runs, on the layouts of r28.
