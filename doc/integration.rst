@@ -198,25 +198,24 @@ Clocks
    * - ``clk``
      - 0.847 ns
      - the decoder core clock
-     - 224 to 307 ps at SS, 136 to 191 ps at FF (r27, both revisions)
+     - 248 to 325 ps at SS, 149 to 204 ps at FF (r30, both revisions)
    * - ``axi_clk``
      - 1.25 ns
      - the clock of the AXI fabric on the north edge
-     - 200 to 225 ps at SS, 128 to 143 ps at FF (r27, base); 200 to 225 ps
-       and 128 to 144 ps (r27, ECO)
+     - 195 to 221 ps at SS, 124 to 140 ps at FF (r30, both revisions)
 
 The two clocks are asynchronous to each other, and every crossing lies
 inside the block's AXI FIFOs, so the top needs no exception between them.
 In scan shift both clocks run at 10 ns. The insertion delays are the models'
 clock tree paths at the smallest input slew, read by
-``scripts/clock_table.py`` from the views of release 1.1's layouts (r27),
-which replace the figures of release 1.0's views (227 to 321 ps for ``clk``
-at SS, r25). Port budgets
+``scripts/clock_table.py`` from the views of release 1.2's layouts (r30),
+which replace the figures of release 1.1's views (224 to 307 ps for ``clk``
+at SS, r27). Port budgets
 count from the mean clock arrival at the port registers, so a top that
 balances its clocks to the block must take these delays into account.
 
 ``scripts/clock_table.py`` prints this table from one revision's views, for
-example ``python3 scripts/clock_table.py build/handoff/base --run r27 --def
+example ``python3 scripts/clock_table.py build/handoff/base --run r30 --def
 build/flow/final.def``. It reads the periods from the SDC files and the
 insertion delays from each model's clock pin at the smallest input slew,
 from the lower of the rising and falling ``min_clock_tree_path`` to the
@@ -293,14 +292,17 @@ to M9 over the whole outline, so the top connects to the block only on the
 M9 pin shapes. The block's grid stacks from the M1 and M2 rails straight up
 to M9 (``flow/pdn.tcl``).
 
-The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r27
-measured 0.89% on ``VDD`` and 1.11% on ``VSS`` in both revisions, with ideal
-sources on the 26 VDD and 28 VSS M9 pin shapes, so the block takes at most
-37% of the limit and leaves 1.89% (11.9 mV) for the top's grid down to these
-pins. The power of the workload run was 145.2 mW in both revisions (r27;
-r25 read 144.0 and 144.1 mW).
+The static IR-drop limit is 3% of 0.63 V (18.9 mV) per rail. Run r30
+measured 1.43% on ``VDD`` and 1.11% on ``VSS`` in the base (and in the ECO),
+with ideal sources on the 26 VDD and 28 VSS M9 pin shapes, so the block
+takes at most 48% of the limit and leaves 1.57% (9.9 mV) for the top's grid
+down to these pins. The power of the workload run was 144.0 mW in the base
+and 144.0 mW in the ECO (r30; r27 read 145.2 mW in both).
 
-The SRAM power in that analysis is an estimate, not characterized data:
+The SRAMs take 107.6 mW of that figure, and none of it is characterized
+data. The analysis takes 73.2 mW from the power tables of the SRAM models'
+Liberty and adds the specification's estimate below, which the limits give
+for each macro (34.4 mW in all):
 
 .. list-table::
    :header-rows: 1
@@ -381,22 +383,24 @@ logic.
 Sign-off status
 ---------------
 
-Both revisions are signed off and form release 1.1: ``make signoff`` on a
-clean clone of commit 62899ef (run r27) built the base, built the ECO on
+Both revisions are signed off and form release 1.2: ``make signoff`` on a
+clean clone of commit 610896f (run r30) built the base, built the ECO on
 that base, passed both revisions' own checks and ended SIGNOFF PASS for
-both (28 checks for the base, 29 for the ECO, ``runs/r27_release.rst``).
-Release 1.0 (run r25, commit af22ea4) is replaced by it. The RTL at the head
-of the repository mends five faults at the ports and is laid out again in
-run r28, but it is not released, so the views to integrate are those of
-release 1.1.
+both (28 checks for the base, 29 for the ECO, ``runs/r30_release.rst``).
+It replaces release 1.1 (run r27, commit 62899ef), whose views must not be
+integrated with the RTL of 1.2.
 
-Since release 1.0 the motion store keeps its write-back walk in registers,
-synthesis writes a flat netlist whose names hold no divider, the east region
-is a strip and the ECO adds 64 cells on the new base. The base reads the
-history fold through one kept AND gate so that the ECO can reach it by one
-pin (``doc/specification.rst``, section ECO readiness). The ECO moves no
-cell, leaves the clock tree, pins, pin order and outline unchanged, and is
-proved equal to the changed RTL.
+Release 1.2 mends five faults found at the ports: the AMVP compare of
+rounded predictors, a collocated slot read before the engine's own writes
+of that slot were answered, the row-0 interlock above one context, the
+reset assertion across the FIFO halves and the small-CU rate above one
+context. The base was laid out again, so its pins, pin order and outline
+stay, but its clock insertion delays and port timing are new (section
+Clocks). The ECO adds 72 cells on the new base. The base reads the history
+fold through one kept AND gate so that the ECO can reach it by one pin
+(``doc/specification.rst``, section ECO readiness). The ECO moves no cell,
+leaves the clock tree, pins, pin order and outline unchanged, and is proved
+equal to the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -407,57 +411,57 @@ proved equal to the changed RTL.
      - Run
      - ECO revision
    * - setup, functional mode
-     - met, +26.3 ps at SS, +98.8 ps at TT, +135.3 ps at FF
-     - r27
-     - met, +22.1 ps at SS, +99.6 ps at TT, +134.0 ps at FF
+     - met, +9.7 ps at SS, +86.5 ps at TT, +124.9 ps at FF
+     - r30
+     - met, +10.9 ps at SS, +88.4 ps at TT, +123.8 ps at FF
    * - hold, both modes
-     - met, +3.8 ps at FF, +15.0 ps at TT, +23.0 ps at SS
-     - r27
-     - met, +3.8 ps at FF, +15.0 ps at TT, +22.8 ps at SS
+     - met, +5.3 ps at FF, +15.0 ps at TT, +21.8 ps at SS
+     - r30
+     - met, +5.3 ps at FF, +15.0 ps at TT, +22.4 ps at SS
    * - other timing checks (clocks, electrical, sdc, constrained,
        exceptions, corners, parasitics)
      - passed
-     - r27
+     - r30
      - passed
    * - equivalence and RTL
-     - passed; the rtl check rests 158 of 57,661 compare points on random
+     - passed; the rtl check rests 155 of 57,895 compare points on random
        cycles
-     - r27
-     - passed; 153 of 57,691 on random cycles
+     - r30
+     - passed; 162 of 57,925 on random cycles
    * - DRC
-     - passed on 105 of 522 windows
-     - r27
-     - passed on 105 of 522 windows
+     - passed on 105 of 522 windows, and on four further draws of 105
+     - r30
+     - passed on 105 of 522 windows, and on four further draws of 105
    * - LVS
      - passed
-     - r27
+     - r30
      - passed
    * - static IR drop
-     - passed, 0.89% on ``VDD``, 1.11% on ``VSS``
-     - r27
-     - passed, 0.89% and 1.11%
+     - passed, 1.43% on ``VDD``, 1.11% on ``VSS``
+     - r30
+     - passed, 1.43% and 1.11%
    * - power (SRAM power an estimate)
-     - 145.2 mW
-     - r27
-     - 145.2 mW
+     - 144.0 mW
+     - r30
+     - 144.0 mW
    * - bench, coverage, mutants
-     - passed, 2 mutant survivors
-     - r27
-     - passed, 4 mutant survivors
+     - passed, 5 mutant survivors
+     - r30
+     - passed, 5 mutant survivors
    * - gate-level bench
      - passed, 12 runs on both netlists
-     - r27
+     - r30
      - passed, 12 runs on both netlists, ``eco_levels`` among them
    * - frozen (clock tree, pins, pin order, outline)
      - not applicable
-     - r27
+     - r30
      - passed, 10 new registers on existing leaves
    * - cells added and moved (at most 150 and 600)
      - not applicable
-     - r27
-     - 64 added, 0 moved, 84 spares used
+     - r30
+     - 72 added, 0 moved, 79 spares used
    * - hand-off views and their check
-     - built and read, every figure within 0.82 ps of sign-off's
+     - built and read, every figure within 0.17 ps of sign-off's
        (``make handoff``)
-     - r27
-     - built and read, every figure within 0.47 ps of sign-off's
+     - r30
+     - built and read, every figure within 0.48 ps of sign-off's

@@ -9,28 +9,9 @@ README points here, and the items of the project's own checks also stand in
 Release
 -------
 
-* The RTL at the head of main mends five faults at the ports (r28) and is
-  not released. Its base was laid out again and the ECO made on it in
-  r28, and its own checks and sign-off runs ran in the working build, but
-  no ``make signoff`` from a clean checkout has been run on it. The
-  sign-off runs were stopped unfinished (each after 24 checks, none failed,
-  with gatesim, mutants and drc unfinished).
-* The ECO equivalence link from the routed ECO netlist to the ECO's
-  synthesized netlist got no answer within 30 minutes on r28's ECO, at two
-  and at four threads, with no relation found between the registers. The
-  link from that synthesized netlist to the RTL passed. A try of the routed
-  ECO netlist straight against the RTL (``make eco-equiv-direct``) got no
-  answer either. The sign-off run's equiv
-  check, which compares the same two netlists, and its rtl check passed on
-  that ECO. On release 1.1's ECO (r27) both links passed. The cause was not
-  found.
-* The drc check's further draws: of the four that each revision needs, one
-  of r26's base ran (seed 11, 105 windows, passed, no marker outside the
-  stock classes), none of the ECO's and none of r28's layouts. A draw took
-  47 minutes at three jobs beside other runs (3.6 GB).
-* The release run's memory figure: r27 peaked at 39.8 GiB of 47.2 GiB with
-  r28's runs beside it, so the release run alone was not measured. Its
-  largest process took 14.7 GiB.
+* The release run's memory figure: r30 ran with ``make ci``, the drc
+  check's further draws and the hand-off views beside it, so the release
+  run alone was not measured again (r27's largest process took 14.7 GiB).
 
 ECO revision
 ------------
@@ -61,23 +42,26 @@ ECO revision
 Timing and floorplan
 --------------------
 
-* Placed setup is -62.6 ps with ideal clocks, before setup repair, -0.49 ns
-  over 24 endpoints (r26), against a target of about -42 ps. The three
-  changes made for it and the cause of the remaining paths stand in the row
+* Placed setup of release 1.2's base is -53.9 ps with ideal clocks, before
+  setup repair, -1.39 ns over 135 endpoints (r28, the same placement in
+  r30), against a target of about -42 ps, led by ``mo_ready`` into the
+  motion store's room register. The three changes made for it and the
+  cause of release 1.1's paths (-62.6 ps, r26) stand in the row
   ``placed_setup_slack`` of ``signoff/pending``. The placed figure swings
   widely with changes that touch none of its paths (-35.7 to -157.5 ps in
-  r26's builds), so one run's figure is no stable measure. r28's placement
-  of the mended RTL reads -53.9 ps, -1.39 ns over 135 endpoints, led by
-  ``mo_ready`` into the motion store's room register.
-* r28's routed base has little setup margin: +0.9 ps at the flow's routed
-  timing (r26 +21.6 ps), and its ECO +1.8 ps at the ECO script's timing.
-* Hold at sign-off is the thinnest margin of both revisions of release 1.1:
-  +3.8 ps at FF in functional mode (r27; r25 read +4.2 ps).
+  r26's builds), so one run's figure is no stable measure.
+* Release 1.2's routed base has little setup margin in the flow's own
+  timing: +0.9 ps at its routed report (r28; r26 +21.6 ps), and its ECO
+  +1.8 ps at the ECO script's timing. Sign-off reads +9.7 ps for the base
+  and +10.9 ps for the ECO at SS (r30), against +26.3 and +22.1 ps in
+  release 1.1.
+* Hold at sign-off is +5.3 ps at FF in functional mode in the base and
+  +5.3 ps in the ECO (r30; release 1.1 read +3.8 ps).
 * The design has 22 macros against the plan's 40, because it is built at one
   context (r05).
-* The starting utilization is 64.31% against the outline's 62% +-2, because
-  the base netlist grew 1.2% since the outline was fixed at RTL freeze
-  (r26 and r27; r24 read 63.89%). The outline is locked, so the row
+* The starting utilization is 64.12% against the outline's 62% +-2 (r30;
+  release 1.1 read 64.31%, r24 63.89%), because the base netlist grew since
+  the outline was fixed at RTL freeze. The outline is locked, so the row
   ``start_utilization`` of ``signoff/pending`` holds it.
 * The global route of r26 overflows 285 tracks (r24 174, r28 116) before
   detailed routing, which ends clean.
@@ -117,20 +101,25 @@ Verification
   entry's slot, which an assertion checks in every bench run but no proof
   of the context covers. Like every proof here it starts from the state that
   two reset cycles leave, with unreset registers at zero, and reads x as 0.
-* One mutant survivor of release 1.0's base draw is a miss: the retire
-  condition of a CTU's last CU (``orford_motion_store.sv`` line 534 in r25,
-  579 since r26). It could lose the previous CTU's wave announcement in a
-  window of a few cycles that no case reaches, which would hang the next row
-  or picture; no argument rules the window out (the verification document,
-  section Mutant survivors). Of the others, two are caught by bench checks
-  added in r26 and three are argued equivalent, one of them
-  (``orford_tmv_writer.sv`` line 274 in r26, 290 now) at one context only.
+* One mutant survivor of the base draws of releases 1.0 and 1.2 is a miss:
+  the retire condition of a CTU's last CU (``orford_motion_store.sv`` line
+  534 in r25, 656 in r30). It could lose the previous CTU's wave
+  announcement in a window of a few cycles that no case reaches, which
+  would hang the next row or picture; no argument rules the window out
+  (Orford verification, section Mutant survivors). Of the others, two are
+  caught by bench checks added in r26 and five are argued equivalent, two
+  of them (``orford_tmv_writer.sv`` lines 331 and 411) at one context only,
+  where the sign-off bench runs; ``make bench-contexts`` catches those two
+  at two to four contexts.
 * ``make bench`` and ``make eco-bench`` run the bench in Verilator without
   assertions, so of the project's runs only the four-state ones
   (``bench-4state``, the loop traces) check the RTL's assertions.
 * The RTL declares no ``default_nettype none``. ``make lint`` fails on an
   implicit net in every RTL set (CI step ``lint``).
-* The DRC deck samples 105 of the die's 522 windows in each run, so most of
-  the die is not checked by it in one run.
+* The DRC deck samples 105 of the die's 522 windows in each run. Release
+  1.2's default draw and the four further draws (seeds 11 to 14) of each
+  revision passed (r30). Together the base's five draws cover about 280
+  windows, counted by the centre of each window's layout, so the rest of
+  the die is not checked by the deck.
 * The IR drop is fed over the block's M9 pins, as the top joins them, not at
   real bumps, and the macro power is the specification's estimate.

@@ -398,7 +398,10 @@ and 70 to 85 for each sign-off run, or about 3.5 to 4 hours in all.
 Release 1.1's run (r27), the first in this order, took 6 minutes for the
 layouts, 28 for the own checks and 87 for each sign-off run, 3 h 28 min in
 all, with other runs beside it. Its largest process took 14.7 GiB, and the
-machine's peak of 39.8 GiB included those other runs.
+machine's peak of 39.8 GiB included those other runs. Release 1.2's run
+(r30) took 7 minutes for the layouts, 20 for the own checks, 81 and 86 for
+the sign-off runs, 3 h 14 min in all, with a largest process of 12.8 GiB
+and a machine peak of 34.3 GiB that again included other runs.
 The wall limits make every part end, so a hung part costs at most 3 hours.
 
 Results
@@ -450,40 +453,48 @@ the run was stopped by an interrupt or a TERM signal.
 Mutant survivors
 ----------------
 
-The sign-off mutants check of release 1.0 (run r25) left six survivors in the
-base revision's draw. The ECO revision's draw left five of them and proved the
-sixth, the line-buffer bank's read request, equivalent. Each survivor is now
-caught by a bench run, shown equivalent by the argument below, or listed as a
-miss. Line numbers are those of the base revision's ``rtl/``. The ECO
-revision's patch moves some of them (``orford_context.sv`` line 462 is its
-line 469) and adds the region-end field to the stage records, which changes
-none of the arguments below. The edge walk registers of r26 moved the retire
-condition of ``orford_motion_store.sv`` from line 534 to line 579; r25 drew it
-at line 534.
+The sign-off mutants check draws its mutants from the RTL as it stands, so
+each change of the RTL brings a new draw. Each survivor is caught by a bench
+run, shown equivalent by the argument below, or listed as a miss. The table
+gives the survivors of release 1.0's draws (run r25) and of release 1.2's
+draws (run r30, the same five survivors in both revisions) at their places
+in release 1.2's ``rtl/``. The ECO
+revision's patch moves some of them and adds the region-end field to the
+stage records, which changes none of the arguments below. The arguments
+name the lines of the RTL in which they were made (runs r26 to r28), and
+hold for release 1.2 by the same signals.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 26
+   :widths: 30 40 30
 
-   * - Place
+   * - Place (release 1.2)
      - Change
      - Status
-   * - ``orford_axi_master.sv`` line 112
+   * - ``orford_axi_master.sv``, ``core_live_q`` (r25)
      - reset value of ``core_live_q`` inverted
      - caught by ``reset_core``
-   * - ``orford_neighbor_fetch.sv`` line 630
+   * - ``orford_neighbor_fetch.sv``, ``s_need_picture`` (r25)
      - ``s_need_picture[3]`` inverted
      - caught by ``latency``
-   * - ``orford_context.sv`` line 462
+   * - ``orford_context.sv``, ``g_cu`` (r25)
      - ``g_cu[31]`` stuck at 0
      - equivalent
-   * - ``orford_sram_lb_bank.sv`` line 34
+   * - ``orford_sram_lb_bank.sv`` line 34 (r25, r30)
      - ``bank_read[0]`` stuck at 1 in ``read_pending`` of bank 0
      - equivalent
-   * - ``orford_tmv_writer.sv`` line 290 (274 in r26)
+   * - ``orford_tmv_writer.sv`` line 331 (r25, r30)
      - reset condition inverted for ``second_issued``
-     - equivalent at one context
-   * - ``orford_motion_store.sv`` line 534 (579 since r26)
+     - equivalent at one context; caught at two to four contexts by every
+       run of ``make bench-contexts``
+   * - ``orford_tmv_writer.sv`` line 411 (r30)
+     - ``queue_head_next[0]`` stuck at 1
+     - equivalent at one context; caught at two to four contexts by every
+       run of ``make bench-contexts``
+   * - ``orford_tmv_writer.sv`` line 298 (r30)
+     - ``second_behind`` inverted in ``issue_second``
+     - equivalent at every context count
+   * - ``orford_motion_store.sv`` line 656 (r25, r30)
      - ``head[1]`` stuck at 0 in ``last_of_ctu[head]`` of ``retire``
      - miss
 
@@ -616,8 +627,28 @@ second job. ``first_queued`` is set only when the first job takes over from
 the second (line 304), so it stays low and ``first_complete`` follows
 ``first_issued[6]``. A copy of the RTL that reports ``second_valid`` high
 printed nothing in the twelve runs. With two or more contexts the second job
-runs, and the mutant would read its first record again and again, which the
-bench cannot reach because it builds the design at one context.
+runs, and the mutant would read its first record again and again. The
+sign-off bench builds the design at one context and cannot reach it, but
+every run of ``make bench-contexts`` fails on a copy of the RTL that holds
+``second_issued`` at zero outside reset: each stops on the watchdog with
+no transfer for 20,000 cycles (run r30).
+
+**queue_head_next[0] stuck at 1** (``orford_tmv_writer.sv`` line 411). The
+queue holds records read for a job that is not first in line, and only such
+reads push it (``queued_d1`` takes ``first_queued`` and the second job's
+takes). At one context neither occurs, as the argument above shows, so the
+queue stays empty, ``queue_pop`` stays low and ``queue_head`` never leaves
+its reset value. Every run of ``make bench-contexts`` fails on a copy with
+the bit stuck (1,624 to 11,925 errors, run r30).
+
+**second_behind inverted in issue_second** (``orford_tmv_writer.sv`` line
+298). ``issue_second`` is ``second_wants`` AND (``OWN_INDEX`` OR ``~first_wants``
+OR ``same_index`` OR ``second_behind``). ``OWN_INDEX`` is 1 at two or more
+contexts, where the term is then 1 whatever ``second_behind`` is. At one
+context ``second_wants`` is low, as above. The mutant therefore changes no
+value at any legal context count. The compare of the two jobs' places
+is left from the writer's single read index and decides nothing now that
+each context has an index of its own.
 
 Miss
 ~~~~
