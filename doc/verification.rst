@@ -458,11 +458,10 @@ each change of the RTL brings a new draw. Each survivor is caught by a bench
 run, shown equivalent by the argument below, or listed as a miss. The table
 gives the survivors of release 1.0's draws (run r25) and of release 1.2's
 draws (run r30, the same five survivors in both revisions) at their places
-in release 1.2's ``rtl/``. The ECO
-revision's patch moves some of them and adds the region-end field to the
-stage records, which changes none of the arguments below. The arguments
-name the lines of the RTL in which they were made (runs r26 to r28), and
-hold for release 1.2 by the same signals.
+in release 1.2's ``rtl/``. The ECO revision's patch moves some of them and
+adds the region-end field to the stage records, which changes none of the
+arguments below. The arguments name the lines of the RTL in which they were
+made (runs r26 to r28), and hold for release 1.2 by the same signals.
 
 .. list-table::
    :header-rows: 1
